@@ -1,0 +1,170 @@
+Grus-SWA interface
+==================
+
+Everything here is seen at the ports of ``grus_swa``. All ports are on
+``clk_core`` unless the table says otherwise. Every valid/ready channel
+transfers a beat in a cycle in which both are high at the rising edge. A
+sender keeps valid and its payload stable until the beat is taken, and a
+receiver may hold ready high or low at any time.
+
+Ports
+-----
+
+=====  =====================  ===  =====  ========  =======================================
+edge   port                   dir  width  clock     use
+=====  =====================  ===  =====  ========  =======================================
+west   ``gth_req_valid``      out  1      clk_core  gather read request
+west   ``gth_req_ready``      in   1      clk_core
+west   ``gth_req_addr``       out  32     clk_core  byte address of a 256-bit row
+west   ``gth_rsp_valid``      in   1      clk_core  read response, in request order
+west   ``gth_rsp_ready``      out  1      clk_core
+west   ``gth_rsp_data``       in   256    clk_core
+west   ``sct_valid``          out  1      clk_core  scatter write
+west   ``sct_ready``          in   1      clk_core
+west   ``sct_addr``           out  32     clk_core  byte address of a 256-bit row
+west   ``sct_data``           out  256    clk_core
+east   ``vox_valid``          in   1      clk_core  voxel stream
+east   ``vox_ready``          out  1      clk_core
+east   ``vox_data``           in   64     clk_core  x [15:0], y [31:16], no voxel [63]
+east   ``vox_last``           in   1      clk_core  last beat of a tile
+east   ``irq_done``           out  1      clk_core  level, equal to ``STATUS.DONE``
+east   ``cfg_req``            in   1      clk_cfg   register request, four-phase
+east   ``cfg_write``          in   1      clk_cfg
+east   ``cfg_addr``           in   12     clk_cfg   byte address, bits 1:0 ignored
+east   ``cfg_wdata``          in   32     clk_cfg
+east   ``cfg_ack``            out  1      clk_cfg
+east   ``cfg_rdata``          out  32     clk_cfg   valid while ``cfg_ack`` is high
+north  ``fbus_n_data``        in   512    clk_core  feature bus, from the north neighbour
+north  ``fbus_n_ctrl``        in   16     clk_core
+south  ``fbus_s_data``        out  512    clk_core  the same bits, one cycle later
+south  ``fbus_s_ctrl``        out  16     clk_core
+east   ``clk_core``           in   1                1.125 GHz
+east   ``clk_cfg``            in   1                200 MHz, asynchronous to clk_core
+east   ``rst_core_n``         in   1      any       active low, asynchronous to both clocks
+east   ``rst_cfg_n``          in   1      any       active low, asynchronous to both clocks
+east   ``scan_en``            in   1                shift enable
+east   ``test_mode``          in   1                test mode: reset pins bypass synchronizers
+east   ``scan_in``            in   17               chains 0 to 15 on clk_core, 16 on clk_cfg
+east   ``scan_out``           out  17
+=====  =====================  ===  =====  ========  =======================================
+
+Gather
+------
+
+A request is one 256-bit read at a 32-byte aligned byte address. At most 16
+requests are outstanding. Responses return in request order and carry no
+identifier. ``gth_rsp_ready`` is high whenever the block is out of reset and
+its four-entry landing buffer has room, and low while ``rst_core_n`` is
+asserted.
+
+Scatter
+-------
+
+A write is one 256-bit row at a 32-byte aligned address. Writes have no
+response. Scatter writes and gather reads are independent channels, so the
+block never orders a scatter write to an address against a gather read of the
+same address. Software must keep the output region of a tile apart from its
+query, key and value regions. Two scatter writes of one tile never share an
+address as long as ``OUT_STRIDE`` is at least ``HEADS x 32``.
+
+Voxel stream
+------------
+
+``vox_ready`` is low before ``CTRL.START``, during a ``clk_core`` reset, and for
+up to three cycles after each accepted beat while the voxel is inserted. Beats
+after ``vox_last`` wait for the next start. After a ``clk_core`` reset that
+aborted an open tile, ``vox_ready`` is high and beats are discarded up to and
+including ``vox_last``.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_cfg``. The requester
+raises ``cfg_req`` with ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` stable,
+the block raises ``cfg_ack`` with ``cfg_rdata`` valid (zero for a write), the
+requester drops ``cfg_req``, and the block drops ``cfg_ack``. The request must
+stay stable until ``cfg_ack`` rises, and the next request may start once
+``cfg_ack`` has fallen. An access takes about ten ``clk_cfg`` cycles.
+
+Registers
+---------
+
+Addresses are byte addresses. Reads of unlisted addresses return 0 and writes
+to them are ignored. A write to a configuration register (``WINDOW`` to
+``REQUANT``) while ``STATUS.BUSY`` is 1 is ignored and sets ``STATUS.WERR``.
+Fields are clamped when they are written, so a read returns the value in use.
+
+=======  ============  ====  ===========  ==================================================
+address  name          type  reset        fields
+=======  ============  ====  ===========  ==================================================
+0x000    ``ID``        RO    0x5753_01LL  [31:16] 0x5753, [15:8] version 1, [7:0] LANES
+0x004    ``CTRL``      WO    0            [0] START: write 1 to open a tile
+0x008    ``STATUS``    RW1C  0            [0] BUSY (RO), [1] DONE, [2] DROP, [3] WERR
+0x00C    ``WINDOW``    RW    0x0101_0008  [4:0] EDGE (8 to 16), [8] SHIFT, [9] ORDER,
+                                          [20:16] GRID_X (1 to 16), [28:24] GRID_Y (1 to 16)
+0x010    ``HEADS``     RW    1            [2:0] heads per set (1 to 4)
+0x014    ``Q_BASE``    RW    0            [31:5] query base address, [4:0] read as 0
+0x018    ``K_BASE``    RW    0            [31:5] key base address
+0x01C    ``V_BASE``    RW    0            [31:5] value base address
+0x020    ``IN_STRIDE`` RW    0            [31:5] bytes between voxels' input rows
+0x024    ``OUT_BASE``  RW    0            [31:5] output base address
+0x028    ``OUT_STRIDE`` RW   0            [31:5] bytes between voxels' output rows
+0x02C    ``SOFTMAX``   RW    0            [3:0] SM_SHIFT
+0x030    ``REQUANT``   RW    0x0000_4000  [15:0] RQ_MULT (unsigned), [20:16] RQ_SHIFT
+0x034    ``VOXELS``    RO    0            [11:0] voxels kept in the last tile
+0x038    ``DROPPED``   RO    0            [11:0] beats dropped in the last tile (saturates)
+=======  ============  ====  ===========  ==================================================
+
+Clamping: EDGE below 8 becomes 8 and above 16 becomes 16, GRID_X, GRID_Y and
+HEADS of 0 become 1, GRID above 16 becomes 16, and HEADS above 4 becomes 4.
+
+``CTRL.START`` while ``BUSY`` is 1 is ignored and sets ``WERR``. Otherwise it
+clears ``DONE``, ``VOXELS`` and ``DROPPED``, sets ``BUSY``, and opens voxel
+intake. ``BUSY`` falls and ``DONE`` rises together when the tile has ended.
+``DROP`` is set by any dropped beat. ``DONE``, ``DROP`` and ``WERR`` are sticky
+and cleared by writing 1. ``irq_done`` follows ``DONE``.
+
+Where requests meet
+-------------------
+
+==============================================  ======================================================
+case                                            outcome
+==============================================  ======================================================
+register write while a tile runs                configuration registers keep their value, WERR set;
+                                                STATUS clears and reads are served normally
+START while BUSY                                ignored, WERR set
+START in the cycle that DONE rises              cannot happen: BUSY falls with DONE, and a register
+                                                access takes several cycles, so START sees BUSY = 0
+                                                only after DONE is set; it then clears DONE
+W1C of DONE in the cycle that DONE rises        DONE stays set (setting wins)
+voxel on a window boundary                      belongs to the window whose range starts there
+voxel outside the grid, or index >= 2,048       dropped, counted, DROP set; vox_last still ends
+                                                the tile
+two voxels with equal coordinates               both kept, in arrival order
+scatter write to an address a later gather      order free: the block does not order the two
+reads                                           channels, so the read may see old or new data
+two scatter writes to one address               in head-set and token order, the later one last
+gather response while its memory half is busy   held in the landing buffer; the response stream
+                                                stalls only when the buffer is full
+core reset while a gather request is offered    the request stays offered until taken, and counts
+                                                as owed; its response is discarded
+core reset while a scatter write is offered     the write stays offered until taken
+cfg reset during an access                      cfg_ack low during reset; afterwards the access is
+                                                acknowledged once, and executed once
+==============================================  ======================================================
+
+Resets
+------
+
+==========================  ============================================================
+event                       outcome
+==========================  ============================================================
+both resets asserted        everything cleared, port state included (power-on)
+``rst_core_n`` alone        tile aborted, registers to reset values, port state kept;
+                            ports take nothing while asserted; afterwards owed
+                            responses and the rest of an open tile's voxels are
+                            discarded, and register requests are served at once
+``rst_cfg_n`` alone         ``cfg_ack`` held low while asserted; an open access is
+                            completed once afterwards; the tile runs on
+feature bus                 passes through unchanged in every reset state
+==========================  ============================================================

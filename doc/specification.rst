@@ -1,0 +1,482 @@
+Grus-SWA specification
+======================
+
+Grus-SWA computes sparse window attention for one lidar tile at a time. Voxel
+coordinates stream in from the east, are sorted by window, cut into sets of 32
+tokens, and each set is attended head by head. Query, key and value vectors are
+gathered from memory on the west edge, and the attended outputs are scattered
+back there. The block is hardened flat in ASAP7 as one level, ``grus_swa``, at
+1.125 GHz (``clk_core``, 888.8 ps). An unrelated 528-bit feature bus crosses it
+from north to south through exactly one register stage.
+
+The ports and registers are specified in :doc:`interface`, the supported
+read latency, reset sequencing and pin order in :doc:`integration`, and the
+findings of the plan reviews in :doc:`design_review`.
+
+Function
+--------
+
+Tile and voxels
+~~~~~~~~~~~~~~~
+
+Software programs the configuration registers and writes ``CTRL.START``. The
+block then accepts voxel beats on ``vox_*`` until a beat with ``vox_last``.
+Each beat carries one voxel:
+
+========  ==========================================================
+bits      meaning
+========  ==========================================================
+15:0      x, unsigned voxel coordinate
+31:16     y, unsigned voxel coordinate
+62:32     ignored
+63        no voxel: the beat carries only ``vox_last`` (empty tile)
+========  ==========================================================
+
+Every beat without bit 63 takes the next voxel index, counting from 0 at the
+first beat of the tile, whether it is kept or dropped. That index is the
+voxel's row number in the producer's feature memory. A beat whose index is
+2,048 or more, or whose voxel lies outside the window grid, is dropped, counted
+in ``DROPPED`` and sets ``STATUS.DROP``. ``vox_last`` ends the tile on any beat,
+a dropped one or one with bit 63 set included. An empty tile is one beat with
+bit 63 and ``vox_last`` set.
+
+Window id
+~~~~~~~~~
+
+The window edge ``E`` (8 to 16), the half-window shift, the window order and the
+grid size ``GX`` by ``GY`` (each 1 to 16, so up to 256 windows) come from the
+``WINDOW`` register. With ``s = shift ? floor(E / 2) : 0``::
+
+   wx  = floor((x + s) / E)
+   wy  = floor((y + s) / E)
+   kept when wx < GX and wy < GY
+   wid = wy * GX + wx      (x-major, ORDER = 0)
+   wid = wx * GY + wy      (y-major, ORDER = 1)
+
+For example, with E = 12 and the shift on, s = 6, so voxels with x from 0 to 5
+fall into column 0 and x = 6 starts column 1. A voxel exactly on a window
+boundary (x + s a multiple of E) belongs to the window on its right.
+
+Sort and sets
+~~~~~~~~~~~~~
+
+Voxels are sorted by window id in ascending order, and stably, so that within a
+window they keep their arrival order. The window walk then takes each occupied
+window in ascending id and cuts its list into sets of 32 tokens. The last set
+of a window holds the remaining tokens in its lowest positions and is padded to
+32. A set never mixes windows. A set carries 32 voxel indices and a 32-bit
+token mask, whose bit t is 1 for a real token.
+
+For every set, heads 0 to ``HEADS - 1`` are computed in turn. One head of one
+set is a head-set. Head-sets are numbered n = 0, 1, 2 ... in that order, set
+after set.
+
+Attention of one head-set
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For token t with voxel index ``idx[t]`` and head h, the query, key and value
+vectors are the 32 signed bytes read at::
+
+   Q_BASE + idx[t] * IN_STRIDE + h * 32      (query)
+   K_BASE + idx[t] * IN_STRIDE + h * 32      (key)
+   V_BASE + idx[t] * IN_STRIDE + h * 32      (value)
+
+Byte d of a vector is bits 8d+7 to 8d of ``gth_rsp_data``. Address arithmetic is
+modulo 2^32. A padded token is never read and its three vectors are zero.
+
+Scores, for query row i and key j, are saturated to 16 bits::
+
+   S[i][j] = sat16( sum over d of Q[i][d] * K[j][d] )
+
+Softmax works on each row over the valid keys (mask bit j set)::
+
+   m    = max over valid j of S[i][j]
+   a[j] = (m - S[i][j]) >> SM_SHIFT            valid keys, 0 <= a[j] < 2^17
+   e[j] = 0                                    if a[j] >= 256 or key j masked
+        = EXP[a[j] mod 16] >> (a[j] div 16)    otherwise
+   sum  = sum over j of e[j]                   2^15 <= sum <= 2^20
+   r    = floor(2^31 / sum)                    2^11 <= r <= 2^16
+   P[i][j] = min(255, (e[j] * r) >> 23)
+
+``EXP[f] = round(32768 * 2^(-f/16))`` for f = 0 to 15:
+
+=====  =====  =====  =====  =====  =====  =====  =====
+32768  31379  30048  28774  27554  26386  25268  24196
+23170  22188  21247  20347  19484  18658  17867  17109
+=====  =====  =====  =====  =====  =====  =====  =====
+
+The highest key of a row has e = 32768, so a row with one valid key gives it
+P = 255, two equal keys get 128 each, and 32 equal keys 8 each. A masked key
+gets 0. Padded query rows are computed like the others and never scattered.
+
+Outputs are the probability-weighted values, with the unsigned probability and
+the signed value byte, in a 24-bit accumulator::
+
+   O[i][l] = sum over j of P[i][j] * V[j][l]
+
+and are requantized to INT8 with the unsigned 16-bit ``RQ_MULT`` and the shift
+``RQ_SHIFT`` (0 to 31)::
+
+   y       = O[i][l] * RQ_MULT                          signed, 40 bits
+   Y[i][l] = sat8( round_half_even( y / 2^RQ_SHIFT ) )
+
+Each valid token's output row, byte l at bits 8l+7 to 8l, is written to::
+
+   OUT_BASE + idx[i] * OUT_STRIDE + h * 32
+
+Scatter writes leave in head-set order, and within a head-set in ascending
+token position. The reference model, ``model/grus_swa_model.py``, computes all
+of this bit for bit and generates the testbench's cases.
+
+Sizes that follow
+~~~~~~~~~~~~~~~~~
+
+================================  ===================================
+item                              bound
+================================  ===================================
+score accumulator                 32 x 128 x 128 = 2^19, fits 24 bits
+output accumulator                32 x 255 x 128 < 2^23, fits 24 bits
+row sum of e                      32 x 2^15 = 2^20, 21 bits
+requantization product            24 + 16 bits = 40 bits
+voxel index                       11 bits (0 to 2,047)
+window id                         8 bits (0 to 255)
+list length                       12 bits (1 to 2,048)
+================================  ===================================
+
+Architecture
+------------
+
+Data flow
+~~~~~~~~~
+
+.. code-block:: text
+
+   vox_* --> window unit --> [table 256x32] [index 256x64] x2
+                                     |
+                                 pad unit (window walk, 32-token sets)
+                                     |
+   gth_* <--> gather engine --> [Q] [K] [V] 64x256, two head-sets each
+                                     |
+                  sequencer + LANES-lane array (key banks in registers)
+                     |            ^
+                   [S0] [S1]      |  probabilities
+                     |            |
+                   softmax  --> [P] 64x256
+                                     |
+                   requantizer --> scatter engine --> sct_*
+
+   fbus_n_* --> one register --> fbus_s_*            (no reset, free clock)
+
+Memories
+~~~~~~~~
+
+The nine macros have no write mask, so every partial write is a
+read-modify-write, and none is read and written in the same cycle.
+
+============  ================  =====  ==================================================
+memory        macro             count  contents
+============  ================  =====  ==================================================
+window table  fakeram7_256x32   1      per window: count [11:0], list tail [22:12]
+index         fakeram_256x64    2      next-voxel link of voxel v: memory v[10], row
+                                       v[9:2], bits 16 x v[1:0] + 10 to 16 x v[1:0]
+query         fakeram7_64x256   1      row 32 x (n mod 2) + t: query of token t
+key           fakeram7_64x256   1      the same for keys
+value         fakeram7_64x256   1      the same for values
+score         fakeram7_64x256   2      row 32 x (n mod 2) + i: S0 keys 0 to 15, S1 keys
+                                       16 to 31, 16 bits each, key j at bits 16 (j mod 16)
+probability   fakeram7_64x256   1      row 32 x (n mod 2) + i: P[i][j] at bits 8j + 7 to 8j
+============  ================  =====  ==================================================
+
+Window unit
+~~~~~~~~~~~
+
+The window unit computes the window id in a short pipeline and inserts each
+kept voxel into its window's list in at most four cycles, so ``vox_ready`` is
+low for up to three cycles after each beat. Each list is circular: the tail's
+link points at the head. For voxel v in window w:
+
+* window not yet occupied in this tile: table[w] = (count 1, tail v),
+  link[v] = v, occupancy bit w set;
+* otherwise, with table[w] = (c, t): link[v] = link[t], link[t] = v,
+  table[w] = (c + 1, v).
+
+A 256-bit occupancy vector in registers marks the windows touched in this tile,
+so the table is never cleared and the walk skips empty windows. Consecutive
+voxels fill the same index row, so the row being filled is held in a row
+buffer and written when it is complete or when an older row must be read.
+
+Pad unit
+~~~~~~~~
+
+After ``vox_last``, the pad unit walks the occupied windows in ascending id.
+For each it reads the table, starts at the head (the tail's link) and follows
+the links, collecting up to 32 indices into a set with its mask. A set
+descriptor goes to the gather engine and the next one is built meanwhile. The
+last set of the tile is marked, and a tile with no kept voxel sends one end
+marker without tokens.
+
+Gather engine
+~~~~~~~~~~~~~
+
+The gather engine turns each set into three streams of 256-bit rows per head.
+It issues requests in the order in which the array needs them, the next
+head-set's keys and queries ahead of the current head-set's values::
+
+   K0 Q0 | K1 Q1 V0 | K2 Q2 V1 | ... | V(last)
+
+A group for memory M and head-set n waits until that memory's half for n is
+free, that is until the array has released head-set n - 2 of M (keys once they
+are loaded into the key banks, queries after their score phase, values after
+their output phase). This follows the full-duplex transfer engines described
+in "A High Performance Full Duplex DMA Design for Cryptographic SoC"
+(Computer Engineering, 2020, section on adaptive transmission), where a channel
+gains priority as its consumer's buffer nears empty. The depth of 16
+outstanding requests is sized from the read latency, as the prefetch in
+"MCS-DMA: An Optimization Design of Memory Controller for DMA Transfers in SoC"
+is.
+
+At most 16 requests are outstanding. Responses return in request order and
+are matched to their row by a queue of 16 tags. A response whose memory is busy
+waits in a four-entry landing buffer, and ``gth_rsp_ready`` falls only when the
+buffer is full. Padded tokens get a zero row instead of a request. The
+owed-response count is port state (below).
+
+Sequencer and lane array
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each head-set is two matrix products on the array. In the score phase, lane l
+holds key l in its own 256-bit key bank, and the query byte for dimension d is
+broadcast, so each lane accumulates one score over 32 cycles and the 32 lanes
+finish one score row together. In the output phase, lane l is output dimension
+l, the value memory is read one row a cycle and the probability byte is
+broadcast. Each product is 32 x 32 x 32 multiply-accumulates, so a head-set
+takes 65,536 / LANES cycles of array time. With 16 lanes, each lane takes two
+keys or two dimensions in turn.
+
+The array alternates the score phase of head-set n with the output phase of
+head-set n - 1::
+
+   S0 S1 O0 S2 O1 S3 O2 ... S(N-1) O(N-2) O(N-1)
+
+A key bank loads, through its own clock gate, whenever no score phase uses it.
+A value row is written in any cycle in which the array does not read the value
+memory, held cycles included, so that a late response cannot deadlock a
+phase.
+
+Each lane is a three-stage pipeline:
+
+===========  =============================================================
+stage        contents
+===========  =============================================================
+operand      lane byte (key bank byte d, or value row byte l), broadcast
+             byte, valid and clear, in registers replicated once per group
+             of four lanes
+multiply     9 x 8 signed multiplier (the broadcast byte is sign- or
+             zero-extended), product register, and valid and clear again,
+             replicated per group of four lanes
+accumulate   acc <= clear ? product : hold ? acc : acc + product,
+             24 bits, with hold = not valid from the multiply stage
+===========  =============================================================
+
+Only the accumulate stage is a loop, and it is one cycle with no exception.
+The sequencer clears the operand valid bit when the next query, key, value or
+probability row is not yet present, or when the output queue is full. Valid
+and clear travel with the product, so the hold and the clear act on the product
+that they belong to, in the cycle in which they reach the accumulators. A
+finished row is copied into a result register in the cycle after its last
+product, while the next row accumulates.
+
+Softmax unit
+~~~~~~~~~~~~
+
+Softmax of head-set n starts when its score phase has ended and the
+probability half of head-set n - 2 has been read by its output phase. It must
+finish a head-set in 1,024 cycles, so that the final output phase follows the
+one before it without a gap. It reads one score row from both score memories
+at once, finds the masked row maximum, looks up the exponents, sums them, forms
+the reciprocal with a serial divider, and writes the probability row.
+
+Requantizer and scatter engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of each output row the 32 accumulators are copied into a result
+register, which the requantizer converts one element a cycle. The finished
+256-bit row enters a two-entry output queue, and the scatter engine writes
+each valid token's row. The output phase holds when the result register is
+still in use.
+
+Register port and done
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register port front end runs on ``clk_cfg``. It passes a request to
+``clk_core`` as a level through a two-stage synchronizer, and the core
+returns completion the same way. ``irq_done`` rises when the window walk has
+ended and no scatter write is queued or outstanding, so a tile whose voxels were
+all dropped still completes.
+
+Throughput budget
+~~~~~~~~~~~~~~~~~
+
+One head-set takes 2,048 cycles of array time at 32 lanes. The sustained
+workload is five sets from windows of 1, 33 and 64 voxels (1 + 2 + 2 sets),
+four heads each, so 20 head-sets or 40,960 cycles of array time. At 95% the
+workload must finish within 43,115 cycles from the first voxel accepted to
+``irq_done``, which leaves 2,155 cycles for fill and drain:
+
+==========================================  ========
+item                                        cycles
+==========================================  ========
+98 voxels at up to 4 cycles each            392
+walk to the first set                       about 40
+first key and query rows (64 requests,
+16 outstanding, 100-cycle latency)          about 420
+key bank load                               32
+softmax of the last head-set beyond its
+output phase, and pipeline fill             about 20
+last row: requantization and scatter        about 40
+total                                       about 944
+==========================================  ========
+
+The workload run of the testbench measures the figure.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` clocks everything except the register-port front end, which runs
+on ``clk_cfg``. The two are asynchronous.
+
+Each reset pin is sampled by plain two-stage synchronizers, without
+asynchronous clear, into each clock domain, so that both assertion and
+release are synchronous. Resets act through the flip-flops' D inputs, because
+ASAP7's scan flip-flops have no reset pin, and the clocks must run during
+reset. In test mode each reset pin bypasses its synchronizer.
+
+A small port state is kept across a reset of one clock alone, and cleared only
+when both resets are asserted together (power-on):
+
+* the gather request register (valid and address), until ``gth_req_ready``
+  takes it; a request taken during the reset counts as owed;
+* the scatter write register (valid, address and data), until ``sct_ready``
+  takes it;
+* the count of gather responses owed, and the count of them that belong to an
+  aborted tile;
+* the open-tile flag, set when a voxel beat without ``vox_last`` is accepted
+  and cleared when ``vox_last`` is accepted;
+* the register-port request level on the ``clk_cfg`` side, and the
+  acknowledge level with its read data on the ``clk_core`` side.
+
+A reset of ``clk_core`` alone aborts the tile and sets every other register to
+its reset value. While it is asserted, no ``clk_core`` port accepts a transfer
+(``vox_ready`` and ``gth_rsp_ready`` are low, and no register request is
+served). After it, the block serves register requests at once, discards the
+owed responses of the aborted tile as they arrive, and discards voxel beats up
+to and including ``vox_last`` while the open-tile flag is set.
+
+A reset of ``clk_cfg`` alone holds ``cfg_ack`` low while it is asserted and
+changes nothing else. A request that is still high afterwards is acknowledged
+without being executed again if the core has already served it. The tile runs
+on.
+
+The feature-bus stage has no reset and an ungated clock, so the bus passes
+through in every reset state.
+
+Clock gates, synchronizers and memories sit behind wrappers. Every flip-flop
+except the reset synchronizers is scanned, in 16 chains on ``clk_core`` and one
+on ``clk_cfg``, built from SDFH cells after the floorplan and stitched by
+location after the first global placement. In shift mode (``scan_en`` = 1,
+``test_mode`` = 1) both clocks run at 10 ns.
+
+Units and their boundaries
+--------------------------
+
+One module per file in ``rtl/``. All signals below are on ``clk_core``, and
+every channel is valid/ready as at the ports.
+
+==================  ==========================================================
+module              contents
+==================  ==========================================================
+grus_swa            top: units, wrappers, scan ports
+swa_fbus            feature-bus register stage
+swa_reset           reset synchronizers and the power-on decode, per domain
+swa_cfg_port        register-port front end on clk_cfg, and its crossing
+swa_regs            register file, tile state, done
+swa_window          voxel intake, window id, list insertion
+swa_pad             window walk and set descriptors
+swa_gather          gather requests, tags, landing buffer, zero rows, owed count
+swa_scatter         output queue, addresses, scatter writes, tile end
+swa_sequencer       phase control, memory ports of Q, K, V, S and P, holds
+swa_lane_array      LANES lanes with their key banks and clock gates
+swa_lane            one lane: operand, multiply, accumulate
+swa_softmax         softmax of one head-set
+swa_requant         requantizer of output rows
+swa_sram_256x32     wrapper of fakeram7_256x32
+swa_sram_256x64     wrapper of fakeram_256x64
+swa_sram_64x256     wrapper of fakeram7_64x256
+swa_clock_gate      wrapper of the ICG cell, with test enable
+swa_sync2           two-stage synchronizer
+==================  ==========================================================
+
+Window and pad units to the gather engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ====================================================
+signal              width  meaning
+==================  =====  ====================================================
+set_valid/ready     1
+set_index           352    voxel index of token t at bits 11t + 10 to 11t
+set_mask            32     bit t set for a real token; real tokens are 0 to k-1
+set_last            1      last set of the tile
+set_empty           1      end marker of a tile with no kept voxel; no tokens
+==================  =====  ====================================================
+
+Gather engine to the sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ====================================================
+signal              width  meaning
+==================  =====  ====================================================
+hs_valid/ready      1      one descriptor per head-set, in order, sent before
+                           any of its rows
+hs_mask             32     token mask of the head-set's set
+hs_last             1      last head-set of the tile
+row_valid/ready     1      one 256-bit row for a memory half
+row_mem             2      0 query, 1 key, 2 value
+row_slot            1      n mod 2 of the head-set
+row_token           5      token position t
+row_data            256    the vector, or zero for a padded token
+rel_q, rel_k,       1      one-cycle pulse each time the sequencer frees a half
+rel_v                      of that memory: queries after their score phase,
+                           keys once loaded into the key banks, values after
+                           their output phase
+==================  =====  ====================================================
+
+The gather engine sends a row for memory M of head-set n only after it has
+counted n - 1 releases of M (none for n = 0 and 1). The sequencer marks each
+row present in a 32-bit vector per memory half, and accepts a row in any
+cycle in which that memory's port is free.
+
+Sequencer to the scatter engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ====================================================
+signal              width  meaning
+==================  =====  ====================================================
+out_valid/ready     1      one requantized row, 32 rows per head-set, in order
+out_token           5      token position i
+out_data            256    byte l of the row at bits 8l + 7 to 8l
+==================  =====  ====================================================
+
+The scatter engine keeps the indices and masks of the sets in flight, drops
+the rows of padded tokens, and forms the addresses. It raises ``tile_done``
+for one cycle when the last row of the last head-set has been written, or when
+an empty end marker has passed the gather engine and nothing is queued.
+
+Registers to the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register file drives the configuration fields as plain outputs (``edge``,
+``shift``, ``order``, ``grid_x``, ``grid_y``, ``heads``, ``q_base``, ``k_base``,
+``v_base``, ``in_stride``, ``out_base``, ``out_stride``, ``sm_shift``,
+``rq_mult``, ``rq_shift``), which do not change while ``BUSY`` is 1, and a
+one-cycle ``start``. The window unit returns ``kept_count``, ``drop_count`` and
+a ``drop`` pulse, and the scatter engine ``tile_done``.
