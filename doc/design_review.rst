@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone by working concrete
+cases through it. Each row below is a case that broke the first plan, how the
+plan was fixed, and what in this repository covers it. Testbench runs are
+named by their ``+test=`` argument, and layout runs by their record in
+``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Hold and clear came from the operand stage but acted on the previous
+       product, so at a key bank reload the last product of a row was dropped
+       and after a gather stall a bubble's product was added.
+     - high
+     - Valid and clear travel beside the product, replicated per four lanes,
+       and act at the accumulate stage.
+     - testbench ``stalls`` (random operand stalls inside rows, bit-exact)
+   * - R2
+     - A one-voxel window loaded 31 stale or unwritten key rows, softmax spread
+       weight over them, and after reset 0 x X turned the row unknown. The
+       window table was never cleared.
+     - high
+     - Gather writes zero rows for padded tokens, softmax leaves masked keys
+       out, and an occupancy vector replaces clearing the table.
+     - testbench ``workload`` and ``back_to_back``
+   * - R3
+     - Value rows could be written only in score phases and key banks loaded
+       only in output phases, so a late response deadlocked a phase, and 300
+       cycles of latency missed the throughput budget.
+     - high
+     - Value rows are written in any cycle the value memory is not read, held
+       cycles included; keys load whenever no score phase uses them; requests
+       go out by deadline across head-sets; a landing buffer takes responses
+       whose memory is busy.
+     - testbench ``workload`` (figure) and ``latency300`` (bit-exact with
+       random back-pressure); watchdog in every run
+   * - R4
+     - ASAP7's scan flip-flops have no reset pin, so asynchronously reset
+       registers would leave the chains, and an asynchronous assertion could
+       change a west output inside the neighbour's input window.
+     - high
+     - Resets act through D, clocks run during reset, only the reset
+       synchronizers stay out of scan, and test mode bypasses them.
+     - scan shift simulation through every chain; testbench ``reset_phase``
+   * - R5
+     - A core reset with 16 reads outstanding cleared the count, so stale
+       responses became the next tile's data, the producer's remaining voxels
+       became a new tile, and a reset feature-bus stage lost beats.
+     - high
+     - The owed count, the open-tile flag and the register acknowledge are
+       port state kept across a core reset; owed responses and the rest of the
+       aborted tile are discarded; the bus stage has no reset.
+     - testbench ``core_reset``; the feature-bus check in every run
+   * - R6
+     - A core reset 2 ns after the acknowledge level was sampled cleared the
+       read data, so ``cfg_ack`` rose with data 0.
+     - medium
+     - The acknowledge level and its read data are port state, and a request
+       is served only after the core reset has ended.
+     - testbench ``core_reset`` and ``cfg_reset``
+   * - R7
+     - ``irq_done`` followed the last scatter write, so a tile whose voxels
+       were all dropped never completed.
+     - medium
+     - ``irq_done`` rises when the walk has ended and no scatter write is
+       queued or outstanding; ``vox_last`` counts on dropped beats; an empty
+       tile is defined.
+     - testbench ``edge_tiles``
+   * - R8
+     - The feature-bus budget covered the input leg only and left out
+       clock-to-output and port register skew.
+     - medium
+     - Port budgets count from the mean clock arrival, each leg is budgeted
+       alone, and the register band sits below the macros.
+     - timing reports of both legs at SS and FF; sign-off ``clocks``
+   * - R9
+     - Macros faced each other's backs, and 512 to 521 nets crossed single
+       macros on M6.
+     - medium
+     - Two columns facing the logic they serve, and SRAM supply taken where
+       M9 crosses the stripes.
+     - floorplan check (macro orientation, pin sides); global-route
+       congestion in ``runs/``
+   * - R10
+     - Hold repair at FF into 1,774 SRAM input pins and 853 port bits was not
+       in the cell budget, and the platform bars the HB hold cells.
+     - medium
+     - The budget includes about 5,000 hold cells, and the flow allows the HB
+       cells.
+     - hold cell count in ``runs/``; sign-off ``slack`` at FF
+   * - R11
+     - The listed west signals add up to 582, not 583.
+     - low
+     - Corrected.
+     - pin count in the floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With asynchronously asserted reset synchronizers, reset fell at an
+       arbitrary time in the cycle and reached the port-state logic at
+       different times, so the owed count could update in some bits only.
+     - high
+     - Each reset pin is sampled by a plain two-stage synchronizer, so
+       assertion and release are both synchronous.
+     - testbench ``reset_phase``; sign-off ``crossings``
+   * - S2
+     - After a core reset, register requests waited for the aborted tile's
+       voxels to drain, while software waited for its register write before
+       starting the source, so both sides hung.
+     - high
+     - Register requests are served at once after a core reset; the open-tile
+       flag follows accepted beats, not the start bit.
+     - testbench ``core_reset`` (register access in the first cycle after
+       reset)
+   * - S3
+     - A core reset withdrew a gather request or scatter write that was
+       already offered, breaking valid/ready, and a read the memory performed
+       anyway shifted every later response.
+     - high
+     - Both channels' output registers are port state and stay offered until
+       taken; a request taken during reset counts as owed.
+     - testbench ``core_reset`` with a stalling memory
+   * - S4
+     - A ``clk_cfg`` reset during a register access either repeated the write
+       or left the requester waiting for ``cfg_ack``.
+     - medium
+     - The handshake state is kept through a ``clk_cfg`` reset with
+       ``cfg_ack`` held low, and the access is acknowledged once afterwards.
+     - testbench ``cfg_reset``
