@@ -1,0 +1,116 @@
+# grus_swa: synthesis, layout and checks. The tools of each step are named in tools/tools.mk.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+LANES ?= 32
+THREADS ?= 8
+SYNTH_EFFORT ?= medium
+SLVT_PRICE ?= 0.04
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := build/flow
+SDC_FUNC ?= constraints/grus_swa_func.sdc
+RTL := $(sort $(wildcard rtl/*.sv))
+
+space := $(subst ,, )
+comma := ,
+
+include tools/tools.mk
+
+export FLOW_HOME FLOW_DIR SDC_FUNC LANES THREADS
+
+.PHONY: all synth floorplan place cts route gds ci-flow check equiv early picture clean FORCE
+all: gds
+
+# Content stamps
+# A stage is redone when the hash of its inputs changes. The stamp is
+# rewritten only then, so make's dates follow the content. Each stamp also
+# depends on the file made before it, so that this is up to date when hashed.
+$(FLOW_DIR)/stamps/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(HASH_VALUES)"; sha256sum $(HASH_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Runs one step with its log and time. $(1) name, then the command.
+define logged
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "$(1): started"
+	@start=$$SECONDS; \
+	if $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then \
+	  echo "$(1): $$((SECONDS - start)) s" | tee -a $(FLOW_DIR)/logs/times.txt; \
+	else \
+	  tail -40 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# Synthesis
+$(FLOW_DIR)/stamps/synth.hash: HASH_INPUTS = $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC)
+$(FLOW_DIR)/stamps/synth.hash: HASH_VALUES = LANES=$(LANES) $(SYNTH_EFFORT) $(SLVT_PRICE) $(TOOL_VERSIONS)
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth.hash
+	rm -rf $(FLOW_DIR)/synth_stages
+	$(call logged,synth,env SYNTH_NETLIST=$@ SYNTH_STAGES=$(FLOW_DIR)/synth_stages \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) RTL_FILES="$(RTL)" $(SYNTH_RUN))
+	@grep "FLOW-040" $(FLOW_DIR)/logs/synth.log
+
+synth: $(FLOW_DIR)/synth.v
+
+# Layout stages, each from the database of the one before
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl $(SDC_FUNC)
+
+# $(1) database made, $(2) stage script, $(3) input file
+define stage
+$(FLOW_DIR)/stamps/$(1).hash: $(3)
+$(FLOW_DIR)/stamps/$(1).hash: HASH_INPUTS = flow/$(2).tcl $(FLOW_COMMON) $(3)
+$(FLOW_DIR)/stamps/$(1).hash: HASH_VALUES = THREADS=$(THREADS) $(TOOL_VERSIONS)
+$(FLOW_DIR)/$(1).odb: $(3) $(FLOW_DIR)/stamps/$(1).hash
+	$$(call logged,$(1),env NETLIST=$(FLOW_DIR)/synth.v $$(PNR_RUN) flow/$(2).tcl)
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(FLOW_DIR)/synth.v))
+$(eval $(call stage,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb))
+$(eval $(call stage,4_power,power,$(FLOW_DIR)/3_pins.odb))
+$(eval $(call stage,5_scan_swap,scan_swap,$(FLOW_DIR)/4_power.odb))
+$(eval $(call stage,6_place_global,place_global,$(FLOW_DIR)/5_scan_swap.odb))
+$(eval $(call stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_place_global.odb))
+$(eval $(call stage,8_place_detail,place_detail,$(FLOW_DIR)/7_scan_stitch.odb))
+
+floorplan: $(FLOW_DIR)/4_power.odb
+place: $(FLOW_DIR)/8_place_detail.odb
+
+# Picture of the placed design
+$(FLOW_DIR)/8_place_detail.png: $(FLOW_DIR)/8_place_detail.odb flow/picture.tcl
+	$(call logged,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/8_place_detail.def \
+	  PICTURE_PNG=$@ PICTURE_SCALE=0.1 openroad -no_init -exit flow/picture.tcl)
+
+picture: $(FLOW_DIR)/8_place_detail.png
+
+# Floorplan and scan targets, on the floorplan and the placed design
+check: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/8_place_detail.odb
+	env CHECK_MODE=floorplan CHECK_DB=$(FLOW_DIR)/1_floorplan.odb $(PNR_RUN) scripts/check_floorplan.tcl | grep "^check:"
+	env CHECK_MODE=placed CHECK_DB=$(FLOW_DIR)/8_place_detail.odb $(PNR_RUN) scripts/check_floorplan.tcl | grep "^check:"
+
+# Placed netlist for equivalence, without the scan outputs
+$(FLOW_DIR)/8_place_detail.equiv.v: $(FLOW_DIR)/8_place_detail.odb flow/equiv_netlist.tcl
+	$(call logged,equiv_netlist,env EQUIV_DB=$(FLOW_DIR)/8_place_detail.odb EQUIV_OUT=$@ $(PNR_RUN) flow/equiv_netlist.tcl)
+
+equiv: EQUIV_NETLIST = $(FLOW_DIR)/8_place_detail.equiv.v
+equiv: $(FLOW_DIR)/8_place_detail.equiv.v
+	$(equiv_run)
+
+# Constraints and taps of the placed design
+early: $(FLOW_DIR)/8_place_detail.odb
+	signoff run signoff/grus_swa.toml --early $(FLOW_DIR)/8_place_detail.def
+
+# CI: synthesis to placement, the placed design's checks in both modes,
+# floorplan and scan targets, equivalence
+ci-flow: $(FLOW_DIR)/8_place_detail.odb
+	$(call logged,ci_func,env CI_DB=$(FLOW_DIR)/8_place_detail.odb CI_SDC=constraints/grus_swa_func.sdc $(PNR_RUN) flow/ci_checks.tcl)
+	@grep "^ci:" $(FLOW_DIR)/logs/ci_func.log
+	$(call logged,ci_shift,env CI_DB=$(FLOW_DIR)/8_place_detail.odb CI_SDC=constraints/grus_swa_shift.sdc $(PNR_RUN) flow/ci_checks.tcl)
+	@grep "^ci:" $(FLOW_DIR)/logs/ci_shift.log
+	$(MAKE) check equiv
+
+clean:
+	rm -rf $(FLOW_DIR)

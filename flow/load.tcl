@@ -1,0 +1,104 @@
+# Common start of every stage
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc corner_libraries {corner} {
+  global lib_dir vt_names macro_masters
+  set files {}
+  foreach {vt name} $vt_names {
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${name}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${name}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${name}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
+  }
+
+  # The memories have a typical view only, used at every corner.
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+# Timing views. The slow corner comes first, so
+# that it is the corner of every command that names none.
+proc read_views {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+    foreach corner $corners {
+      foreach lib [corner_libraries $corner] {
+        read_liberty -corner [string tolower $corner] $lib
+      }
+    }
+  } else {
+    foreach lib [corner_libraries [lindex $corners 0]] {
+      read_liberty $lib
+    }
+  }
+}
+
+# The functional SDC with the scan ports timed as in shift mode, so that
+# shift paths get hold repair too.
+proc read_constraints {} {
+  global platform dont_use hold_cells
+  set ::scan_free 1
+  read_sdc $::env(SDC_FUNC)
+  source $platform/setRC.tcl
+
+  # The platform leaves M8 and M9 without resistance.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # Clock wires are estimated on M5, where the tree is routed, not at the
+  # platform's 51 ohm/um.
+  set_wire_rc -clock -layer M5
+
+  set_dont_use $dont_use
+  unset_dont_use $hold_cells
+}
+
+proc open_stage {db corners} {
+  global build_dir
+  read_views $corners
+  read_db $build_dir/$db
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Left edges of the M9 straps, in microns, as the power grid lays them: VDD
+# and VSS alternate at half the pitch, starting one pitch quarter into the
+# core.
+proc strap_columns {} {
+  global strap_width strap_pitch
+  set core [[ord::get_db_block] getCoreArea]
+  set lx [microns [$core xMin]]
+  set ux [microns [$core xMax]]
+  set columns {}
+  for {set x [expr {$lx + $strap_pitch / 4.0}]} {$x + $strap_width < $ux} {set x [expr {$x + $strap_pitch / 2.0}]} {
+    lappend columns $x
+  }
+  return $columns
+}
