@@ -71,10 +71,13 @@ Voxel stream
 ------------
 
 ``vox_ready`` is low before ``CTRL.START``, during a ``clk_core`` reset, and for
-up to three cycles after each accepted beat while the voxel is inserted. Beats
-after ``vox_last`` wait for the next start. After a ``clk_core`` reset that
-aborted an open tile, ``vox_ready`` is high and beats are discarded up to and
-including ``vox_last``.
+exactly three cycles after each accepted beat while the voxel is inserted, so
+the stream runs at one beat every four cycles at most. Beats after
+``vox_last`` wait for the next start. After a ``clk_core`` reset that aborted
+an open tile, ``vox_ready`` is high and beats are discarded up to and
+including ``vox_last``, even when ``CTRL.START`` has been written in the
+meantime. Discarded beats take no voxel index and are not counted in
+``DROPPED``.
 
 Register port
 -------------
@@ -84,7 +87,11 @@ raises ``cfg_req`` with ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` stable,
 the block raises ``cfg_ack`` with ``cfg_rdata`` valid (zero for a write), the
 requester drops ``cfg_req``, and the block drops ``cfg_ack``. The request must
 stay stable until ``cfg_ack`` rises, and the next request may start once
-``cfg_ack`` has fallen. An access takes about ten ``clk_cfg`` cycles.
+``cfg_ack`` has fallen. An access takes about eleven ``clk_cfg`` cycles from the
+rise of ``cfg_req`` to the fall of ``cfg_ack``.
+
+``cfg_ack`` rises only while ``cfg_req`` is high. ``cfg_rdata`` changes only
+as ``cfg_ack`` rises, and a ``clk_cfg`` reset sets it to zero.
 
 Registers
 ---------
@@ -92,7 +99,8 @@ Registers
 Addresses are byte addresses. Reads of unlisted addresses return 0 and writes
 to them are ignored. A write to a configuration register (``WINDOW`` to
 ``REQUANT``) while ``STATUS.BUSY`` is 1 is ignored and sets ``STATUS.WERR``.
-Fields are clamped when they are written, so a read returns the value in use.
+Writes to the read-only registers have no effect and set no error. Fields are
+clamped when they are written, so a read returns the value in use.
 
 =======  ============  ====  ===========  ==================================================
 address  name          type  reset        fields
@@ -165,6 +173,16 @@ both resets asserted        everything cleared, port state included (power-on)
                             responses and the rest of an open tile's voxels are
                             discarded, and register requests are served at once
 ``rst_cfg_n`` alone         ``cfg_ack`` held low while asserted; an open access is
-                            completed once afterwards; the tile runs on
+                            executed once and acknowledged afterwards if ``cfg_req``
+                            is still high; a new request waits for the end of the
+                            reset; the tile runs on
 feature bus                 passes through unchanged in every reset state
 ==========================  ============================================================
+
+Each domain decodes a power-on from its own synchronized copies of both pins.
+Whenever both pins are asserted together, they must stay so for at least three
+``clk_cfg`` cycles (15 ns), so that both domains see the power-on. A reset of
+one domain alone must last at least three cycles of that domain's clock. A
+reset takes effect two to three cycles after its pin is asserted and ends two
+to three cycles after it is released. In test mode (``test_mode`` = 1) the
+pins act at once.
