@@ -190,30 +190,74 @@ probability   fakeram7_64x256   1      row 32 x (n mod 2) + i: P[i][j] at bits 8
 Window unit
 ~~~~~~~~~~~
 
-The window unit computes the window id in a short pipeline and inserts each
-kept voxel into its window's list in at most four cycles, so ``vox_ready`` is
-low for up to three cycles after each beat. Each list is circular: the tail's
-link points at the head. For voxel v in window w:
+The window unit takes at most one beat every four cycles. After each accepted
+beat ``vox_ready`` is low for exactly three cycles, whether the beat is kept,
+dropped or carries no voxel. This lets the unit run as a fixed pipeline in
+which no stage ever waits. Cycle 1 is the cycle after the beat is accepted,
+when the beat sits in its register:
+
+=====  ======================================================================
+cycle  work
+=====  ======================================================================
+1      compare x and y with the start of every column, ``k E - s`` for
+       k = 1 to 16, in place of a divider
+2      column and row from the comparisons, grid and index checks
+3      window number, ``major x count + minor`` for the window order, and
+       the kept and dropped counts
+4      read the table, look up the occupancy bit, write back the row buffer
+       when the voxel starts a new index row
+5      register count and tail
+6      write the table, and link the voxel in (in the row buffer, or by
+       reading the tail's index row)
+7      write the tail's index row back
+=====  ======================================================================
+
+Each list is circular, so the tail's link points at the head. For voxel v in
+window w:
 
 * window not yet occupied in this tile: table[w] = (count 1, tail v),
   link[v] = v, occupancy bit w set;
 * otherwise, with table[w] = (c, t): link[v] = link[t], link[t] = v,
   table[w] = (c + 1, v).
 
-A 256-bit occupancy vector in registers marks the windows touched in this tile,
-so the table is never cleared and the walk skips empty windows. Consecutive
-voxels fill the same index row, so the row being filled is held in a row
-buffer and written when it is complete or when an older row must be read.
+A 256-bit occupancy vector in registers marks the windows touched in this
+tile, so the table is never cleared and the walk skips empty windows.
+Consecutive kept voxels fill the same index row, and the row of the latest
+kept voxel is held in a row buffer of four links. A kept voxel in a new row
+first writes the buffer back to its memory row. When the tail lies in the
+buffer, both links change there. Otherwise the tail's row is read in cycle 6
+and written back with the new link in cycle 7, which is the read-modify-write
+that the macros need. The links of dropped voxels are never read, so stale
+fields in the buffer do no harm and it needs no clearing.
+
+In the cycle after the beat with ``vox_last`` has left cycle 7, the row buffer
+is written back once more and the walk starts.
 
 Pad unit
 ~~~~~~~~
 
-After ``vox_last``, the pad unit walks the occupied windows in ascending id.
-For each it reads the table, starts at the head (the tail's link) and follows
-the links, collecting up to 32 indices into a set with its mask. A set
-descriptor goes to the gather engine and the next one is built meanwhile. The
-last set of the tile is marked, and a tile with no kept voxel sends one end
-marker without tokens.
+After the last insertion, the pad unit walks the occupied windows in
+ascending id. It finds the lowest occupancy bit in two registered steps (the
+lowest bit in each group of 16, then the lowest group) and clears the bit as
+it takes the window, so the walk leaves the vector empty for the next tile.
+For each window it reads the table, reads the tail's link to find the head,
+and follows the links at one a cycle. The next row address comes straight
+from the read data through a field select. A window costs three cycles plus
+one a token.
+
+Up to 32 indices collect in a build register. A set that is full, or ends its
+window, moves to the output register when that is free. So one set is built
+while the previous one waits for the gather engine, and the walk stalls only
+when both are full. The last set of a window is the last of the tile when no
+occupancy bit is left. A tile with no kept voxel sends one descriptor with
+``set_empty`` and ``set_last`` set and a zero mask.
+
+For a window of 32 voxels, the set is offered 38 cycles after the last
+voxel's insertion.
+
+The walk and the insertion share the three memories. They never meet in
+time, because the next tile starts only after ``tile_done``. A core reset
+stops the walk and clears the occupancy vector.
 
 Gather engine
 ~~~~~~~~~~~~~
@@ -308,11 +352,26 @@ still in use.
 Register port and done
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The register port front end runs on ``clk_cfg``. It passes a request to
-``clk_core`` as a level through a two-stage synchronizer, and the core
-returns completion the same way. ``irq_done`` rises when the window walk has
-ended and no scatter write is queued or outstanding, so a tile whose voxels were
-all dropped still completes.
+The register port front end runs on ``clk_cfg``. When it is idle (its request
+level low, and the core's acknowledge level seen low) and sees ``cfg_req``
+high outside a ``clk_cfg`` reset, it captures ``cfg_write``, ``cfg_addr[11:2]``
+and ``cfg_wdata`` and raises its request level. The level crosses to
+``clk_core`` through a two-stage synchronizer. The captured fields cross as
+held values, because they change only while the level is low and the core
+reads them only while it is high.
+
+The core serves the access in the first cycle in which it sees the level
+high, its own acknowledge level is low and ``clk_core`` is out of reset. It
+then raises its acknowledge level and holds the read data, which is zero for
+a write. The acknowledge crosses back through a synchronizer, and the front
+end captures the read data and raises ``cfg_ack`` if ``cfg_req`` is still
+high. When ``cfg_req`` falls, the request level falls, then the core's
+acknowledge level, and then ``cfg_ack``.
+
+A write of ``CTRL.START`` that is served sets ``BUSY`` at once and sends the
+units a one-cycle ``start`` in the next cycle. ``irq_done`` rises when the
+window walk has ended and no scatter write is queued or outstanding, so a tile
+whose voxels were all dropped still completes.
 
 Throughput budget
 ~~~~~~~~~~~~~~~~~
@@ -347,9 +406,12 @@ on ``clk_cfg``. The two are asynchronous.
 
 Each reset pin is sampled by plain two-stage synchronizers, without
 asynchronous clear, into each clock domain, so that both assertion and
-release are synchronous. Resets act through the flip-flops' D inputs, because
-ASAP7's scan flip-flops have no reset pin, and the clocks must run during
-reset. In test mode each reset pin bypasses its synchronizer.
+release are synchronous. Each domain decodes its own power-on (both pins seen
+asserted). The ``clk_core`` domain gets ``rst`` (``rst_core_n`` asserted) and
+``rst_por``, and the ``clk_cfg`` domain gets ``cfg_rst`` (``rst_cfg_n``
+asserted) and ``cfg_rst_por``. Resets act through the flip-flops' D inputs,
+because ASAP7's scan flip-flops have no reset pin, and the clocks must run
+during reset. In test mode each reset pin bypasses its synchronizer.
 
 A small port state is kept across a reset of one clock alone, and cleared only
 when both resets are asserted together (power-on):
@@ -370,12 +432,17 @@ its reset value. While it is asserted, no ``clk_core`` port accepts a transfer
 (``vox_ready`` and ``gth_rsp_ready`` are low, and no register request is
 served). After it, the block serves register requests at once, discards the
 owed responses of the aborted tile as they arrive, and discards voxel beats up
-to and including ``vox_last`` while the open-tile flag is set.
+to and including ``vox_last`` while the open-tile flag is set. Discarded beats
+take no voxel index and are not counted. A ``CTRL.START`` written meanwhile
+opens the new tile, and its first beat is the one after the discarded
+``vox_last``.
 
 A reset of ``clk_cfg`` alone holds ``cfg_ack`` low while it is asserted and
-changes nothing else. A request that is still high afterwards is acknowledged
-without being executed again if the core has already served it. The tile runs
-on.
+changes nothing else. An access already captured is served once by the core.
+A request that is still high afterwards is acknowledged without being executed
+again, and one that was dropped during the reset completes without an
+acknowledge. A new request is not captured until the reset has ended. The
+tile runs on.
 
 The feature-bus stage has no reset and an ungated clock, so the bus passes
 through in every reset state.
@@ -423,10 +490,12 @@ Window and pad units to the gather engine
 signal              width  meaning
 ==================  =====  ====================================================
 set_valid/ready     1
-set_index           352    voxel index of token t at bits 11t + 10 to 11t
+set_index           352    voxel index of token t at bits 11t + 10 to 11t;
+                           positions k to 31 are undefined
 set_mask            32     bit t set for a real token; real tokens are 0 to k-1
 set_last            1      last set of the tile
-set_empty           1      end marker of a tile with no kept voxel; no tokens
+set_empty           1      end marker of a tile with no kept voxel; no tokens,
+                           and ``set_last`` is set with it
 ==================  =====  ====================================================
 
 Gather engine to the sequencer
@@ -474,9 +543,11 @@ an empty end marker has passed the gather engine and nothing is queued.
 Registers to the units
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The register file drives the configuration fields as plain outputs (``edge``,
-``shift``, ``order``, ``grid_x``, ``grid_y``, ``heads``, ``q_base``, ``k_base``,
-``v_base``, ``in_stride``, ``out_base``, ``out_stride``, ``sm_shift``,
-``rq_mult``, ``rq_shift``), which do not change while ``BUSY`` is 1, and a
-one-cycle ``start``. The window unit returns ``kept_count``, ``drop_count`` and
-a ``drop`` pulse, and the scatter engine ``tile_done``.
+The register file drives the configuration fields as plain outputs
+(``window_edge``, ``shift``, ``order``, ``grid_x``, ``grid_y``, ``heads``,
+``q_base``, ``k_base``, ``v_base``, ``in_stride``, ``out_base``,
+``out_stride``, ``sm_shift``, ``rq_mult``, ``rq_shift``), which do not change
+while ``BUSY`` is 1, and a one-cycle ``start``. Fields hold the clamped
+register values, and the bases and strides are 32 bits wide with bits 4:0
+zero. The window unit returns ``kept_count``, ``drop_count`` and a ``drop``
+pulse, and the scatter engine ``tile_done``.
