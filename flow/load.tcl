@@ -55,7 +55,15 @@ proc read_constraints {} {
   set_wire_rc -clock -layer M5
 
   set_dont_use $dont_use
+  set_dont_use $hold_cells
+}
+
+# The HB delay cells serve hold repair alone, so they are freed only around it.
+proc repair_hold {args} {
+  global hold_cells
   unset_dont_use $hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $hold_cells
 }
 
 proc open_stage {db corners} {

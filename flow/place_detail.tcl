@@ -9,7 +9,7 @@ estimate_parasitics -placement
 
 # Every port that switches gets a buffer of its own, the scan ports too now
 # that the chains reach them.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Slew, load and fanout, which also builds the buffer tree of scan_en
 repair_design

@@ -5,9 +5,6 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 5_scan_swap.odb SS
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Every port that switches gets a buffer of its own.
-buffer_ports -inputs -outputs
-
 global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement

@@ -18,10 +18,11 @@ foreach macro $macro_masters {
   lappend cell_lefs $platform/lef/$macro.lef
 }
 
-# The x1p and xp cells crowd M1 pins. The HB cells are freed for hold repair
-# at the fast corner, which the platform bars with the rest of the xp cells.
+# The x1p and xp cells crowd M1 pins. The HB delay cells are among them, and
+# are freed for hold repair at the fast corner only.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL*}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Floorplan
 set utilization 0.53

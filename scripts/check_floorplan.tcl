@@ -90,8 +90,9 @@ if {$mode eq "floorplan"} {
   }
   verdict [expr {$intruders == 0}] "no cell inside a macro halo of $macro_halo um $example"
 
-  # Macro orientation: the pin edge faces the cells that the macro's signal
-  # pins connect to
+  # Macro orientation: the pin edge faces the cells that the macro's data
+  # and address pins connect to. Clock and other wide nets say nothing of
+  # that and are left out.
   foreach macro $macros {
     lassign [box_um [$macro getBBox]] lx ly ux uy
     set pin_edge [expr {[$macro getOrient] in {MY R180} ? "east" : "west"}]
@@ -99,7 +100,7 @@ if {$mode eq "floorplan"} {
     set count 0
     foreach iterm [$macro getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
         continue
       }
       foreach other [$net getITerms] {
