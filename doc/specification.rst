@@ -294,60 +294,124 @@ broadcast, so each lane accumulates one score over 32 cycles and the 32 lanes
 finish one score row together. In the output phase, lane l is output dimension
 l, the value memory is read one row a cycle and the probability byte is
 broadcast. Each product is 32 x 32 x 32 multiply-accumulates, so a head-set
-takes 65,536 / LANES cycles of array time. With 16 lanes, each lane takes two
-keys or two dimensions in turn.
+takes 65,536 / LANES cycles of array time. With 16 lanes every row takes two
+passes of 32 cycles, and in pass p lane l serves key or dimension 16p + l.
 
 The array alternates the score phase of head-set n with the output phase of
 head-set n - 1::
 
    S0 S1 O0 S2 O1 S3 O2 ... S(N-1) O(N-2) O(N-1)
 
-A key bank loads, through its own clock gate, whenever no score phase uses it.
-A value row is written in any cycle in which the array does not read the value
-memory, held cycles included, so that a late response cannot deadlock a
-phase.
+After S(n) the array runs S(n + 1) only when n is the first head-set of the
+tile, and O(n - 1) otherwise. After O(n) it runs S(n + 2), or O(n + 1) when
+n + 1 was the last head-set. A phase starts in the cycle after the previous
+one ends, except S1, which waits for the key banks to be reloaded (about 36
+cycles once per tile).
+
+The key banks belong to one head-set at a time. Once the last score element of
+S(n) has left the operand stage, the sequencer loads the banks of n + 1, one
+key row a cycle, taking the lowest present row that is not loaded yet. Each
+bank has its own clock gate, enabled in the cycle in which the key memory
+delivers its row.
+
+The sequencer issues one element a cycle: row i, pass, and the index d or j.
+For the first element of a row it reads the query (or probability) row, which
+enters the broadcast row register a cycle later. A value row is read one
+cycle after its element issues, and the lanes take their operands one cycle
+after that. An element is held, and the cycle is lost, when:
+
+* it is the first element of a score row and the query row is not present;
+* it is an output element whose value row j is not present;
+* it is the first element of an output row and the probability row is not
+  present;
+* it is the last element of an output pass and the requantizer's result
+  register would still be in use when the row is copied (see below).
 
 Each lane is a three-stage pipeline:
 
 ===========  =============================================================
 stage        contents
 ===========  =============================================================
-operand      lane byte (key bank byte d, or value row byte l), broadcast
-             byte, valid and clear, in registers replicated once per group
-             of four lanes
-multiply     9 x 8 signed multiplier (the broadcast byte is sign- or
-             zero-extended), product register, and valid and clear again,
-             replicated per group of four lanes
+operand      lane byte (key bank byte d, or value row byte l), and the
+             broadcast byte (sign- or zero-extended to 9 bits) recoded into
+             five radix-4 digits, with valid and clear, in registers
+             replicated once per group of four lanes
+multiply     9 x 8 signed product as a sum of six rows (one per digit and
+             one of the negation bits), product register, and valid and
+             clear again, replicated per group of four lanes
 accumulate   acc <= clear ? product : hold ? acc : acc + product,
              24 bits, with hold = not valid from the multiply stage
 ===========  =============================================================
 
 Only the accumulate stage is a loop, and it is one cycle with no exception.
-The sequencer clears the operand valid bit when the next query, key, value or
-probability row is not yet present, or when the output queue is full. Valid
-and clear travel with the product, so the hold and the clear act on the product
-that they belong to, in the cycle in which they reach the accumulators. A
-finished row is copied into a result register in the cycle after its last
-product, while the next row accumulates.
+Valid and clear travel with the product, so the hold and the clear act on the
+product that they belong to, in the cycle in which they reach the
+accumulators. Clear marks the first element of every pass. A finished pass is
+copied into a result register in the cycle after its last product, six cycles
+after its last element issued, while the next pass accumulates.
+A score pass is copied as sat16(acc) and written to the score memories in the
+next cycle: with 32 lanes to both, with 16 lanes pass 0 to S0 and pass 1 to
+S1.
+
+Every memory port does one access a cycle. The array's reads of the query,
+key and value memories come first, and a row from the gather engine is
+written in any other cycle, held cycles included. The array's score writes
+come before softmax's score reads, and the array's probability reads before
+softmax's probability writes.
 
 Softmax unit
 ~~~~~~~~~~~~
 
-Softmax of head-set n starts when its score phase has ended and the
-probability half of head-set n - 2 has been read by its output phase. It must
-finish a head-set in 1,024 cycles, so that the final output phase follows the
-one before it without a gap. It reads one score row from both score memories
-at once, finds the masked row maximum, looks up the exponents, sums them, forms
-the reciprocal with a serial divider, and writes the probability row.
+Softmax of head-set n starts when all score rows of n have been written. By
+then the output phase of n - 2, which precedes S(n) in the array order, has
+read every probability row of its half. Rows go through a pipeline of four
+stages, each 20 cycles long (a period) and working on two elements a cycle.
+In period p:
+
+=========================  ===================================================
+row                        work
+=========================  ===================================================
+p                          read from both score memories at once (cycles 16
+                           to 18) into one of two score buffers
+p - 1                      maximum over the valid keys
+p - 2                      a and e of every key, and their sum; the codes
+                           (a, or zero for a masked key or a >= 256) wait in
+                           one of three buffers
+p - 3                      r = floor(2^31 / sum) in 17 steps of a restoring
+                           divider, which starts from the remainder 2^14 that
+                           the leading quotient bits leave, because
+                           sum >= 2^15
+p - 4                      P of every key from its code and r, and the write
+                           of the probability row (cycles 18 to 2)
+=========================  ===================================================
+
+A head-set takes 36 periods, about 720 cycles, well inside the 1,024 cycles
+that the last output phase allows. The array writes scores and reads
+probabilities at most once in 32 cycles, so softmax's read and write are
+granted within their windows. Probability row i is marked present when it is
+written, and the output phase needs no more than that, so O(n) may start
+before softmax of n has finished.
 
 Requantizer and scatter engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the end of each output row the 32 accumulators are copied into a result
-register, which the requantizer converts one element a cycle. The finished
-256-bit row enters a two-entry output queue, and the scatter engine writes
-each valid token's row. The output phase holds when the result register is
-still in use.
+At the end of each output pass the accumulators are copied into the
+requantizer's result register. The requantizer converts one element a cycle
+in five stages: it selects the element, multiplies it by the four nibbles of
+``RQ_MULT``, adds the four products into y, shifts y by ``RQ_SHIFT`` with the
+guard and sticky bits, and rounds half to even and saturates into an assembly
+row. A complete row moves into the output register, which offers it on
+``out_*``, and the scatter engine takes it into its two-entry output queue
+and writes each valid token's row.
+
+A row starts only when its assembly row is sure to be free in time: the
+assembly row is empty, or the output register is empty or taken in that
+cycle. A started row therefore never stalls, and the sequencer can tell when
+the result register frees up. It issues the last element of an output pass
+only if the result register is free or has at most seven elements left to
+convert, so the copy six cycles later never overwrites an element that is
+still needed. When the scatter engine stops taking rows, the output register,
+the assembly row and the result register fill, and the output phase holds.
 
 Register port and done
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -471,6 +535,8 @@ swa_window          voxel intake, window id, list insertion
 swa_pad             window walk and set descriptors
 swa_gather          gather requests, tags, landing buffer, zero rows, owed count
 swa_scatter         output queue, addresses, scatter writes, tile end
+swa_engine          sequencer, lane array, softmax, requantizer and the Q, K,
+                    V, S0, S1 and P memories
 swa_sequencer       phase control, memory ports of Q, K, V, S and P, holds
 swa_lane_array      LANES lanes with their key banks and clock gates
 swa_lane            one lane: operand, multiply, accumulate
@@ -513,16 +579,28 @@ row_mem             2      0 query, 1 key, 2 value
 row_slot            1      n mod 2 of the head-set
 row_token           5      token position t
 row_data            256    the vector, or zero for a padded token
-rel_q, rel_k,       1      one-cycle pulse each time the sequencer frees a half
-rel_v                      of that memory: queries after their score phase,
-                           keys once loaded into the key banks, values after
-                           their output phase
+rel_q               1      one-cycle pulse in the cycle after the score phase
+                           has read its last query row
+rel_k               1      one-cycle pulse in the cycle in which the last of
+                           the 32 key rows is read for the key banks
+rel_v               1      one-cycle pulse in the cycle after the output phase
+                           has read its last value row
 ==================  =====  ====================================================
 
-The gather engine sends a row for memory M of head-set n only after it has
-counted n - 1 releases of M (none for n = 0 and 1). The sequencer marks each
-row present in a 32-bit vector per memory half, and accepts a row in any
-cycle in which that memory's port is free.
+Head-sets are numbered from 0 in every tile, so the first head-set of a tile
+uses slot 0, and all halves are free when a tile starts. The gather engine
+sends a row for memory M of head-set n only after it has counted n - 1
+releases of M in this tile (none for n = 0 and 1). The sequencer marks each
+row present in a 32-bit vector per memory half, clears the vector of a half
+when it releases the half, and accepts a row in any cycle in which that
+memory's port is not read, so ``row_ready`` depends on ``row_mem`` but not
+on ``row_valid``. It holds up to four descriptors, each until the output phase
+of its head-set ends, and ``hs_ready`` is low while four are held.
+
+The engine (``swa_engine``) has these signals, the output rows below,
+``clk``, ``rst`` and ``scan_en`` (the clock gates' test enable), and the
+configuration fields ``sm_shift``, ``rq_mult`` and ``rq_shift``, which must
+stay stable while a tile runs.
 
 Sequencer to the scatter engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -262,6 +262,15 @@ module engine_tb;
   always @(posedge clk)
     room_holds += int'(dut.u_sequencer.active && !dut.u_sequencer.phase_score && dut.u_sequencer.pass_end && !dut.u_sequencer.requant_room);
 
+  // softmax duration of one head-set
+  longint softmax_start;
+  always @(posedge clk) begin
+    if (dut.u_softmax.job_valid && dut.u_softmax.job_ready)
+      softmax_start = cycle;
+    if (dut.u_softmax.write_request && dut.u_softmax.write_grant && dut.u_softmax.write_row == 31 && phases < 4)
+      $display("softmax from cycle %0d to %0d", softmax_start, cycle);
+  end
+
   // phase log
   int  phases = 0;
   longint phase_start;
