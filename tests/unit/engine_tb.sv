@@ -127,7 +127,7 @@ module engine_tb;
       sum = 0;
       for (int j = 0; j < 32; j++) begin
         a = (longint'(row_max) - longint'(score[i][j])) >>> softmax_shift;
-        e[j] = (!masks[g][j] || a >= 256) ? 0 : longint'(EXP[4'(a % 16)]) >> (a / 16);
+        e[j] = (!masks[g][j] || a >= 256) ? 0 : longint'(EXP[int'(a % 16)]) >> (a / 16);
         sum += e[j];
       end
       r = (longint'(1) <<< 31) / sum;
@@ -263,6 +263,7 @@ module engine_tb;
     room_holds += int'(dut.u_sequencer.active && !dut.u_sequencer.phase_score && dut.u_sequencer.pass_end && !dut.u_sequencer.requant_room);
 
   // softmax duration of one head-set
+  int     phases = 0;
   longint softmax_start;
   always @(posedge clk) begin
     if (dut.u_softmax.job_valid && dut.u_softmax.job_ready)
@@ -272,7 +273,6 @@ module engine_tb;
   end
 
   // phase log
-  int  phases = 0;
   longint phase_start;
   always @(posedge clk) begin
     if (dut.u_sequencer.issue && dut.u_sequencer.row == 0 && dut.u_sequencer.index == 0 && !dut.u_sequencer.pass)
