@@ -130,6 +130,8 @@ module swa_window (
     end
   end
 
+  // The walk's window search trails the occupancy by three cycles. The last
+  // bit is set in insertion stage 2, so the walk must not start earlier.
   assign walk_start = finish;
 
   // Compare each coordinate with the start of every column, k * edge - s for
