@@ -124,6 +124,8 @@ module swa_requant #(
     sticky_mask <= below >> 1;
   end
 
+  copy_in_time: assert property (@(posedge clk) disable iff (rst) !(copy && result_full && !(read_now && read_last)));
+
   // conversion pipeline
 
   always_ff @(posedge clk) begin
