@@ -71,6 +71,7 @@ module engine_tb;
   int           gap_percent = 0;
   int           stall_percent = 0;
   int           released [3];
+  int           cases [5];
   int           accepted_descriptors;
   longint       cycle = 0;
 
@@ -97,8 +98,12 @@ module engine_tb;
     q = y >>> shift;
     remainder = y - (q <<< shift);
     half = shift == 0 ? 0 : longint'(1) <<< (shift - 1);
+    if (shift != 0 && remainder == half)
+      cases[3]++;
     if (shift != 0 && (remainder > half || (remainder == half && q[0])))
       q = q + 1;
+    if (q > 127 || q < -128)
+      cases[4]++;
     return saturate(q, -128, 127);
   endfunction
 
@@ -117,6 +122,7 @@ module engine_tb;
         for (int d = 0; d < 32; d++)
           acc += vectors[g][0][i][d] * vectors[g][1][j][d];
         score[i][j] = saturate(acc, -32768, 32767);
+        cases[0] += int'(acc != longint'(score[i][j]));
       end
     end
     for (int i = 0; i < 32; i++) begin
@@ -131,8 +137,11 @@ module engine_tb;
         sum += e[j];
       end
       r = (longint'(1) <<< 31) / sum;
-      for (int j = 0; j < 32; j++)
+      for (int j = 0; j < 32; j++) begin
         prob[i][j] = ((e[j] * r) >>> 23) > 255 ? 255 : int'((e[j] * r) >>> 23);
+        cases[1] += int'(!masks[g][j]);
+        cases[2] += int'(prob[i][j] == 255);
+      end
     end
     for (int i = 0; i < 32; i++) begin
       for (int l = 0; l < 32; l++) begin
@@ -393,6 +402,7 @@ module engine_tb;
     end
 
     $display("%0d cycles held for the requantizer", room_holds);
+    $display("%0d saturated scores, %0d masked keys, %0d probabilities of 255, %0d rounding ties, %0d saturated outputs", cases[0], cases[1], cases[2], cases[3], cases[4]);
     if (errors == 0)
       $display("ENGINE PASS");
     else
