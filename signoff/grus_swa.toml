@@ -34,3 +34,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset pin is sampled by a plain two-stage synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_level"]
+reason = "register request level from clk_cfg, two-stage synchronizer into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.ack_level"]
+reason = "register acknowledge level from clk_core, two-stage synchronizer into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.reg_write", "u_cfg_port.reg_addr", "u_cfg_port.reg_wdata"]
+reason = "request fields held stable while the request level is high, taken by clk_core only after the synchronized level has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.ack_data"]
+reason = "read data held stable while the acknowledge level is high, taken by clk_cfg only after the synchronized level has risen"
