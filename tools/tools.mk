@@ -16,6 +16,10 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # run repeats exactly
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 
+# Options that only this layout tool takes, read by flow/settings.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # Equivalence of a netlist (EQUIV_NETLIST) against the RTL
 # The reference is the RTL as word-level cells, without scan_out, and the
 # netlist copy is written without scan_out too. scan_en is held at 0. The
