@@ -56,7 +56,7 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth.hash
 synth: $(FLOW_DIR)/synth.v
 
 # Layout stages, each from the database of the one before
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl $(SDC_FUNC)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl $(SDC_FUNC) $(LAYOUT_HOOKS)
 
 # $(1) database made, $(2) stage script, $(3) input file
 define stage
@@ -76,13 +76,35 @@ $(eval $(call stage,6_place_global,place_global,$(FLOW_DIR)/5_scan_swap.odb))
 $(eval $(call stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_place_global.odb))
 $(eval $(call stage,8_place_detail,place_detail,$(FLOW_DIR)/7_scan_stitch.odb))
 
+$(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_place_detail.odb))
+$(eval $(call stage,10_route_global,route_global,$(FLOW_DIR)/9_cts.odb))
+$(eval $(call stage,11_route_detail,route_detail,$(FLOW_DIR)/10_route_global.odb))
+$(eval $(call stage,12_fill,fill,$(FLOW_DIR)/11_route_detail.odb))
+
 floorplan: $(FLOW_DIR)/4_power.odb
 place: $(FLOW_DIR)/8_place_detail.odb
+cts: $(FLOW_DIR)/9_cts.odb
+route: $(FLOW_DIR)/11_route_detail.odb
 
-# Picture of the placed design
-$(FLOW_DIR)/8_place_detail.png: $(FLOW_DIR)/8_place_detail.odb flow/picture.tcl
-	$(call logged,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/8_place_detail.def \
+# GDS merge by KLayout, with the platform's layer map
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_fill.odb flow/gds.py
+	$(call logged,gds,klayout -zz -r flow/gds.py -rd layout_def=$(FLOW_DIR)/final.def -rd out=$@ \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" -rd top=grus_swa)
+
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+
+# Pictures of the placed and the routed design, by OpenROAD from DEF
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
+	$(call logged,picture_$*,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< \
 	  PICTURE_PNG=$@ PICTURE_SCALE=0.1 openroad -no_init -exit flow/picture.tcl)
+
+$(FLOW_DIR)/8_place_detail.def: $(FLOW_DIR)/8_place_detail.odb
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/12_fill.odb
 
 picture: $(FLOW_DIR)/8_place_detail.png
 

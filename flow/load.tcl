@@ -110,3 +110,34 @@ proc strap_columns {} {
   }
   return $columns
 }
+
+# Clock port behind a clock net, through clock gates, buffers and inverters.
+# With gates 0, a net behind a clock gate gives "".
+proc clock_port {net {gates 1}} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input ne "NULL" && !$gates} {
+      return ""
+    }
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}

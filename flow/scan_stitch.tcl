@@ -5,33 +5,6 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 6_place_global.odb SS
 set block [ord::get_db_block]
 
-# Clock port behind a clock pin, through clock gates, buffers and inverters
-proc clock_port {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -85,8 +85,11 @@ set strap_pitch 12.96
 set m8_m9_cut_pitch 0.114
 
 # Routing
-set signal_layers {M1 M7}
+# M1 carries cell pins only. Global routing keeps a quarter of each layer's
+# tracks back, as the platform does.
+set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set route_adjustment 0.25
 
 # Scan
 # Reset synchronizers keep their asynchronous flops and stay out of the
@@ -105,6 +108,32 @@ set scan_map {
 set place_density 0.66
 set place_seed 1
 
+# Clock tree
+# LVT buffers, the tree's wires estimated on M5, where they are routed
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set cts_options {}
+
+# Fill, after routing: decaps and filler cells of every Vt, which carry rails
+# only. A gap beside a cell takes the filler of its implant.
+set fill_cells {}
+set cell_gds {}
+foreach vt $vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+  lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set layer_map $platform/KLayout/asap7.lyt
+
+# Hold
+set hold_margin 5
+
 # Reports
 # The accumulator registers of the lanes, which end the acc_loop paths
 set acc_registers {*u_lane.acc*}
+
+# Options that only the team's layout tool takes are kept with the tools.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}

@@ -1,0 +1,73 @@
+# Late fixes on the routed and filled design. ECO_SCRIPT, if given, holds
+# the edits (cells sized, added or rewired). Timing is then repaired on the
+# extracted wires, the touched cells are legalized, and only their nets are
+# routed again.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+set ::clock_tree_built 1
+open_stage 12_fill.odb {SS FF}
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+read_spef $build_dir/eco_before.spef
+
+# Where every cell stands before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
+  source $::env(ECO_SCRIPT)
+}
+repair_timing -setup
+repair_hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Nets of cells that are new, moved or resized lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+  -output_drc $build_dir/reports/13_eco.drc.rpt -verbose 1
+filler_placement $fill_cells
+check_placement
+global_connect
+
+save_stage 13_eco
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/13_eco.spef
+read_spef $build_dir/13_eco.spef
+report_stage 13_eco

@@ -1,0 +1,14 @@
+# Filler cells, and the views for sign-off and the GDS merge
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_views SS
+read_db $build_dir/11_route_detail.odb
+
+filler_placement $fill_cells
+check_placement
+global_connect
+
+save_stage 12_fill
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
