@@ -26,11 +26,13 @@ export LAYOUT_HOOKS
 # checker refuses symbolic links and inputs beside the job, so it runs in the
 # real folder with its inputs one level down.
 EQUIV_DIR := $(FLOW_DIR)/equiv
-EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
+EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group))) \
+  $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_64x256,$(EQUIV_LIB_DIR)/$(macro).lib)
 
 define equiv_run
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
-	$(SYNTH) ref --top grus_swa -G LANES=$(LANES) --remove-port scan_out \
+	$(SYNTH) ref --top grus_swa -G LANES=$(LANES) --remove-port scan_out $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --findings $(EQUIV_DIR)/inputs/ref.findings -o $(EQUIV_DIR)/inputs/ref.v $(RTL) \
 	  > $(EQUIV_DIR)/ref.log 2>&1
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/net.v
