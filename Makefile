@@ -11,6 +11,7 @@ SLVT_PRICE ?= 0.04
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := build/flow
 SDC_FUNC ?= constraints/grus_swa_func.sdc
+SDC_SHIFT ?= constraints/grus_swa_shift.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
 
 space := $(subst ,, )
@@ -128,9 +129,9 @@ early: $(FLOW_DIR)/8_place_detail.odb
 # CI: synthesis to placement, the placed design's checks in both modes,
 # floorplan and scan targets, equivalence
 ci-flow: $(FLOW_DIR)/8_place_detail.odb
-	$(call logged,ci_func,env CI_DB=$(FLOW_DIR)/8_place_detail.odb CI_SDC=constraints/grus_swa_func.sdc $(PNR_RUN) flow/ci_checks.tcl)
+	$(call logged,ci_func,env CI_DB=$(FLOW_DIR)/8_place_detail.odb CI_SDC=$(SDC_FUNC) $(PNR_RUN) flow/ci_checks.tcl)
 	@grep "^ci:" $(FLOW_DIR)/logs/ci_func.log
-	$(call logged,ci_shift,env CI_DB=$(FLOW_DIR)/8_place_detail.odb CI_SDC=constraints/grus_swa_shift.sdc $(PNR_RUN) flow/ci_checks.tcl)
+	$(call logged,ci_shift,env CI_DB=$(FLOW_DIR)/8_place_detail.odb CI_SDC=$(SDC_SHIFT) $(PNR_RUN) flow/ci_checks.tcl)
 	@grep "^ci:" $(FLOW_DIR)/logs/ci_shift.log
 	$(MAKE) check equiv
 

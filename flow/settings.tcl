@@ -2,7 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set build_dir $::env(FLOW_DIR)
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set top grus_swa
 
 # Libraries
