@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-LANES ?= 32
+LANES ?= 16
 THREADS ?= 8
 SYNTH_EFFORT ?= medium
 SLVT_PRICE ?= 0.04

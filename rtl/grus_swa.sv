@@ -1,5 +1,5 @@
 module grus_swa #(
-  parameter int LANES = 32
+  parameter int LANES = 16
 ) (
   input  logic         clk_core,
   input  logic         clk_cfg,
