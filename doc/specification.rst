@@ -268,22 +268,81 @@ head-set's keys and queries ahead of the current head-set's values::
 
    K0 Q0 | K1 Q1 V0 | K2 Q2 V1 | ... | V(last)
 
-A group for memory M and head-set n waits until that memory's half for n is
-free, that is until the array has released head-set n - 2 of M (keys once they
-are loaded into the key banks, queries after their score phase, values after
-their output phase). This follows the full-duplex transfer engines described
-in "A High Performance Full Duplex DMA Design for Cryptographic SoC"
-(Computer Engineering, 2020, section on adaptive transmission), where a channel
-gains priority as its consumer's buffer nears empty. The depth of 16
-outstanding requests is sized from the read latency, as the prefetch in
-"MCS-DMA: An Optimization Design of Memory Controller for DMA Transfers in SoC"
-is.
+One memory of one head-set is a group. A group waits until its memory half is
+free, that is until the array has released head-set n - 2 of that memory. We
+keep this as a count of free halves per memory, which is 2 after reset, drops
+when a group starts and rises with each release pulse. The order follows the
+full-duplex transfer engine of "A High Performance Full Duplex DMA Design for
+Cryptographic SoC" (Computer Engineering, 2020, section 3.1, adaptive
+transmission), in which a channel gains priority as its consumer's buffer
+nears empty.
 
-At most 16 requests are outstanding. Responses return in request order and
-are matched to their row by a queue of 16 tags. A response whose memory is busy
-waits in a four-entry landing buffer, and ``gth_rsp_ready`` falls only when the
-buffer is full. Padded tokens get a zero row instead of a request. The
-owed-response count is port state (below).
+The engine holds two sets. The front set serves the keys and queries of
+head-set n and the back set the values of n - 1. With several heads both are
+often the same register, and a new set is loaded into the one that the back
+no longer needs. The ``hs`` descriptor of head-set n is offered when its key
+group starts, ahead of the values of n - 1. Within a group the tokens are
+walked from 0, and every real token becomes a request. At the first padded
+token the rest of the group, tokens k to 31, goes to a zero-row counter, and
+the walk moves on to the next group. The engine takes the first clear mask bit
+as the end of the real tokens, as the pad unit guarantees.
+
+Addresses are formed in 32-byte units, modulo 2^27, in three register stages.
+The first selects the token's index. The second forms the product of the
+index and the stride as two partial products, split at index bit 6, together
+with the base plus the head. The third adds the three. A four-entry queue sits
+between the stages and the port register, so that ``gth_req_ready`` drives
+only the port register, the queue's read side and the owed count.
+
+A request counts as in flight from the cycle in which it is walked until its
+response is accepted, and the walk issues a request only while fewer than 16
+are in flight, stale ones included. By the rule of "MCS-DMA: An Optimization
+Design of Memory Controller for DMA Transfers in SoC" (Acta Electronica
+Sinica, 2010, section 3.4), the requests in flight must cover the read latency
+times the rate at which the consumer takes rows. In steady state a head-set
+needs at most 96 rows in 2,048 cycles, about 0.05 rows a cycle, which is 5 in
+flight at 100 cycles of latency and 15 at 300. The fill at the start of a
+tile sets the depth, because the first 64 key and query rows are all wanted at
+once. With 16 in flight they take four round trips. In the unit bench the 64th
+row of two full sets reached the sequencer 442 cycles after the first set was
+offered at 100 cycles of latency, and 1,242 cycles at 300. At 300 cycles the
+second head-set's queries therefore arrive about 200 cycles after its score
+phase could start, which is correct but slower.
+
+Each walked request pushes its tag (memory, slot, token) into a 16-entry
+queue, and each accepted response that is not stale takes the oldest tag. The
+response and its tag go into a four-entry landing buffer. The row channel
+offers the oldest buffered response, or a zero row when the buffer is empty,
+and never changes an offer before the sequencer takes it. ``gth_rsp_ready``
+is low only when the buffer is full and during a core reset. The free entry
+of the buffer is written from ``gth_rsp_data`` in every cycle in which there
+is room, and it counts only when a response is accepted. This keeps
+``gth_rsp_valid`` off the enables of 264 flops.
+
+Because the buffer is in order, a row whose memory is busy holds the rows
+behind it. The longest such wait is a key bank load of 32 cycles. A value row
+would wait for a whole output phase, but in steady state none arrives during
+one. The values of n may be requested once O(n - 2) has released their half,
+which is where S(n) starts, and they have that phase (1,024 cycles at 32
+lanes) to land before O(n - 1) reads the value memory. At 300 cycles of
+latency 32 values take about 620 cycles.
+
+The gather engine offers the record of head-set n to the scatter engine when
+its value group starts, and walks the group only after the record is taken.
+The scatter engine holds two records, so the values of n wait until the last
+row of n - 2 has passed the scatter engine. That is about 45 cycles after
+O(n - 2) ends, so V(n) starts about 45 cycles into S(n) instead of at its
+start.
+
+During a core reset the port register keeps its request until
+``gth_req_ready`` takes it, and no new request is loaded. In every reset cycle
+the stale count is set to the owed count plus the request in the port
+register, so it covers the requests taken during the reset and one that is
+still offered after it. After the reset, responses are accepted and dropped
+while the stale count is nonzero, and each lowers both counts. The in-flight
+count is loaded with the same value, because stale requests still hold places
+at the memory. The walk, the tags, the landing buffer and the zero rows start
+again from reset.
 
 Sequencer and lane array
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,6 +472,26 @@ convert, so the copy six cycles later never overwrites an element that is
 still needed. When the scatter engine stops taking rows, the output register,
 the assembly row and the result register fill, and the output phase holds.
 
+The scatter engine takes the 32 rows of the oldest head-set record in token
+order. It forms the address of the next row,
+``OUT_BASE + idx x OUT_STRIDE + h x 32``, ahead of the row in three register
+stages that split the product as the gather engine does. The stages run
+freely on the current record and token, so ``out_ready`` rises three cycles
+after the previous row at the earliest, which is far inside the 32 cycles
+that the requantizer takes for a row. The row of a padded token is taken and
+dropped. The row of a real token enters the output queue, whose head is the
+port register on ``sct_*`` and whose second entry takes a row while the port
+is busy. While both entries are full, ``out_ready`` is low for a real token.
+
+``tile_done`` pulses in the first cycle in which the queue is empty after the
+last row of the last head-set has been taken, or after the end marker of an
+empty tile has arrived. The marker is not stored, because it only comes when
+no record is held.
+
+During a core reset the port register keeps its write until ``sct_ready``
+takes it, and no new write is loaded. The second entry, the records and the
+tile end are cleared.
+
 Register port and done
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -437,14 +516,36 @@ units a one-cycle ``start`` in the next cycle. ``irq_done`` rises when the
 window walk has ended and no scatter write is queued or outstanding, so a tile
 whose voxels were all dropped still completes.
 
+Lane count
+~~~~~~~~~~
+
+The lane count was set at the first synthesis of the full design, at the slow
+corner with the flow's settings, to the value that comes nearest the planned
+50,000 cells:
+
+=====  ===========  =========
+LANES  cells        registers
+=====  ===========  =========
+32     71,847       21,436
+16     63,256       19,936
+=====  ===========  =========
+
+Both are above the plan, mostly because the key banks (8,192 registers at
+either lane count) and their byte selectors do not shrink with the lanes. We
+build with 16 lanes, so each lane takes two keys or two output dimensions in
+turn and a head-set takes 4,096 cycles of array time. The ``ID`` register
+reports the lane count, and the throughput goal is stated per lane count
+(65,536 / LANES cycles a head-set).
+
 Throughput budget
 ~~~~~~~~~~~~~~~~~
 
-One head-set takes 2,048 cycles of array time at 32 lanes. The sustained
-workload is five sets from windows of 1, 33 and 64 voxels (1 + 2 + 2 sets),
-four heads each, so 20 head-sets or 40,960 cycles of array time. At 95% the
-workload must finish within 43,115 cycles from the first voxel accepted to
-``irq_done``, which leaves 2,155 cycles for fill and drain:
+The sustained workload is five sets from windows of 1, 33 and 64 voxels
+(1 + 2 + 2 sets), four heads each, so 20 head-sets. At 16 lanes that is 81,920
+cycles of array time, and at 95% the workload must finish within 86,231
+cycles from the first voxel accepted to ``irq_done`` (43,115 at 32 lanes),
+which leaves 4,311 cycles for fill and drain (2,155 at 32 lanes). The fill and
+drain do not depend on the lane count:
 
 ==========================================  ========
 item                                        cycles
@@ -597,6 +698,12 @@ memory's port is not read, so ``row_ready`` depends on ``row_mem`` but not
 on ``row_valid``. It holds up to four descriptors, each until the output phase
 of its head-set ends, and ``hs_ready`` is low while four are held.
 
+The gather engine offers the descriptor of head-set n before the values of
+n - 1. It does so only after the values of n - 2 have started, which needs the
+output phase of n - 4 to have ended, so at most three descriptors are held and
+the offer is taken without waiting for a row. Rows of different memories and
+halves, and zero rows, arrive in no fixed order.
+
 The engine (``swa_engine``) has these signals, the output rows below,
 ``clk``, ``rst`` and ``scan_en`` (the clock gates' test enable), and the
 configuration fields ``sm_shift``, ``rq_mult`` and ``rq_shift``, which must
@@ -613,10 +720,28 @@ out_token           5      token position i
 out_data            256    byte l of the row at bits 8l + 7 to 8l
 ==================  =====  ====================================================
 
-The scatter engine keeps the indices and masks of the sets in flight, drops
-the rows of padded tokens, and forms the addresses. It raises ``tile_done``
-for one cycle when the last row of the last head-set has been written, or when
-an empty end marker has passed the gather engine and nothing is queued.
+The scatter engine checks with an assertion that ``out_token`` counts 0 to 31
+in every head-set.
+
+Gather engine to the scatter engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ====================================================
+signal              width  meaning
+==================  =====  ====================================================
+record_valid/ready  1      one record per head-set, in order, and one end
+                           marker for an empty tile
+record_index        352    the set's voxel indices, as ``set_index``
+record_mask         32     the set's token mask
+record_head         2      head h of the head-set
+record_last         1      last head-set of the tile
+record_empty        1      end marker of an empty tile, whose other fields are
+                           undefined
+==================  =====  ====================================================
+
+The record of head-set n is offered when the value group of n starts, which
+is long before the first output row of n. The scatter engine holds two
+records and keeps ``record_ready`` low while both are held.
 
 Registers to the units
 ~~~~~~~~~~~~~~~~~~~~~~
