@@ -96,16 +96,16 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-# Left edges of the M9 straps, in microns, as the power grid lays them: VDD
-# and VSS alternate at half the pitch, starting one pitch quarter into the
-# core.
+# Centres of the M9 straps, in microns, as the power grid lays them: VDD
+# first, then VDD and VSS alternating at half the pitch, a quarter pitch into
+# the core.
 proc strap_columns {} {
   global strap_width strap_pitch
   set core [[ord::get_db_block] getCoreArea]
   set lx [microns [$core xMin]]
   set ux [microns [$core xMax]]
   set columns {}
-  for {set x [expr {$lx + $strap_pitch / 4.0}]} {$x + $strap_width < $ux} {set x [expr {$x + $strap_pitch / 2.0}]} {
+  for {set x [expr {$lx + $strap_pitch / 4.0}]} {$x + $strap_width / 2.0 < $ux} {set x [expr {$x + $strap_pitch / 2.0}]} {
     lappend columns $x
   }
   return $columns

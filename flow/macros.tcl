@@ -27,7 +27,7 @@ proc fit_straps {x width} {
     set nets {}
     set index 0
     foreach column [strap_columns] {
-      if {$column > $x + 0.5 && $column + $strap_width < $x + $width - 0.5} {
+      if {$column - $strap_width / 2.0 > $x + 0.5 && $column + $strap_width / 2.0 < $x + $width - 0.5} {
         lappend nets [expr {$index % 2}]
       }
       incr index

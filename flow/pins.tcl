@@ -154,7 +154,7 @@ place_side east $east $east_layers $low $high [edge_macros east]
 # straps, whose via stacks close M5 and M7 beneath them
 set strap_keepout {}
 foreach x [strap_columns] {
-  lappend strap_keepout [list [expr {$x - 0.3}] [expr {$x + $strap_width + 0.3}]]
+  lappend strap_keepout [list [expr {$x - $strap_width / 2.0 - 0.3}] [expr {$x + $strap_width / 2.0 + 0.3}]]
 }
 set bus_blocked [dict create M5 $strap_keepout M7 $strap_keepout]
 set bus_in [ports {fbus_n_data* fbus_n_ctrl*}]

@@ -82,7 +82,6 @@ set strap_layers {M8 M9}
 set strap_width 0.48
 set m8_width 0.24
 set strap_pitch 12.96
-set m8_m9_cut_pitch 0.114
 
 # Routing
 # M1 carries cell pins only. Global routing keeps a quarter of each layer's
