@@ -34,6 +34,23 @@ if {[catch {read_sdc $sdc} message]} {
 read_spef $spef
 set_propagated_clock [all_clocks]
 
+# Parasitics of every driven net. Outputs that drive nothing have none, and
+# are let pass.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated]} {
+  error "clock-report: $spef leaves [llength $unannotated] driven nets without parasitics, such as [lindex $unannotated 0]"
+}
+
 # Clock arrival at each register, midway between its early and late arrival
 # of the rising edge, so that the 5% derates cancel. Macros and clock gates
 # are no registers of the tree's and are listed apart.

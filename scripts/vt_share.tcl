@@ -32,6 +32,23 @@ if {[catch {read_sdc $sdc} message]} {
 read_spef $spef
 set_propagated_clock [all_clocks]
 
+# Parasitics of every driven net. Outputs that drive nothing have none, and
+# are let pass.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated]} {
+  error "vt-share: $spef leaves [llength $unannotated] driven nets without parasitics, such as [lindex $unannotated 0]"
+}
+
 proc percent {part whole} {
   return [expr {$whole ? 100.0 * $part / $whole : 0.0}]
 }
