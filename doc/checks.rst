@@ -1,0 +1,223 @@
+Grus-SWA own checks
+===================
+
+Sign-off does not trace scan chains, does not run the design in four states
+and does not count threshold flavours, and of the clock tree it gives one
+figure of each kind. Four short checks of our own cover that ground. Each
+runs on the flow's results in ``build/flow`` and writes to ``build/checks``,
+and ``make own-checks`` runs all four, each whatever the others gave. The tool
+that runs each check, and its time limit, are in ``tools/checks.mk``.
+
+================  ====================================  ==================================  ========
+target            script                                reads                               run time
+================  ====================================  ==================================  ========
+``scan-shift``    ``scripts/scan_shift/``               ``final.v``, ``scan_chains.txt``    5 s
+``xcheck``        ``scripts/xcheck.py`` and ``.sv``     the RTL of ``design.json``          1 s
+``vt-share``      ``scripts/vt_share.tcl``              ``final.def``, SPEF, func SDC       13 s
+``clock-report``  ``scripts/clock_report.tcl``          the same, at SS and at FF           25 s
+================  ====================================  ==================================  ========
+
+A check passes only when its script exits with 0 and prints its own PASS
+line. It fails on a missing input, a crash of the script or the tool, a line
+of the simulation log that it cannot read, an error message of the layout
+tool, or a run longer than 900 s (``CHECK_TIMEOUT``). Every input can be
+replaced on the make command line (``SCAN_NETLIST``, ``SCAN_CHAINS``,
+``XCHECK_RTL``, ``CHECK_DB``, ``CHECK_SPEF``, ``SDC_FUNC``), and
+``CHECKS_DIR`` moves the results, which is how the failures below were
+produced.
+
+Scan shift
+----------
+
+The check first traces every chain in the routed netlist, from
+``scan_out[k]`` back to ``scan_in[k]``. It may pass through buffers, hold
+buffers and inverters, and counts the scan flip-flops on the way. The count
+and the first and last flip-flop must agree with the chain table that the
+stitching writes, and the inverters on a chain must come in pairs. Every
+flip-flop outside ``u_reset`` must sit in some chain.
+
+Then all 17 chains are shifted at once in the simulator, in four states and
+without cell timing. The cells come from the platform's RVT Verilog models,
+copied under the LVT and SLVT names in ``build/checks/scan_shift``, and the
+memories from ``tb/macros``. The bench holds ``scan_en`` and ``test_mode`` at
+1, both resets released and every other input at 0. Both clocks run at 10 ns,
+and ``clk_cfg`` runs a quarter period behind ``clk_core``, because the two
+are asynchronous. Each chain gets 300 pseudo-random bits at its ``scan_in``.
+
+A bit driven before rising edge n must appear at ``scan_out`` after edge
+n + L - 1, where L is the chain's length, and it is sampled at the next
+falling edge. Each SDFH cell passes its bit on from ``QN``, so the bit comes
+out inverted when L is odd. For example, chain 3 has 1,217 flip-flops, so
+the first bit shows at ``scan_out[3]``, inverted, after the 1,217th rising
+edge. Before that the output is unknown, because the flip-flops start
+unknown. The check passes when all 300 bits of every chain arrive right, with
+none unknown.
+
+To see it fail, one link of chain 9 was cut in a copy of the netlist by
+tying the scan input of its 601st flip-flop to 0::
+
+   sed '/value_present\[0\]\[7\]\$_DFFE_PP_ /,/;/ s/\.SI([^)]*)/.SI(1'"'"'b0)/' \
+     build/flow/final.v > build/checks/bad/cut_final.v
+   make scan-shift CHECKS_DIR=build/checks/bad SCAN_NETLIST=build/checks/bad/cut_final.v
+
+Both halves of the check caught it::
+
+       9 clk_core   1216    cut         -      300   143       0  1 (got 0)
+   scan-shift: chain 9: cut at the SI of u_engine.u_sequencer.value_present[0][7]$_DFFE_PP_, whose net 1'b0 has no driver that a chain may pass
+   scan-shift: 1216 flops outside the reset synchronizers are in no chain, such as u_engine.u_lane_array.g_bank[0].bank[101]$_DFF_P_
+   scan-shift: chain 9: 143 wrong and 0 unknown of 300 bits at scan_out[9]
+   scan-shift: FAIL, 17 chains, 300 bits each, 5 s
+
+A chain table with a field missing on one line stopped the check with
+``unparsed line``, a missing netlist with ``missing netlist``, and a limit of
+3 s with ``FAIL, out of its 3 s``.
+
+Unknown outputs after reset
+---------------------------
+
+This check runs the RTL in four states and watches seven control outputs:
+``gth_req_valid``, ``gth_rsp_ready``, ``sct_valid``, ``vox_ready``,
+``irq_done``, ``cfg_ack`` and ``scan_out``. The sources are those of
+``design.json``, with the clock-gate model from ``tb/cells`` and the memory
+models from ``tb/macros``, whose contents start unknown.
+
+Both resets are asserted at time 0 with both clocks running at their
+functional periods, and released after ten ``clk_cfg`` cycles. The watch
+starts after five ``clk_cfg`` cycles (22.5 ns), once the synchronizers and
+the registers behind them have taken the reset. From then on every falling
+edge of either clock samples the seven outputs, about 11,300 samples each.
+The RTL's assertions are switched off until the watch starts, because their
+disable terms are unknown before the synchronizers fill.
+
+The traffic is a read of ``ID``, writes of the configuration registers with a
+read-back of ``WINDOW``, an empty tile, and a tile of four beats (three
+voxels kept in two windows and one outside the grid). The bench answers each
+gather request 20 cycles later, in order, and takes every scatter write. The
+second tile makes 9 gather requests and 3 scatter writes. The check passes
+when no sample is unknown or floating, both tiles raise ``irq_done``, and
+every register reads as expected.
+
+To see it fail, the reset of the ``DONE`` bit was removed from a copy of the
+RTL::
+
+   cp -r rtl build/checks/bad/rtl
+   sed -i '/^      done <= 1.b0;$/d' build/checks/bad/rtl/swa_regs.sv
+   make xcheck CHECKS_DIR=build/checks/bad XCHECK_RTL=build/checks/bad/rtl
+
+``irq_done`` stayed unknown until the first ``CTRL.START`` cleared it::
+
+   irq_done         11318     765  23.1 ns
+   xcheck: the bench reports: register 008 reads 0000000X, expected 00000000 under mask ffffffff at 590.0 ns
+   xcheck: irq_done is unknown in 765 of 11318 samples, first at 23.1 ns
+   xcheck: FAIL, 7 outputs, 0 s
+
+SLVT share
+----------
+
+The product's leakage budget allows SLVT in at most 32% of the cells. The
+check reads the routed design with the functional constraints and the
+extracted parasitics at SS, and counts the cells by the Vt suffix of their
+names. The share is taken over the logic cells, tie cells included. Fill,
+decap and tap cells are counted apart, because the fill takes the implant of
+its neighbours and would only dilute the figure (in the failure below, 32.5%
+of the logic cells came to 15.5% of all cells). Macros are left out.
+
+For the accumulator loops, the endpoints of the ``acc_loop`` path group at
+the ``D`` pins of the ``acc`` registers are taken. Their scan inputs are left
+out, because ``scan_en`` is held at 0 in functional mode. The report gives the
+Vt mix of the combinational cells behind these pins, the Vt mix of the
+registers that launch into them, and the group's worst setup slack. These
+figures are reported and not judged, since slack is for sign-off. The check
+passes when SLVT is at most 32% of the logic cells.
+
+To see it fail, every third RVT logic cell was made SLVT in a copy of the
+DEF::
+
+   awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 }
+     inside && $1 == "-" && $3 ~ /_ASAP7_75t_R$/ && $3 !~ /^(DECAP|FILLER|TAP)/ && (++count % 3 == 0) {
+       sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") } { print }' build/flow/final.def > build/checks/bad/third_slvt.def
+   make vt-share CHECKS_DIR=build/checks/bad CHECK_DB=build/checks/bad/third_slvt.def
+
+::
+
+   logic cells                          43419    7523   24540   75482   32.5%
+   acc_loop logic (384 endpoints)        1130     503     857    2490   34.4%
+   vt-share: FAIL, SLVT 32.5% of 75482 logic cells (limit 32%), acc_loop 34.4% SLVT, slack 11.8 ps
+
+Clock report
+------------
+
+The clock report runs once at SS and once at FF, each in a session of its
+own with one corner loaded. For every register it takes the arrival of the
+rising clock edge at its clock pin, midway between the early and the late
+arrival so that the 5% derates cancel. Registers are the flip-flops. Clock
+gates are left out, and the nine macros are listed apart with their distance
+from the mean. For each clock the report gives the insertion delay (minimum,
+mean and maximum) and the skew (maximum less minimum) over all registers,
+over the port registers, and over the feature-bus band (``u_fbus``).
+
+Port registers are the flip-flops that reach an output among ``gth_*``,
+``sct_*``, ``vox_*``, ``irq_done`` and ``fbus_*`` through combinational logic
+alone, or that such an input reaches. The routed design at 16 lanes has
+1,965 of them, all on ``clk_core`` and 528 in the feature-bus band. Port
+budgets count from the mean arrival, so each port register's distance from
+the mean of all registers of its clock is listed, farthest first, in
+``build/checks/clock_report/SS.txt`` and ``FF.txt``. The check passes when
+every port register lies within 44 ps (5% of 888.8 ps) of the mean at both
+corners.
+
+Both layout reports also fail when the parasitics leave a driven net without
+values, as happens when the SPEF is older than the layout. A copy of the SPEF
+without the leaf net below stopped the SLVT report with ``leaves 1 driven
+nets without parasitics, such as clkbuf_leaf_129_clk_core/Y``.
+
+To see it fail, the leaf net ``clknet_leaf_129_clk_core``, which clocks part
+of the feature-bus band and of the scatter data register, was given 20 times
+its extracted resistance and capacitance in a copy of the SPEF::
+
+   awk -v net="$(grep -m1 ' clknet_leaf_129_clk_core$' build/flow/11_route_detail.spef | cut -d' ' -f1)" '
+     $1 == "*D_NET" { inside = ($2 == net) }
+     inside && $1 == "*CAP" { section = "cap" } inside && $1 == "*RES" { section = "res" }
+     inside && $1 == "*END" { inside = 0; section = "" }
+     inside && section != "" && $1 ~ /^[0-9]+$/ { $NF = $NF * 20 } { print }' \
+     build/flow/11_route_detail.spef > build/checks/bad/slow_leaf.spef
+   make clock-report CHECKS_DIR=build/checks/bad CHECK_SPEF=build/checks/bad/slow_leaf.spef
+
+::
+
+   clk_core  feature-bus band               528    227.5    235.9    380.5    152.9
+     u_fbus.out_data[2]$_DFF_P_                                   clk_core   +139.7
+   clock-report: FAIL at SS, 1965 port registers, farthest +139.7 ps (u_fbus.out_data[2]$_DFF_P_), 29 beyond 44 ps
+   clock-report: FAIL at FF, 1965 port registers, farthest +137.4 ps (u_fbus.out_data[2]$_DFF_P_), 29 beyond 44 ps
+
+Results on the routed design
+----------------------------
+
+These figures come from the layout at 16 lanes whose chains hold 1,216 and
+1,217 flip-flops on ``clk_core`` and 79 on ``clk_cfg``. All four checks
+passed.
+
+===============  ===============================================  =================
+check            figure                                           value
+===============  ===============================================  =================
+scan-shift       flip-flops in the 17 chains                      19,539
+scan-shift       flip-flops outside them (reset synchronizers)    8
+scan-shift       bits wrong or unknown, of 5,100                  0
+xcheck           unknown samples, of 11,318 for each output       0
+xcheck           tiles done                                       2
+vt-share         SLVT share of the 75,482 logic cells             3.8%
+vt-share         SLVT share of the 2,490 acc_loop cells           12.0%
+vt-share         acc_loop worst setup slack at SS                 5.4 ps
+clock-report     ``clk_core`` mean arrival and skew at SS         240.5 ps, 37.3 ps
+clock-report     ``clk_core`` mean arrival and skew at FF         145.4 ps, 24.2 ps
+clock-report     ``clk_cfg`` mean arrival and skew at SS          74.2 ps, 2.3 ps
+clock-report     ``clk_cfg`` mean arrival and skew at FF          43.3 ps, 2.6 ps
+clock-report     farthest port register at SS                     +23.7 ps
+clock-report     farthest port register at FF                     +16.0 ps
+===============  ===============================================  =================
+
+Note that the functional constraints as committed name the ``acc_loop``
+registers ``*u_lane*acc_reg*``, which matches no cell of the netlist. The
+layout tool then stops reading the file, and both layout reports fail. The
+figures above, and the two layout reports' failures, were taken with the
+group written as ``*u_lane.acc*``, the form that the layout run used.
