@@ -7,7 +7,7 @@ set spef $::env(CHECK_SPEF)
 set sdc $::env(CHECK_SDC)
 set corner $::env(CHECK_CORNER)
 set report_file $::env(CHECK_REPORT)
-set limit 44.0
+set limit 44.0 ;# 5% of the clk_core period, in ps
 set port_patterns {gth_* sct_* vox_* irq_done fbus_*}
 
 foreach input [list $layout $spef $sdc] {
@@ -52,8 +52,8 @@ if {[llength $unannotated]} {
 }
 
 # Clock arrival at each register, midway between its early and late arrival
-# of the rising edge, so that the 5% derates cancel. Macros and clock gates
-# are no registers of the tree's and are listed apart.
+# of the rising edge, so that the 5% derates cancel. Macros are listed apart,
+# and clock gates are left out.
 set arrival [dict create]
 set macro_arrival [dict create]
 foreach clock {clk_core clk_cfg} {
@@ -82,7 +82,6 @@ foreach clock {clk_core clk_cfg} {
 
 # Port registers: the registers that reach an output port, or are reached
 # from an input port, through combinational logic alone
-set ports [get_ports $port_patterns]
 set outputs [get_ports $port_patterns -filter "direction == output"]
 set inputs [get_ports $port_patterns -filter "direction == input"]
 if {![llength $outputs] || ![llength $inputs]} {
@@ -157,18 +156,21 @@ dict for {name clock} $port_registers {
   lappend ranked [list $name $clock $offset [expr {abs($offset)}]]
 }
 set ranked [lsort -real -decreasing -index 3 $ranked]
-set over [lmap entry $ranked {
-  expr {[lindex $entry 3] > $limit ? $entry : [continue]}
-}]
+set over 0
+foreach entry $ranked {
+  if {[lindex $entry 3] > $limit} {
+    incr over
+  }
+}
 set worst [lindex $ranked 0]
 
 lappend lines [format "port registers farthest from the mean (limit %.0f ps)" $limit]
 foreach entry [lrange $ranked 0 9] {
   lappend lines [format "  %-60s %-9s %+7.1f" {*}[lrange $entry 0 2]]
 }
-set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
+set verdict [expr {$over ? "FAIL" : "PASS"}]
 lappend lines [format "clock-report: %s at %s, %d port registers, farthest %+.1f ps (%s), %d beyond %.0f ps" \
-  $verdict $corner [dict size $port_registers] [lindex $worst 2] [lindex $worst 0] [llength $over] $limit]
+  $verdict $corner [dict size $port_registers] [lindex $worst 2] [lindex $worst 0] $over $limit]
 
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
