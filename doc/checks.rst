@@ -6,15 +6,17 @@ and does not count threshold flavours, and of the clock tree it gives one
 figure of each kind. Four short checks of our own cover that ground. Each
 runs on the flow's results in ``build/flow`` and writes to ``build/checks``,
 and ``make own-checks`` runs all four, each whatever the others gave. The tool
-that runs each check, and its time limit, are in ``tools/checks.mk``.
+that runs each check, and its time limit, are in ``tools/checks.mk``. The
+run times below were taken with four threads on the shared machine, and the
+longer scan-shift time while layout runs went on beside it.
 
 ================  ====================================  ==================================  ========
 target            script                                reads                               run time
 ================  ====================================  ==================================  ========
-``scan-shift``    ``scripts/scan_shift/``               ``final.v``, ``scan_chains.txt``    5 s
+``scan-shift``    ``scripts/scan_shift/``               ``final.v``, ``scan_chains.txt``    5-20 s
 ``xcheck``        ``scripts/xcheck.py`` and ``.sv``     the RTL of ``design.json``          1 s
 ``vt-share``      ``scripts/vt_share.tcl``              ``final.def``, SPEF, func SDC       13 s
-``clock-report``  ``scripts/clock_report.tcl``          the same, at SS and at FF           25 s
+``clock-report``  ``scripts/clock_report.tcl``          the same, at SS and at FF           20 s
 ================  ====================================  ==================================  ========
 
 A check passes only when its script exits with 0 and prints its own PASS
