@@ -102,4 +102,4 @@ set_input_delay {*}$core_ports -min 0 [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # accumulator loops
-group_path -name acc_loop -to [get_cells -hierarchical {*u_lane*acc_reg*}]
+group_path -name acc_loop -to [get_cells {*.u_lane.acc*}]

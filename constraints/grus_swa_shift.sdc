@@ -86,4 +86,4 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # accumulator loops
-group_path -name acc_loop -to [get_cells -hierarchical {*u_lane*acc_reg*}]
+group_path -name acc_loop -to [get_cells {*.u_lane.acc*}]
