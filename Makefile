@@ -19,9 +19,9 @@ comma := ,
 
 include tools/tools.mk
 
-export FLOW_HOME FLOW_DIR SDC_FUNC LANES THREADS
+export FLOW_HOME FLOW_DIR SDC_FUNC SDC_SHIFT LANES THREADS
 
-.PHONY: all synth floorplan place cts route gds ci-flow check equiv early picture clean FORCE
+.PHONY: all synth floorplan place cts route eco gds ci-flow check equiv early picture clean FORCE
 all: gds
 
 # Content stamps
@@ -57,7 +57,7 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/stamps/synth.hash
 synth: $(FLOW_DIR)/synth.v
 
 # Layout stages, each from the database of the one before
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl $(SDC_FUNC) $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LAYOUT_HOOKS)
 
 # $(1) database made, $(2) stage script, $(3) input file
 define stage
@@ -82,10 +82,17 @@ $(eval $(call stage,10_route_global,route_global,$(FLOW_DIR)/9_cts.odb))
 $(eval $(call stage,11_route_detail,route_detail,$(FLOW_DIR)/10_route_global.odb))
 $(eval $(call stage,12_fill,fill,$(FLOW_DIR)/11_route_detail.odb))
 
+# Late fixes on the filled design: ECO_SCRIPT names a file of edits, or none
+# for repair and routing alone. The stage writes final.def and final.v anew.
+ECO_SCRIPT ?=
+export ECO_SCRIPT
+$(eval $(call stage,13_eco,eco,$(FLOW_DIR)/12_fill.odb $(ECO_SCRIPT)))
+
 floorplan: $(FLOW_DIR)/4_power.odb
 place: $(FLOW_DIR)/8_place_detail.odb
 cts: $(FLOW_DIR)/9_cts.odb
 route: $(FLOW_DIR)/11_route_detail.odb
+eco: $(FLOW_DIR)/13_eco.odb
 
 # GDS merge by KLayout, with the platform's layer map
 PLATFORM := $(FLOW_HOME)/platforms/asap7

@@ -65,6 +65,7 @@ foreach {inst net} $macro_clocks {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
 
 repair_timing -setup

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 open_stage 12_fill.odb {SS FF}
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+add_shift_mode
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

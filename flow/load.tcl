@@ -43,6 +43,7 @@ proc read_views {corners} {
 proc read_constraints {} {
   global platform dont_use hold_cells
   set ::scan_free 1
+  set_mode func
   read_sdc $::env(SDC_FUNC)
   source $platform/setRC.tcl
 
@@ -58,6 +59,18 @@ proc read_constraints {} {
   set_dont_use $hold_cells
 }
 
+# Shift mode beside the functional one, for hold. In the functional SDC
+# scan_in[16] counts from clk_core, and its path to the first flop of the
+# clk_cfg chain is a crossing without a hold check there.
+proc add_shift_mode {} {
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  define_scene shift_ss -mode shift -liberty [corner_libraries SS]
+  define_scene shift_ff -mode shift -liberty [corner_libraries FF]
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 # The HB delay cells serve hold repair alone, so they are freed only around it.
 proc repair_hold {args} {
   global hold_cells
@@ -66,11 +79,16 @@ proc repair_hold {args} {
   set_dont_use $hold_cells
 }
 
+# A hook file of the layout tool may define after_open_stage, for settings
+# that are stored in the design.
 proc open_stage {db corners} {
   global build_dir
   read_views $corners
   read_db $build_dir/$db
   read_constraints
+  if {[llength [info procs ::after_open_stage]]} {
+    ::after_open_stage
+  }
 }
 
 proc save_stage {name} {

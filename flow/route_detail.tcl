@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] report.tcl]
 set ::clock_tree_built 1
 open_stage 10_route_global.odb {SS FF}
 set_propagated_clock [all_clocks]
+add_shift_mode
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] report.tcl]
 set ::clock_tree_built 1
 open_stage 9_cts.odb {SS FF}
 set_propagated_clock [all_clocks]
+add_shift_mode
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 
