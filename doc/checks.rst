@@ -72,7 +72,8 @@ Both halves of the check caught it::
 
 A chain table with a field missing on one line stopped the check with
 ``unparsed line``, a missing netlist with ``missing netlist``, and a limit of
-3 s with ``FAIL, out of its 3 s``.
+3 s with ``FAIL, out of its 3 s``. A chain table written by a later layout
+run than the netlist failed on the first or last flip-flop of 16 chains.
 
 Unknown outputs after reset
 ---------------------------
