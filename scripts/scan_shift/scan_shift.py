@@ -97,7 +97,7 @@ def read_netlist(path):
             if pins.get(output):
                 if cell.startswith(("BUF", "HB")):
                     kind = "buffer"
-                elif cell.startswith("INV"):
+                elif cell.startswith(("INV", "CKINV")):
                     kind = "inverter"
                 elif cell.startswith("SDFH"):
                     kind = "scan"
