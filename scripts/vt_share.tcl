@@ -40,8 +40,9 @@ foreach line [split $annotation \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_property $pin net] : "NULL"}]
+  if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     lappend unannotated $name
   }
 }
