@@ -33,9 +33,11 @@ Scan shift
 
 The check first traces every chain in the routed netlist, from
 ``scan_out[k]`` back to ``scan_in[k]``. It may pass through buffers, hold
-buffers and inverters, and counts the scan flip-flops on the way. The count
-and the first and last flip-flop must agree with the chain table that the
-stitching writes, and the inverters on a chain must come in pairs. Every
+buffers and inverters, the ``CKINVDC`` clock inverters included, since timing
+repair also puts these on data paths. It counts the scan flip-flops on the
+way. The count and the first and last flip-flop must agree with the chain
+table that the stitching writes, and the inverters on a chain must come in
+pairs. Every
 flip-flop outside ``u_reset`` must sit in some chain.
 
 Then all 17 chains are shifted at once in the simulator, in four states and
@@ -58,17 +60,17 @@ none unknown.
 To see it fail, one link of chain 9 was cut in a copy of the netlist by
 tying the scan input of its 601st flip-flop to 0::
 
-   sed '/value_present\[0\]\[7\]\$_DFFE_PP_ /,/;/ s/\.SI([^)]*)/.SI(1'"'"'b0)/' \
+   sed '/value_present\[0\]\[2\]\$_DFFE_PP_ /,/;/ s/\.SI([^)]*)/.SI(1'"'"'b0)/' \
      build/flow/final.v > build/checks/bad/cut_final.v
    make scan-shift CHECKS_DIR=build/checks/bad SCAN_NETLIST=build/checks/bad/cut_final.v
 
 Both halves of the check caught it::
 
        9 clk_core   1216    cut         -      300   143       0  1 (got 0)
-   scan-shift: chain 9: cut at the SI of u_engine.u_sequencer.value_present[0][7]$_DFFE_PP_, whose net 1'b0 has no driver that a chain may pass
+   scan-shift: chain 9: cut at the SI of u_engine.u_sequencer.value_present[0][2]$_DFFE_PP_, whose net 1'b0 has no driver that a chain may pass
    scan-shift: 1216 flops outside the reset synchronizers are in no chain, such as u_engine.u_lane_array.g_bank[0].bank[101]$_DFF_P_
    scan-shift: chain 9: 143 wrong and 0 unknown of 300 bits at scan_out[9]
-   scan-shift: FAIL, 17 chains, 300 bits each, 5 s
+   scan-shift: FAIL, 17 chains, 300 bits each, 3 s
 
 A chain table with a field missing on one line stopped the check with
 ``unparsed line``, a missing netlist with ``missing netlist``, and a limit of
@@ -122,8 +124,8 @@ check reads the routed design with the functional constraints and the
 extracted parasitics at SS, and counts the cells by the Vt suffix of their
 names. The share is taken over the logic cells, tie cells included. Fill,
 decap and tap cells are counted apart, because the fill takes the implant of
-its neighbours and would only dilute the figure (in the failure below, 32.5%
-of the logic cells came to 15.5% of all cells). Macros are left out.
+its neighbours and would only dilute the figure (in the failure below, 34.6%
+of the logic cells came to 17.8% of all cells). Macros are left out.
 
 For the accumulator loops, the endpoints of the ``acc_loop`` path group at
 the ``D`` pins of the ``acc`` registers are taken. Their scan inputs are left
@@ -143,9 +145,9 @@ DEF::
 
 ::
 
-   logic cells                          43419    7523   24540   75482   32.5%
-   acc_loop logic (384 endpoints)        1130     503     857    2490   34.4%
-   vt-share: FAIL, SLVT 32.5% of 75482 logic cells (limit 32%), acc_loop 34.4% SLVT, slack 11.8 ps
+   logic cells                          43780    7047   26845   77672   34.6%
+   acc_loop logic (384 endpoints)        1406     361    1108    2875   38.5%
+   vt-share: FAIL, SLVT 34.6% of 77672 logic cells (limit 32%), acc_loop 38.5% SLVT, slack 83.3 ps
 
 Clock report
 ------------
@@ -171,14 +173,14 @@ corners.
 
 Both layout reports also fail when the parasitics leave a driven net without
 values, as happens when the SPEF is older than the layout. A copy of the SPEF
-without the leaf net below stopped the SLVT report with ``leaves 1 driven
-nets without parasitics, such as clkbuf_leaf_129_clk_core/Y``.
+without the values of one leaf net stopped the SLVT report with ``leaves 1
+driven nets without parasitics, such as clkbuf_leaf_129_clk_core/Y``.
 
-To see it fail, the leaf net ``clknet_leaf_129_clk_core``, which clocks part
-of the feature-bus band and of the scatter data register, was given 20 times
-its extracted resistance and capacitance in a copy of the SPEF::
+To see it fail, the leaf net that clocks ``u_fbus.out_data[0]`` was given 20
+times its extracted resistance and capacitance in a copy of the SPEF::
 
-   awk -v net="$(grep -m1 ' clknet_leaf_129_clk_core$' build/flow/11_route_detail.spef | cut -d' ' -f1)" '
+   leaf=$(grep 'u_fbus.out_data\[0\]\$_DFF_P_ ' build/flow/final.v | sed 's/.*CLK(\([^)]*\)).*/\1/')
+   awk -v net="$(grep -m1 " $leaf\$" build/flow/11_route_detail.spef | cut -d' ' -f1)" '
      $1 == "*D_NET" { inside = ($2 == net) }
      inside && $1 == "*CAP" { section = "cap" } inside && $1 == "*RES" { section = "res" }
      inside && $1 == "*END" { inside = 0; section = "" }
@@ -188,17 +190,20 @@ its extracted resistance and capacitance in a copy of the SPEF::
 
 ::
 
-   clk_core  feature-bus band               528    227.5    235.9    380.5    152.9
-     u_fbus.out_data[2]$_DFF_P_                                   clk_core   +139.7
-   clock-report: FAIL at SS, 1965 port registers, farthest +139.7 ps (u_fbus.out_data[2]$_DFF_P_), 29 beyond 44 ps
-   clock-report: FAIL at FF, 1965 port registers, farthest +137.4 ps (u_fbus.out_data[2]$_DFF_P_), 29 beyond 44 ps
+   clk_core  feature-bus band               528    232.7    241.9    387.9    155.2
+     u_fbus.out_data[0]$_DFF_P_                                   clk_core   +143.8
+   clock-report: FAIL at SS, 1965 port registers, farthest +143.8 ps (u_fbus.out_data[0]$_DFF_P_), 21 beyond 44 ps
+   clock-report: FAIL at FF, 1965 port registers, farthest +136.4 ps (u_fbus.out_data[0]$_DFF_P_), 21 beyond 44 ps
+
+The same change on ``clknet_leaf_129_clk_core``, which clocks no port
+register in this layout, passed, as it should.
 
 Results on the routed design
 ----------------------------
 
 These figures come from the layout at 16 lanes whose chains hold 1,216 and
-1,217 flip-flops on ``clk_core`` and 79 on ``clk_cfg``. All four checks
-passed.
+1,217 flip-flops on ``clk_core`` and 79 on ``clk_cfg``, and the failures
+above were produced on copies of its files. All four checks passed.
 
 ===============  ===============================================  =================
 check            figure                                           value
@@ -208,19 +213,13 @@ scan-shift       flip-flops outside them (reset synchronizers)    8
 scan-shift       bits wrong or unknown, of 5,100                  0
 xcheck           unknown samples, of 11,318 for each output       0
 xcheck           tiles done                                       2
-vt-share         SLVT share of the 75,482 logic cells             3.8%
-vt-share         SLVT share of the 2,490 acc_loop cells           12.0%
-vt-share         acc_loop worst setup slack at SS                 5.4 ps
-clock-report     ``clk_core`` mean arrival and skew at SS         240.5 ps, 37.3 ps
-clock-report     ``clk_core`` mean arrival and skew at FF         145.4 ps, 24.2 ps
-clock-report     ``clk_cfg`` mean arrival and skew at SS          74.2 ps, 2.3 ps
-clock-report     ``clk_cfg`` mean arrival and skew at FF          43.3 ps, 2.6 ps
-clock-report     farthest port register at SS                     +23.7 ps
-clock-report     farthest port register at FF                     +16.0 ps
+vt-share         SLVT share of the 77,672 logic cells             6.4%
+vt-share         SLVT share of the 2,875 acc_loop cells           14.2%
+vt-share         acc_loop worst setup slack at SS                 83.6 ps
+clock-report     ``clk_core`` mean arrival and skew at SS         243.9 ps, 44.2 ps
+clock-report     ``clk_core`` mean arrival and skew at FF         148.0 ps, 30.0 ps
+clock-report     ``clk_cfg`` mean arrival and skew at SS          71.5 ps, 1.5 ps
+clock-report     ``clk_cfg`` mean arrival and skew at FF          41.9 ps, 1.5 ps
+clock-report     farthest port register at SS                     +27.4 ps
+clock-report     farthest port register at FF                     +20.2 ps
 ===============  ===============================================  =================
-
-Note that the functional constraints as committed name the ``acc_loop``
-registers ``*u_lane*acc_reg*``, which matches no cell of the netlist. The
-layout tool then stops reading the file, and both layout reports fail. The
-figures above, and the two layout reports' failures, were taken with the
-group written as ``*u_lane.acc*``, the form that the layout run used.
