@@ -7,8 +7,8 @@ figure of each kind. Four short checks of our own cover that ground. Each
 runs on the flow's results in ``build/flow`` and writes to ``build/checks``,
 and ``make own-checks`` runs all four, each whatever the others gave. The tool
 that runs each check, and its time limit, are in ``tools/checks.mk``. The
-run times below were taken with four threads on the shared machine, and the
-longer scan-shift time while layout runs went on beside it.
+run times below were taken with four threads, and the longer scan-shift time
+while layout runs went on beside it.
 
 ================  ====================================  ==================================  ========
 target            script                                reads                               run time
