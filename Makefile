@@ -18,10 +18,11 @@ space := $(subst ,, )
 comma := ,
 
 include tools/tools.mk
+include tools/checks.mk
 
 export FLOW_HOME FLOW_DIR SDC_FUNC SDC_SHIFT LANES THREADS
 
-.PHONY: all synth floorplan place cts route eco gds ci-flow check equiv early picture clean FORCE
+.PHONY: signoff bench all synth floorplan place cts route eco gds ci-flow check equiv early picture clean FORCE
 all: gds
 
 # Content stamps
@@ -144,3 +145,13 @@ ci-flow: $(FLOW_DIR)/8_place_detail.odb
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Sign-off: the whole level from synthesis to GDS, the sign-off command in
+# every group, then the project's own checks
+signoff: gds
+	$(MAKE) own-checks
+	signoff run signoff/grus_swa.toml
+
+# Function alone: lock, design, bench and mutants on the RTL
+bench:
+	signoff run signoff/grus_swa.toml --only lock,design,bench --out build/signoff/bench
