@@ -115,8 +115,11 @@ foreach inst [$block getInsts] {
 }
 
 # Chains, numbered in the order of scan_chains
+# The chain order file lists every flop, from scan_in to scan_out. Each
+# SDFH stage inverts, so a bit arrives at scan_out inverted once for each
+# flop behind it.
 set report [open $build_dir/scan_chains.txt w]
-puts $report "chain\tclock\tlength\tfirst\tlast"
+puts $report "chain\tclock\tposition\tflop"
 set chain 0
 dict for {clock count} $scan_chains {
   if {![dict exists $domains $clock]} {
@@ -157,7 +160,11 @@ dict for {clock count} $scan_chains {
       remove_unread $tied
     }
 
-    puts $report "$chain\t$clock\t[llength $order]\t[[lindex $order 0] getName]\t[[lindex $order end] getName]"
+    set position 0
+    foreach flop $order {
+      puts $report "$chain\t$clock\t$position\t[$flop getName]"
+      incr position
+    }
     puts "scan: chain $chain on $clock, [llength $order] flops"
     incr chain
   }
