@@ -51,21 +51,24 @@ east   ``scan_out``           out  17
 Gather
 ------
 
-A request is one 256-bit read at a 32-byte aligned byte address. At most 16
-requests are outstanding. Responses return in request order and carry no
-identifier. ``gth_rsp_ready`` is high whenever the block is out of reset and
-its four-entry landing buffer has room, and low while ``rst_core_n`` is
-asserted.
+A request is one 256-bit read at a 32-byte aligned byte address. Only real
+tokens are read, in the order that the specification gives for the gather
+engine. At most 16 requests are outstanding, and the requests of a tile
+aborted by a core reset count until their responses have been accepted.
+Responses return in request order and carry no identifier.
+``gth_rsp_ready`` is high whenever the block is out of reset and its
+four-entry landing buffer has room, and low while ``rst_core_n`` is asserted.
 
 Scatter
 -------
 
-A write is one 256-bit row at a 32-byte aligned address. Writes have no
-response. Scatter writes and gather reads are independent channels, so the
-block never orders a scatter write to an address against a gather read of the
-same address. Software must keep the output region of a tile apart from its
-query, key and value regions. Two scatter writes of one tile never share an
-address as long as ``OUT_STRIDE`` is at least ``HEADS x 32``.
+A write is one 256-bit row at a 32-byte aligned address, one for each real
+token of a head-set. Writes have no response. Scatter writes and gather reads
+are independent channels, so the block never orders a scatter write to an
+address against a gather read of the same address. Software must keep the
+output region of a tile apart from its query, key and value regions. Two
+scatter writes of one tile never share an address as long as ``OUT_STRIDE`` is
+at least ``HEADS x 32``.
 
 Voxel stream
 ------------

@@ -300,8 +300,9 @@ are in flight, stale ones included. By the rule of "MCS-DMA: An Optimization
 Design of Memory Controller for DMA Transfers in SoC" (Acta Electronica
 Sinica, 2010, section 3.4), the requests in flight must cover the read latency
 times the rate at which the consumer takes rows. In steady state a head-set
-needs at most 96 rows in 2,048 cycles, about 0.05 rows a cycle, which is 5 in
-flight at 100 cycles of latency and 15 at 300. The fill at the start of a
+needs at most 96 rows in the 2,048 cycles that it takes at 32 lanes, about
+0.05 rows a cycle. That is 5 in flight at 100 cycles of latency and 15 at 300,
+and half as many at 16 lanes. The fill at the start of a
 tile sets the depth, because the first 64 key and query rows are all wanted at
 once. With 16 in flight they take four round trips. In the unit bench the 64th
 row of two full sets reached the sequencer 442 cycles after the first set was
@@ -323,16 +324,20 @@ Because the buffer is in order, a row whose memory is busy holds the rows
 behind it. The longest such wait is a key bank load of 32 cycles. A value row
 would wait for a whole output phase, but in steady state none arrives during
 one. The values of n may be requested once O(n - 2) has released their half,
-which is where S(n) starts, and they have that phase (1,024 cycles at 32
-lanes) to land before O(n - 1) reads the value memory. At 300 cycles of
-latency 32 values take about 620 cycles.
+which is where S(n) starts, and they have that phase (2,048 cycles at 16
+lanes, 1,024 at 32) to land before O(n - 1) reads the value memory. At 300
+cycles of latency 32 values take about 620 cycles.
 
-The gather engine offers the record of head-set n to the scatter engine when
-its value group starts, and walks the group only after the record is taken.
-The scatter engine holds two records, so the values of n wait until the last
-row of n - 2 has passed the scatter engine. That is about 45 cycles after
-O(n - 2) ends, so V(n) starts about 45 cycles into S(n) instead of at its
-start.
+The scatter engine holds the record of one head-set. The gather engine offers
+the record of n when the value group of n starts and walks the group at once,
+and only the end of the step waits until the record has been taken. The back
+set keeps the record's contents until then, so it serves as a second record
+slot. The record of n is taken once the last row of n - 1 has passed the
+scatter engine, about 45 cycles after O(n - 1) ends, so the keys and queries
+of n + 2 start near the beginning of S(n + 1). If the value group waited for
+its record instead, the values of the last head-set of a tile would be
+requested only after O(N - 2), which runs straight into O(N - 1). In the unit
+bench that cost about 225 cycles a tile at 100 cycles of latency.
 
 During a core reset the port register keeps its request until
 ``gth_req_ready`` takes it, and no new request is loaded. In every reset cycle
@@ -472,16 +477,16 @@ convert, so the copy six cycles later never overwrites an element that is
 still needed. When the scatter engine stops taking rows, the output register,
 the assembly row and the result register fill, and the output phase holds.
 
-The scatter engine takes the 32 rows of the oldest head-set record in token
-order. It forms the address of the next row,
+The scatter engine takes the 32 rows of the head-set whose record it holds, in
+token order. It forms the address of the next row,
 ``OUT_BASE + idx x OUT_STRIDE + h x 32``, ahead of the row in three register
-stages that split the product as the gather engine does. The stages run
-freely on the current record and token, so ``out_ready`` rises three cycles
-after the previous row at the earliest, which is far inside the 32 cycles
-that the requantizer takes for a row. The row of a padded token is taken and
-dropped. The row of a real token enters the output queue, whose head is the
-port register on ``sct_*`` and whose second entry takes a row while the port
-is busy. While both entries are full, ``out_ready`` is low for a real token.
+stages that split the product as the gather engine does. The stages run freely on the current
+record and token, so ``out_ready`` rises three cycles after the previous row
+at the earliest, which is far inside the 32 or more cycles between rows. The
+row of a padded token is taken and dropped. The row of a real token enters the
+output queue, whose head is the port register on ``sct_*`` and whose second
+entry takes a row while the port is busy. While both entries are full,
+``out_ready`` is low for a real token.
 
 ``tile_done`` pulses in the first cycle in which the queue is empty after the
 last row of the last head-set has been taken, or after the end marker of an
@@ -489,7 +494,7 @@ empty tile has arrived. The marker is not stored, because it only comes when
 no record is held.
 
 During a core reset the port register keeps its write until ``sct_ready``
-takes it, and no new write is loaded. The second entry, the records and the
+takes it, and no new write is loaded. The second entry, the record and the
 tile end are cleared.
 
 Register port and done
@@ -739,9 +744,10 @@ record_empty        1      end marker of an empty tile, whose other fields are
                            undefined
 ==================  =====  ====================================================
 
-The record of head-set n is offered when the value group of n starts, which
-is long before the first output row of n. The scatter engine holds two
-records and keeps ``record_ready`` low while both are held.
+The record of head-set n is offered when the value group of n starts, and it
+is taken in the cycle after the last row of n - 1 has been taken, which is
+well before the first row of n. ``record_ready`` is low while a record is
+held.
 
 Registers to the units
 ~~~~~~~~~~~~~~~~~~~~~~
