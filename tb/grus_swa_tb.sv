@@ -86,6 +86,7 @@ module grus_swa_tb;
   int rsp_gap_percent = 0;
   int sct_ready_percent = 100;
   bit sct_long_stalls = 1'b0;
+  bit rsp_long_stalls = 1'b0;
   int vox_gap_percent = 0;
 
   // cycle counters and reset state
@@ -340,6 +341,8 @@ module grus_swa_tb;
   longint gather_reads = 0;
   int tile_reads = 0;
   bit rsp_hold = 1'b0;
+  int rsp_phase_left = 0;
+  bit rsp_phase_on = 1'b1;
   bit req_old_pending = 1'b1;
 
   // Nothing is taken at power-on before the reset has acted, because the
@@ -392,9 +395,16 @@ module grus_swa_tb;
 
     if (checks_on)
       gth_req_ready <= chance(req_ready_percent);
+    if (rsp_long_stalls) begin
+      if (rsp_phase_left == 0) begin
+        rsp_phase_on = !rsp_phase_on;
+        rsp_phase_left = rsp_phase_on ? random_between(200, 2000) : random_between(300, 4000);
+      end
+      rsp_phase_left--;
+    end
     if (checks_on && (!gth_rsp_valid || gth_rsp_ready)) begin
       if (responses.size() > 0 && responses[0].due <= cycle + 1 && !rsp_hold &&
-          !chance(rsp_gap_percent)) begin
+          (rsp_phase_on || !rsp_long_stalls) && !chance(rsp_gap_percent)) begin
         gth_rsp_valid <= 1'b1;
         gth_rsp_data <= responses[0].data;
       end else begin
@@ -408,6 +418,7 @@ module grus_swa_tb;
   bit sct_old_pending = 1'b1;
   int sct_phase_left = 0;
   bit sct_phase_ready = 1'b1;
+  bit sct_hold = 1'b0;
 
   function automatic string row_difference(logic [255:0] got, logic [255:0] want);
     string text = "";
@@ -458,7 +469,7 @@ module grus_swa_tb;
     else if (!sct_valid || sct_ready)
       sct_old_pending = 1'b0;
 
-    if (!checks_on) begin
+    if (!checks_on || sct_hold) begin
       sct_ready <= 1'b0;
     end else if (sct_long_stalls) begin
       if (sct_phase_left == 0) begin
@@ -699,9 +710,10 @@ module grus_swa_tb;
     reg_write(REG_CTRL, ctrl);
   endtask
 
+  // Three times the array time of every head-set, as stalls may take that
   function automatic longint tile_cycle_limit(int t);
-    longint per_head_set = (sct_long_stalls || latency_max > 200) ? 12000 : 6000;
-    return 20000 + per_head_set * tiles[t].head_sets + 8 * tiles[t].beats;
+    longint head_set_cycles = 65536 / (lanes > 0 ? lanes : 16);
+    return 20000 + 3 * head_set_cycles * tiles[t].head_sets + 8 * tiles[t].beats;
   endfunction
 
   task automatic wait_irq(int t);
@@ -843,6 +855,7 @@ module grus_swa_tb;
     latency_max = 400;
     req_ready_percent = 60;
     rsp_gap_percent = 40;
+    rsp_long_stalls = 1'b1;
     sct_ready_percent = 40;
     vox_gap_percent = 50;
     power_on();
@@ -855,6 +868,7 @@ module grus_swa_tb;
     latency_max = 300;
     req_ready_percent = 70;
     rsp_gap_percent = 30;
+    rsp_long_stalls = 1'b1;
     sct_ready_percent = 90;
     sct_long_stalls = 1'b1;
     power_on();
@@ -869,7 +883,8 @@ module grus_swa_tb;
     latency_min = 300;
     latency_max = 300;
     req_ready_percent = 80;
-    sct_ready_percent = 30;
+    sct_ready_percent = 90;
+    sct_long_stalls = 1'b1;
     vox_gap_percent = 60;
     power_on();
 
@@ -884,18 +899,22 @@ module grus_swa_tb;
       fail($sformatf("WINDOW reads %h after a core reset", data));
     expect_reset_registers();
 
-    // reset with gather reads outstanding, a write offered, the next tile's
-    // beats waiting and a register read open
+    // Reset with gather reads owed, a write held, the next tile's beats
+    // waiting and a register read open. The memory holds back its responses
+    // and the scatter side stops taking writes to build that state up.
     program_tile(0);
     start_tile(0);
     queue_beats(0);
-    while (!(write_index >= 3 && outstanding >= 8 && sct_valid && !sct_ready)) begin
+    while (!(write_index >= 3 && outstanding >= 2 && sct_valid && !sct_ready)) begin
       @(posedge clk_core);
       if (tile_irq_seen) begin
-        fail("the tile ended before the point chosen for the reset");
+        fail("the tile ended before reads were owed with a write offered");
         finish_run();
       end
     end
+    rsp_hold = 1'b1;
+    sct_hold = 1'b1;
+    core_cycles(100);
     open_read_done = 1'b0;
     fork
       begin
@@ -907,8 +926,8 @@ module grus_swa_tb;
       end
     join_none
     wait (cfg_req);
-    rsp_hold = 1'b1;
     core_reset();
+    sct_hold = 1'b0;
     wait (open_read_done);
     expect_prompt_access("the read open across the reset");
     expect_reset_registers();
