@@ -135,7 +135,8 @@ def voxel_beats(config, windows, rng, outside=0, duplicates=0, junk=False, empty
 
 
 def random_tile(title, seed, voxel_limit, window_limit, heads=None, shift=None, order=None,
-                out_stride_short=False, wrap=False, empty_last=False):
+                out_stride_short=False, wrap=False, empty_last=False, short_side=4,
+                sizes=(1, 2, 3, 7, 16, 31, 32, 33, 40, 63, 64, 65, 100)):
     rng = random.Random(seed)
     edge = rng.randrange(8, 17)
     shift = rng.randrange(2) if shift is None else shift
@@ -143,7 +144,7 @@ def random_tile(title, seed, voxel_limit, window_limit, heads=None, shift=None, 
     heads = rng.randrange(1, 5) if heads is None else heads
     # The faster-running coordinate gets the longer side of the grid, so that
     # a window id formed with the wrong side collides or reorders.
-    short = rng.randrange(4, 12)
+    short = rng.randrange(short_side, 12)
     long = rng.randrange(short + 2, 17)
     grid = (long, short) if order == 0 else (short, long)
     windows_total = grid[0] * grid[1]
@@ -193,7 +194,6 @@ def random_tile(title, seed, voxel_limit, window_limit, heads=None, shift=None, 
     for wid in (fast_side - 1, fast_side, windows_total - 1):
         if wid not in wids:
             wids.append(wid)
-    sizes = [1, 2, 3, 7, 16, 31, 32, 33, 40, 63, 64, 65, 100]
     windows = {wid: rng.choice(sizes) for wid in wids}
     while sum(windows.values()) > voxel_limit:
         wid = rng.choice(list(windows))
@@ -291,8 +291,9 @@ CASES = {
     "random_1": ("random tiles, seed 1", lambda: [
         random_tile("many windows", 101, voxel_limit=400, window_limit=24, heads=2, shift=1,
                     order=0),
-        random_tile("large windows", 102, voxel_limit=900, window_limit=5, heads=1, shift=0,
-                    order=1, empty_last=True),
+        random_tile("dense", 102, voxel_limit=1100, window_limit=64, heads=1, shift=0,
+                    order=1, empty_last=True, short_side=10,
+                    sizes=(1, 2, 5, 12, 20, 31, 32, 33, 40)),
     ]),
     "random_2": ("random tiles, seed 2", lambda: [
         random_tile("wrapping addresses", 201, voxel_limit=160, window_limit=8, heads=4,
