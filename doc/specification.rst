@@ -760,3 +760,136 @@ while ``BUSY`` is 1, and a one-cycle ``start``. Fields hold the clamped
 register values, and the bases and strides are 32 bits wide with bits 4:0
 zero. The window unit returns ``kept_count``, ``drop_count`` and a ``drop``
 pulse, and the scatter engine ``tile_done``.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/grus_swa_model.py`` computes a tile the way the function above is
+written, in plain Python with integers only: window ids, drops, the stable
+sort and the 32-token sets, scores, softmax, output accumulation,
+requantization and the scatter order. ``python3 model/grus_swa_model.py
+--self-test`` checks it against the values given in this specification (a
+lone key gets 255, two equal keys 128 each, 32 equal keys 8, a masked key 0,
+ties round to even, x = 5 and x = 6 at E = 12 with the shift fall into
+columns 0 and 1) and exits non-zero on any difference.
+
+Cases
+~~~~~
+
+``tests/cases/gen_cases.py`` draws tiles from fixed seeds, runs them through
+the model and writes one hex file per case, read by the testbench with
+``$readmemh``. For every tile a file holds the register writes with their
+clamped read-back values, the voxel beats, every memory row the tile reads,
+and the scatter writes in order with ``VOXELS``, ``DROPPED`` and ``DROP``.
+Running the generator again writes the same files.
+
+================  ========================================================
+case              tiles
+================  ========================================================
+workload          windows of 1, 33 and 64 voxels, four heads (20 head-sets)
+random_1          388 voxels in 26 windows with two heads and the shift;
+                  1,086 voxels in 66 windows, y-major, ending on an empty
+                  beat
+random_2          156 voxels in 10 windows, four heads, y-major with the
+                  shift, addresses that wrap past 2^32; 298 voxels in 13
+                  windows, three heads, ``OUT_STRIDE`` of 32 so that writes
+                  share rows
+edge_tiles        an empty tile; 4,100 dropped beats (``DROPPED`` saturates
+                  at 4,095); 2,049 voxels, the last dropped by its index
+back_to_back      64 and 40 voxels with two heads; ten voxels in six windows,
+                  reusing two of them; 33, 17 and 1 voxels with three heads
+registers         one set of two voxels and one dropped beat
+================  ========================================================
+
+Random tiles give the longer side of the grid to the faster-running window
+coordinate and occupy the windows on both sides of a row break, so that a
+window id formed with the wrong side changes the output order. Their
+requantization keeps the low bits of O, so that a probability off by one
+shows, and power-of-two multipliers make rounding ties common.
+
+Testbench
+~~~~~~~~~
+
+``tb/grus_swa_tb.sv`` drives the ports as :doc:`interface` describes. A
+memory model on the west edge answers in request order after a set latency,
+a voxel source feeds ``vox_*``, and a four-phase driver serves the register
+port on ``clk_cfg``. Each run picks its ready patterns, response gaps and
+memory stalls from ``+seed``. In every run the bench checks that:
+
+* every scatter write matches the case, address and data, in order, and
+  ``irq_done`` rises only after the last one;
+* the block reads only rows of the running tile and never has more than 16
+  reads outstanding;
+* gather requests and scatter writes keep valid and payload until taken,
+  across core resets as well;
+* ``fbus_s_*`` equals ``fbus_n_*`` of one ``clk_core`` cycle earlier, with
+  new random values every cycle and through every reset;
+* ``cfg_ack`` rises only while ``cfg_req`` is high, falls only after it or
+  during a ``clk_cfg`` reset, and a write returns ``cfg_rdata`` = 0;
+* from the sixth cycle of a reset on, ``vox_ready``, ``gth_rsp_ready`` and
+  ``irq_done`` are low (``rst_core_n``) and ``cfg_ack`` is low
+  (``rst_cfg_n``). The five cycles before cover the synchronizer, the reset
+  decode and the port register;
+* ``STATUS``, ``VOXELS`` and ``DROPPED`` are right at the end of each tile,
+  and each tile and each run finishes within its watchdog.
+
+A run prints ``BENCH PASS`` or ``BENCH FAIL`` last, and reports every
+failure with ``$error``.
+
+==========================  ==================================================
+run                         what it adds
+==========================  ==================================================
+``workload``                read latency 100, no back-pressure; prints
+                            ``FIGURE workload_cycles`` (first voxel accepted
+                            to ``irq_done``) and ``FIGURE lanes`` (from ``ID``)
+``random_tiles +seed=1``    case random_1 with random latency, ready patterns
+                            and response gaps; the next tile's beats wait at
+                            ``vox_*`` while a tile runs
+``random_tiles +seed=2``    the same with case random_2
+``stalls``                  latency 20 to 400, response gaps, memory stalls
+                            of up to 4,000 cycles and scatter back-pressure,
+                            so rows arrive while phases are running
+``latency300``              latency 300 with response gaps and memory stalls,
+                            and ``sct_ready`` low for up to 1,500 cycles
+``core_reset``              a core reset in the voxel stream, followed by a
+                            register read in the next ``clk_cfg`` cycle; a
+                            second one with 16 reads owed, a write held, the
+                            next tile's beats waiting and an ``ID`` read open;
+                            the owed responses arrive after the next tile has
+                            requests out, and that tile must be bit-exact
+``cfg_reset``               a ``clk_cfg`` reset at a different point of each
+                            ``CTRL.START`` access (each starts exactly one
+                            tile, so ``WERR`` stays 0), and one in a read
+                            while the tile runs on
+``reset_phase``             core and ``clk_cfg`` resets at random phases of
+                            both clocks while ``ID`` is read continuously;
+                            every read returns ``ID``
+``edge_tiles``              case edge_tiles, each tile ending in ``irq_done``
+``back_to_back``            the three tiles of back_to_back from power-on
+``registers``               reset values, clamping, bits 1:0 ignored, read-only
+                            and unmapped addresses, ``WERR`` on writes and
+                            ``START`` while ``BUSY``, write-1-to-clear, what
+                            ``START`` clears, and reset values again after a
+                            core reset
+==========================  ==================================================
+
+A register access raised in the first ``clk_cfg`` cycle after a core reset
+must be acknowledged within 30 ``clk_cfg`` cycles of the reset's release.
+The memory model answers owed responses after a core reset, and the voxel
+source sends the rest of an aborted tile up to ``vox_last``. A core reset is
+never asserted between ``CTRL.START`` and the first accepted beat, because
+the source cannot tell whether the block has opened the tile.
+
+The bench builds and runs as follows (``build/tb`` holds the build)::
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+     --top-module grus_swa_tb -Mdir build/tb/obj -o grus_swa_tb \
+     <design.json files> tb/macros/*.sv tb/cells/*.sv tb/grus_swa_tb.sv
+   build/tb/obj/grus_swa_tb +test=workload +period_ns=0.8888
+
+At 16 lanes the eleven runs pass and take about 13 seconds together, of
+which ``random_tiles +seed=1`` and ``edge_tiles`` take about 4 and 2. The
+workload takes 82,502 cycles, which is 99.3% of the array's throughput.
