@@ -10,8 +10,9 @@ module grus_swa_tb;
   localparam real CFG_PERIOD_NS = 5.0;
   localparam int ACCESS_LIMIT = 4000;
 
-  // Edges of a clock with its reset pin low before that domain's ports must
-  // be idle: two synchronizer stages, the reset decode and the port register.
+  // A port may still move for this many edges after its reset pin falls,
+  // which covers the two synchronizer stages, the reset decode and the port
+  // register.
   localparam int RESET_SETTLE = 5;
 
   // Clock cycles of clk_cfg from a reset's release to the acknowledge of an
@@ -539,6 +540,8 @@ module grus_swa_tb;
   bit cfg_checks_on = 1'b0;
   bit cfg_req_before = 1'b0;
   bit cfg_ack_before = 1'b0;
+  logic [31:0] cfg_rdata_before = '0;
+  int cfg_reset_recent = 0;
   longint access_ack_cycle = 0;
 
   always @(posedge clk_cfg) begin
@@ -551,9 +554,18 @@ module grus_swa_tb;
         fail("cfg_ack fell while cfg_req was high");
       if (cfg_ack && cfg_low_count > RESET_SETTLE)
         fail("cfg_ack high while rst_cfg_n is asserted");
+      if (cfg_rdata !== cfg_rdata_before && !(cfg_ack && !cfg_ack_before) && cfg_reset_recent == 0)
+        fail("cfg_rdata changed other than as cfg_ack rose");
+      if (cfg_rdata !== '0 && cfg_low_count > RESET_SETTLE)
+        fail("cfg_rdata not zero while rst_cfg_n is asserted");
     end
     cfg_req_before = cfg_req;
     cfg_ack_before = cfg_ack;
+    cfg_rdata_before = cfg_rdata;
+    if (!rst_cfg_n)
+      cfg_reset_recent = RESET_SETTLE;
+    else if (cfg_reset_recent > 0)
+      cfg_reset_recent--;
   end
 
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -710,7 +722,7 @@ module grus_swa_tb;
     reg_write(REG_CTRL, ctrl);
   endtask
 
-  // Three times the array time of every head-set, as stalls may take that
+  // stalls may triple a tile's array time
   function automatic longint tile_cycle_limit(int t);
     longint head_set_cycles = 65536 / (lanes > 0 ? lanes : 16);
     return 20000 + 3 * head_set_cycles * tiles[t].head_sets + 8 * tiles[t].beats;
@@ -1120,8 +1132,7 @@ module grus_swa_tb;
       reg_expect(clamps[i].address, clamps[i].expected, "clamped");
     end
 
-    // every register its own, bits 1:0 ignored, writes to read-only and
-    // unmapped addresses ignored
+    // aliasing, bits 1:0, read-only and unmapped addresses
     for (int i = 0; i < 10; i++)
       reg_write(REG_WINDOW + 12'(4 * i), distinct[i]);
     expect_distinct("written one by one");
@@ -1144,11 +1155,13 @@ module grus_swa_tb;
     reg_write(REG_CTRL, 32'hFFFF_FFFE);
     reg_expect(REG_STATUS, 0, "after CTRL without START");
 
-    // writes while BUSY: the tile waits for its beats meanwhile
+    // writes while BUSY, with the beats held back
     program_tile(0);
     vox_hold = 1'b1;
     start_tile(0);
     reg_expect(REG_STATUS, STATUS_BUSY, "after START");
+    reg_write(REG_VOXELS, 32'hFFF);
+    reg_expect(REG_STATUS, STATUS_BUSY, "after a write to VOXELS while BUSY");
     reg_write(REG_WINDOW, 32'h0000_0010);
     reg_write(REG_REQUANT, 32'h0000_0001);
     reg_expect(REG_STATUS, STATUS_BUSY | STATUS_WERR, "after writes while BUSY");
