@@ -827,8 +827,9 @@ memory stalls from ``+seed``. In every run the bench checks that:
   across core resets as well;
 * ``fbus_s_*`` equals ``fbus_n_*`` of one ``clk_core`` cycle earlier, with
   new random values every cycle and through every reset;
-* ``cfg_ack`` rises only while ``cfg_req`` is high, falls only after it or
-  during a ``clk_cfg`` reset, and a write returns ``cfg_rdata`` = 0;
+* ``cfg_ack`` rises only while ``cfg_req`` is high and falls only after it or
+  during a ``clk_cfg`` reset. ``cfg_rdata`` changes only as ``cfg_ack`` rises,
+  is zero for a write and stays zero during a ``clk_cfg`` reset;
 * from the sixth cycle of a reset on, ``vox_ready``, ``gth_rsp_ready`` and
   ``irq_done`` are low (``rst_core_n``) and ``cfg_ack`` is low
   (``rst_cfg_n``). The five cycles before cover the synchronizer, the reset
@@ -870,10 +871,10 @@ run                         what it adds
 ``edge_tiles``              case edge_tiles, each tile ending in ``irq_done``
 ``back_to_back``            the three tiles of back_to_back from power-on
 ``registers``               reset values, clamping, bits 1:0 ignored, read-only
-                            and unmapped addresses, ``WERR`` on writes and
-                            ``START`` while ``BUSY``, write-1-to-clear, what
-                            ``START`` clears, and reset values again after a
-                            core reset
+                            and unmapped addresses, ``WERR`` on configuration
+                            writes and ``START`` while ``BUSY`` (and none on a
+                            read-only write), write-1-to-clear, what ``START``
+                            clears, and reset values again after a core reset
 ==========================  ==================================================
 
 A register access raised in the first ``clk_cfg`` cycle after a core reset
@@ -890,6 +891,6 @@ The bench builds and runs as follows (``build/tb`` holds the build)::
      <design.json files> tb/macros/*.sv tb/cells/*.sv tb/grus_swa_tb.sv
    build/tb/obj/grus_swa_tb +test=workload +period_ns=0.8888
 
-At 16 lanes the eleven runs pass and take about 13 seconds together, of
+At 16 lanes the eleven runs pass and take about 15 seconds together, of
 which ``random_tiles +seed=1`` and ``edge_tiles`` take about 4 and 2. The
 workload takes 82,502 cycles, which is 99.3% of the array's throughput.
