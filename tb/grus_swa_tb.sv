@@ -900,10 +900,13 @@ module grus_swa_tb;
     vox_gap_percent = 60;
     power_on();
 
-    // reset in the voxel stream, then an access in the next clk_cfg cycle
+    // Reset in the voxel stream, then an access in the next clk_cfg cycle.
+    // The source holds the rest of the aborted tile back until the next
+    // START, so that the block discards it with the new tile already open.
     program_tile(0);
     start_tile(0);
     wait (tile_beats_accepted >= 30);
+    vox_hold = 1'b1;
     core_reset();
     reg_read(REG_WINDOW, data);
     expect_prompt_access("a read raised in the first cycle after the reset");
@@ -916,6 +919,7 @@ module grus_swa_tb;
     // and the scatter side stops taking writes to build that state up.
     program_tile(0);
     start_tile(0);
+    vox_hold = 1'b0;
     queue_beats(0);
     while (!(write_index >= 3 && outstanding >= 2 && sct_valid && !sct_ready)) begin
       @(posedge clk_core);
