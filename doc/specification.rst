@@ -856,7 +856,9 @@ run                         what it adds
 ``latency300``              latency 300 with response gaps and memory stalls,
                             and ``sct_ready`` low for up to 1,500 cycles
 ``core_reset``              a core reset in the voxel stream, followed by a
-                            register read in the next ``clk_cfg`` cycle; a
+                            register read in the next ``clk_cfg`` cycle, with
+                            the rest of that tile sent after the next
+                            ``CTRL.START``; a
                             second one with 16 reads owed, a write held, the
                             next tile's beats waiting and an ``ID`` read open;
                             the owed responses arrive after the next tile has
