@@ -199,6 +199,7 @@ module grus_swa_tb;
     int dropped;
     int drop;
     int head_sets;
+    int reads;
     int register_at;
     int beat_at;
     int row_at;
@@ -212,7 +213,7 @@ module grus_swa_tb;
 
   task automatic load_case(string name);
     int position = 1;
-    logic [127:0] header;
+    logic [143:0] header;
     case_name = name;
     for (int i = 0; i < CASE_WORDS; i++)
       case_words[i] = '1;
@@ -223,7 +224,7 @@ module grus_swa_tb;
       finish_run();
     end
     for (int t = 0; t < tile_count; t++) begin
-      header = case_words[position][127:0];
+      header = case_words[position][143:0];
       tiles[t].registers = int'(header[15:0]);
       tiles[t].beats = int'(header[31:16]);
       tiles[t].rows = int'(header[47:32]);
@@ -232,6 +233,7 @@ module grus_swa_tb;
       tiles[t].dropped = int'(header[95:80]);
       tiles[t].drop = int'(header[111:96]);
       tiles[t].head_sets = int'(header[127:112]);
+      tiles[t].reads = int'(header[143:128]);
       position++;
       tiles[t].register_at = position;
       position += tiles[t].registers;
@@ -749,6 +751,9 @@ module grus_swa_tb;
       fail("irq_done low while DONE is set");
     if (write_index != tiles[t].writes)
       fail($sformatf("tile %0d ended after %0d of %0d writes", t, write_index, tiles[t].writes));
+    if (tile_reads != tiles[t].reads)
+      fail($sformatf("tile %0d made %0d gather reads, expected one for each real token, %0d", t,
+                     tile_reads, tiles[t].reads));
     reg_write(REG_STATUS, STATUS_DONE | STATUS_DROP);
     @(posedge clk_cfg);
     if (irq_done)

@@ -29,7 +29,9 @@ class Tile:
         rng = random.Random(seed)
         query_key, value = data_range
         rows = {}
-        for address, kind in model.gather_addresses(config, kept):
+        addresses = model.gather_addresses(config, kept)
+        self.reads = len(addresses)
+        for address, kind in addresses:
             if address in rows:
                 continue
             limit = value if kind == "v" else query_key
@@ -44,9 +46,10 @@ class Tile:
     def words(self):
         result = self.result
         header = [len(self.registers), len(self.beats), len(self.rows), len(result["writes"]),
-                  result["voxels"], result["dropped"], result["drop"], result["head_sets"]]
+                  result["voxels"], result["dropped"], result["drop"], result["head_sets"],
+                  self.reads]
         lines = ["// tile %s: %d registers, %d beats, %d rows, %d writes, VOXELS %d, DROPPED %d, "
-                 "DROP %d, %d head-sets" % (self.title, *header)]
+                 "DROP %d, %d head-sets, %d reads" % (self.title, *header)]
         lines.append("_".join("%04x" % field for field in reversed(header)))
 
         lines.append("// registers: address, read-back value, written value")
