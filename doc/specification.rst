@@ -783,7 +783,8 @@ Cases
 the model and writes one hex file per case, read by the testbench with
 ``$readmemh``. For every tile a file holds the register writes with their
 clamped read-back values, the voxel beats, every memory row the tile reads,
-and the scatter writes in order with ``VOXELS``, ``DROPPED`` and ``DROP``.
+and the scatter writes in order with ``VOXELS``, ``DROPPED``, ``DROP`` and
+the number of reads.
 Running the generator again writes the same files.
 
 ================  ========================================================
@@ -821,8 +822,8 @@ memory stalls from ``+seed``. In every run the bench checks that:
 
 * every scatter write matches the case, address and data, in order, and
   ``irq_done`` rises only after the last one;
-* the block reads only rows of the running tile and never has more than 16
-  reads outstanding;
+* the block reads only rows of the running tile, exactly one for each real
+  token, head and memory, and never has more than 16 reads outstanding;
 * gather requests and scatter writes keep valid and payload until taken,
   across core resets as well;
 * ``fbus_s_*`` equals ``fbus_n_*`` of one ``clk_core`` cycle earlier, with
