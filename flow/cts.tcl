@@ -20,46 +20,60 @@ foreach inst [macros] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_options
 
-# Each SRAM clock pin joins the ungated leaf net of its own clock whose
-# driver is nearest, so it is clocked with the registers around it.
+# Each SRAM clock pin gets a buffer of its own beside it, driven from the net
+# that feeds the nearest ungated leaf buffer of its clock. The macro is then
+# clocked at leaf level, with the registers around it, and no leaf carries
+# the extra load of a macro pin and its wire.
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves $driver [clock_port $net 0]
+  }
+}
+set index 0
 foreach {inst net} $macro_clocks {
   set port [clock_port $net]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf [$block getNets] {
-    if {[$leaf getSigType] ne "CLOCK" && ![string match clk* [$leaf getName]]} {
-      continue
-    }
-    set driver ""
-    set registers 0
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-        incr registers
-      }
-    }
-    if {$driver eq "" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    if {[clock_port $leaf 0] ne $port} {
+  set nearest ""
+  set nearest_distance 1e30
+  foreach {driver driver_port} $leaves {
+    if {$driver_port ne $port} {
       continue
     }
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    if {$distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
     }
   }
-  if {$best eq ""} {
+  if {$nearest eq ""} {
     error "no leaf of $port for [$inst getName]"
   }
-  $pin connect $best
-  puts [format "cts: %s on %s, driver %.1f um away" [$inst getName] [$best getName] [microns $best_distance]]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
+  set leaf [odb::dbNet_create $block sram_clock_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s beside it, fed with %s %.1f um away" \
+    [$inst getName] [$buffer getName] [$nearest getName] [microns $nearest_distance]]
+  incr index
 }
+detailed_placement
+global_connect
 
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1

@@ -7,17 +7,13 @@ proc vt_of {master_name} {
   return ""
 }
 
-proc report_stage {name {corner ""}} {
+proc report_stage {name} {
   global build_dir acc_registers
   set dir $build_dir/reports
   file mkdir $dir
-  set scene {}
-  if {$corner ne ""} {
-    set scene [list -scenes $corner]
-  }
 
-  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} {*}$scene > $dir/$name.setup.rpt
-  report_checks -path_delay min -group_path_count 10 {*}$scene > $dir/$name.hold.rpt
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $dir/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 10 > $dir/$name.hold.rpt
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
   set hold [sta::worst_slack -min]
@@ -76,12 +72,18 @@ proc report_stage {name {corner ""}} {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 
+  set port_skew none
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set port_skew [port_register_skew]
+  }
+
   set summary [open $dir/$name.summary.txt w]
   foreach line [list \
     [format "stage %s" $name] \
     [format "setup wns %.1f ps, tns %.1f ps" $wns $tns] \
     [format "hold worst %.1f ps" $hold] \
     [format "acc_loop worst %s ps, SLVT %s" $acc_slack $acc_share] \
+    [format "clk_core port registers from the mean arrival: %s" $port_skew] \
     [format "cells %d, area %.1f um2" $cells $area] \
     [format "Vt RVT %d, LVT %d, SLVT %d (SLVT %.1f%%)" [dict get $count R] [dict get $count L] [dict get $count SL] \
       [expr {100.0 * [dict get $count SL] / max(1, $cells)}]]] {
@@ -89,4 +91,46 @@ proc report_stage {name {corner ""}} {
     puts "report: $line"
   }
   close $summary
+}
+
+proc filter_ports {ports direction} {
+  set found {}
+  foreach port $ports {
+    if {[get_property $port direction] eq $direction} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+# How far the clk_core registers on port paths lie from the mean arrival of
+# the clock, late at SS and early at FF. The slowest arrival of a pin over all
+# scenes stands for SS and the fastest for FF.
+proc port_register_skew {} {
+  set ports [get_ports {gth_* sct_* vox_* irq_* fbus_*}]
+  set clock_pins {}
+  foreach pin [get_fanout -from [filter_ports $ports input] -endpoints_only] {
+    set inst [get_property $pin instance]
+    if {[get_property $pin direction] eq "input" && [string match *\$* [get_full_name $inst]]} {
+      lappend clock_pins [get_full_name $inst]/CLK
+    }
+  }
+  foreach pin [get_fanin -to [filter_ports $ports output] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      lappend clock_pins [get_full_name $pin]
+    }
+  }
+  set slow_mean [mean_clock_arrival clk_core ss]
+  set fast_mean [mean_clock_arrival clk_core ff]
+  set slow_worst 0.0
+  set fast_worst 0.0
+  foreach name [lsort -unique $clock_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || "clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      continue
+    }
+    set slow_worst [expr {max($slow_worst, abs([get_property $pin arrival_max_rise] - $slow_mean))}]
+    set fast_worst [expr {max($fast_worst, abs([get_property $pin arrival_min_rise] - $fast_mean))}]
+  }
+  return [format "%.1f ps at SS, %.1f ps at FF, over %d registers" $slow_worst $fast_worst [llength [lsort -unique $clock_pins]]]
 }
