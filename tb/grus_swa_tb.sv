@@ -78,9 +78,15 @@ module grus_swa_tb;
   grus_swa dut (.*);
 
   // run settings
+  function automatic real period_from_plusargs();
+    real period = 0.8888;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
   string test_name = "";
   int unsigned seed = 1;
-  real core_period_ns = 0.8888;
+  real core_period_ns = period_from_plusargs();
   int latency_min = 100;
   int latency_max = 100;
   int req_ready_percent = 100;
@@ -148,7 +154,6 @@ module grus_swa_tb;
   // clocks
   initial begin
     automatic longint edges = 0;
-    void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
       edges++;
       #(edges * core_period_ns / 2.0 - $realtime);
