@@ -107,7 +107,7 @@ class Config:
         self.rq_shift = (values[REQUANT] >> 16) & 0x1F
 
 
-# arithmetic helpers
+# fixed-point arithmetic
 
 def signed8(value):
     value &= 0xFF

@@ -301,7 +301,7 @@ CASES = {
     "random_2": ("random tiles, seed 2", lambda: [
         random_tile("wrapping addresses", 201, voxel_limit=160, window_limit=8, heads=4,
                     shift=1, order=1, wrap=True),
-        random_tile("shared output rows", 202, voxel_limit=300, window_limit=10, heads=3,
+        random_tile("overlapping output rows", 202, voxel_limit=300, window_limit=10, heads=3,
                     shift=0, order=0, out_stride_short=True),
     ]),
     "edge_tiles": ("an empty tile, a tile of 4,100 dropped beats and a 2,049-voxel tile",
