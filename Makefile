@@ -149,8 +149,10 @@ clean:
 # Sign-off: the whole level from synthesis to GDS, the sign-off command in
 # every group, then the project's own checks
 signoff: gds
-	$(MAKE) own-checks
-	signoff run signoff/grus_swa.toml
+	status=0; \
+	signoff run signoff/grus_swa.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Function alone: lock, design, bench and mutants on the RTL
 bench:
