@@ -312,7 +312,7 @@ module swa_gather (
   assign stride = in_stride[31:5];
 
   // bases and stride are whole rows
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     {q_base[4:0], k_base[4:0], v_base[4:0], in_stride[4:0]} == 20'd0);
 
   always_comb begin
@@ -403,8 +403,8 @@ module swa_gather (
   assign rsp_accept = gth_rsp_valid && gth_rsp_ready;
   assign rsp_live = rsp_accept && stale == 5'd0;
 
-  assert property (@(posedge clk) disable iff (rst_por) rsp_accept |-> owed != 5'd0);
-  assert property (@(posedge clk) disable iff (rst_por) owed <= 5'd16);
+  assert property (@(posedge clk) disable iff (rst_por !== 1'b0) rsp_accept |-> owed != 5'd0);
+  assert property (@(posedge clk) disable iff (rst_por !== 1'b0) owed <= 5'd16);
 
   always_ff @(posedge clk) begin
     if (rst_por) begin

@@ -124,7 +124,7 @@ module swa_requant #(
     sticky_mask <= below >> 1;
   end
 
-  copy_in_time: assert property (@(posedge clk) disable iff (rst) !(copy && result_full && !(read_now && read_last)));
+  copy_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(copy && result_full && !(read_now && read_last)));
 
   // conversion pipeline
 

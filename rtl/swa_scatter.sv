@@ -88,7 +88,7 @@ module swa_scatter (
 
   assign stride = out_stride[31:5];
 
-  assert property (@(posedge clk) disable iff (rst) {out_base[4:0], out_stride[4:0]} == 10'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) {out_base[4:0], out_stride[4:0]} == 10'd0);
 
   // These stages run freely on the record and token, and settle counts the
   // cycles since either last changed.
@@ -124,7 +124,7 @@ module swa_scatter (
   assign finish = marker || (row_take && token == 5'd31 && last_q);
 
   // rows arrive in token order
-  assert property (@(posedge clk) disable iff (rst) row_take |-> out_token == token);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) row_take |-> out_token == token);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -315,7 +315,7 @@ module swa_softmax (
   assign write_addr = {slot, write_row};
   assign write_data = prob_row;
 
-  read_in_time: assert property (@(posedge clk) disable iff (rst) !(read_pending && cycle == 5'd19));
-  write_in_time: assert property (@(posedge clk) disable iff (rst) !(write_pending && cycle == 5'd2));
+  read_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_pending && cycle == 5'd19));
+  write_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_pending && cycle == 5'd2));
 
 endmodule
