@@ -23,15 +23,15 @@ the block's insertion delay cancels and only the skew of its port registers
 (within 44 ps of the mean) is the block's own. The top must balance its tree
 to the block's clock pin with the latency that the block's timing views give.
 
-========================  =========  ============
-ports                     budget in  budget out
-========================  =========  ============
-``gth_*``, ``sct_*``      400 ps     400 ps
-``vox_*``, ``irq_done``   355 ps     355 ps
-``cfg_*`` (clk_cfg)       2.0 ns     2.0 ns
-``fbus_n_*``, ``fbus_s_*`` 445 ps    445 ps
-``scan_*`` (shift)        3.0 ns     3.0 ns
-========================  =========  ============
+==========================  =========  ==========
+ports                       budget in  budget out
+==========================  =========  ==========
+``gth_*``, ``sct_*``        400 ps     400 ps
+``vox_*``, ``irq_done``     355 ps     355 ps
+``cfg_*`` (clk_cfg)         2.0 ns     2.0 ns
+``fbus_n_*``, ``fbus_s_*``  445 ps     445 ps
+``scan_*`` (shift)          3.0 ns     3.0 ns
+==========================  =========  ==========
 
 Minimum input and output delays are 0 ps. Every input is taken as driven by
 a BUFx4 and every output as loaded with 5 fF.

@@ -105,26 +105,26 @@ to them are ignored. A write to a configuration register (``WINDOW`` to
 Writes to the read-only registers have no effect and set no error. Fields are
 clamped when they are written, so a read returns the value in use.
 
-=======  ============  ====  ===========  ==================================================
-address  name          type  reset        fields
-=======  ============  ====  ===========  ==================================================
-0x000    ``ID``        RO    0x5753_01LL  [31:16] 0x5753, [15:8] version 1, [7:0] LANES
-0x004    ``CTRL``      WO    0            [0] START: write 1 to open a tile
-0x008    ``STATUS``    RW1C  0            [0] BUSY (RO), [1] DONE, [2] DROP, [3] WERR
-0x00C    ``WINDOW``    RW    0x0101_0008  [4:0] EDGE (8 to 16), [8] SHIFT, [9] ORDER,
-                                          [20:16] GRID_X (1 to 16), [28:24] GRID_Y (1 to 16)
-0x010    ``HEADS``     RW    1            [2:0] heads per set (1 to 4)
-0x014    ``Q_BASE``    RW    0            [31:5] query base address, [4:0] read as 0
-0x018    ``K_BASE``    RW    0            [31:5] key base address
-0x01C    ``V_BASE``    RW    0            [31:5] value base address
-0x020    ``IN_STRIDE`` RW    0            [31:5] bytes between voxels' input rows
-0x024    ``OUT_BASE``  RW    0            [31:5] output base address
-0x028    ``OUT_STRIDE`` RW   0            [31:5] bytes between voxels' output rows
-0x02C    ``SOFTMAX``   RW    0            [3:0] SM_SHIFT
-0x030    ``REQUANT``   RW    0x0000_4000  [15:0] RQ_MULT (unsigned), [20:16] RQ_SHIFT
-0x034    ``VOXELS``    RO    0            [11:0] voxels kept in the last tile
-0x038    ``DROPPED``   RO    0            [11:0] beats dropped in the last tile (saturates)
-=======  ============  ====  ===========  ==================================================
+=======  ==============  ====  ===========  ==================================================
+address  name            type  reset        fields
+=======  ==============  ====  ===========  ==================================================
+0x000    ``ID``          RO    0x5753_01LL  [31:16] 0x5753, [15:8] version 1, [7:0] LANES
+0x004    ``CTRL``        WO    0            [0] START: write 1 to open a tile
+0x008    ``STATUS``      RW1C  0            [0] BUSY (RO), [1] DONE, [2] DROP, [3] WERR
+0x00C    ``WINDOW``      RW    0x0101_0008  [4:0] EDGE (8 to 16), [8] SHIFT, [9] ORDER,
+                                            [20:16] GRID_X (1 to 16), [28:24] GRID_Y (1 to 16)
+0x010    ``HEADS``       RW    1            [2:0] heads per set (1 to 4)
+0x014    ``Q_BASE``      RW    0            [31:5] query base address, [4:0] read as 0
+0x018    ``K_BASE``      RW    0            [31:5] key base address
+0x01C    ``V_BASE``      RW    0            [31:5] value base address
+0x020    ``IN_STRIDE``   RW    0            [31:5] bytes between voxels' input rows
+0x024    ``OUT_BASE``    RW    0            [31:5] output base address
+0x028    ``OUT_STRIDE``  RW    0            [31:5] bytes between voxels' output rows
+0x02C    ``SOFTMAX``     RW    0            [3:0] SM_SHIFT
+0x030    ``REQUANT``     RW    0x0000_4000  [15:0] RQ_MULT (unsigned), [20:16] RQ_SHIFT
+0x034    ``VOXELS``      RO    0            [11:0] voxels kept in the last tile
+0x038    ``DROPPED``     RO    0            [11:0] beats dropped in the last tile (saturates)
+=======  ==============  ====  ===========  ==================================================
 
 Clamping: EDGE below 8 becomes 8 and above 16 becomes 16, GRID_X, GRID_Y and
 HEADS of 0 become 1, GRID above 16 becomes 16, and HEADS above 4 becomes 4.
