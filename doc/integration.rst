@@ -51,7 +51,10 @@ Reset sequencing
 
 Both clocks must run whenever a reset is asserted, for at least four cycles of
 each clock, because the resets act synchronously. At power-on both resets are
-asserted together, which also clears the port state. Either reset may later be
+asserted together, which also clears the port state. Whenever both are asserted
+together they must stay so for at least 15 ns, so that both clock domains see
+the power-on reset; a shorter overlap can be seen as power-on in one domain
+and not in the other. Either reset may later be
 asserted alone:
 
 * ``rst_core_n`` alone aborts the tile and clears the registers. Requests
