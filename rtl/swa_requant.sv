@@ -177,8 +177,10 @@ module swa_requant #(
   assign move = assembly_done && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
-    if (stage4_valid)
-      assembly[8*stage4_position +: 8] <= result_byte;
+    for (int l = 0; l < 32; l++) begin
+      if (stage4_valid && stage4_position == 5'(l))
+        assembly[8*l +: 8] <= result_byte;
+    end
     if (stage4_valid && stage4_last)
       assembly_row <= stage4_row;
     if (move) begin

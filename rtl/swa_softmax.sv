@@ -249,8 +249,10 @@ module swa_softmax (
     code_live <= diff_live;
     code_first <= diff_first;
     for (int b = 0; b < 3; b++) begin
-      if (diff_live && code_write[b])
-        code_buffer[b][18*diff_pair +: 18] <= {next_code_high, next_code_low};
+      for (int p = 0; p < 16; p++) begin
+        if (diff_live && code_write[b] && diff_pair == 4'(p))
+          code_buffer[b][18*p +: 18] <= {next_code_high, next_code_low};
+      end
     end
 
     exp_low <= exponent(code_low);
@@ -301,8 +303,10 @@ module swa_softmax (
     product_live <= scale_live;
     product_pair <= scale_pair;
 
-    if (product_live)
-      prob_row[16*product_pair +: 16] <= {prob_high, prob_low};
+    for (int p = 0; p < 16; p++) begin
+      if (product_live && product_pair == 4'(p))
+        prob_row[16*p +: 16] <= {prob_high, prob_low};
+    end
 
     if (cycle == 5'd17)
       write_row <= 5'(period - 6'd4);

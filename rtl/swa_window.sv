@@ -338,7 +338,10 @@ module swa_window (
     tail_patched[0] = index_rdata0;
     tail_patched[1] = index_rdata1;
     for (int m = 0; m < 2; m++) begin
-      tail_patched[m][16 * list_tail[1:0] +: 16] = {5'd0, voxel};
+      for (int f = 0; f < 4; f++) begin
+        if (list_tail[1:0] == 2'(f))
+          tail_patched[m][16 * f +: 16] = {5'd0, voxel};
+      end
       index_ce[m] = (flush && buffer_row[8] == m[0]) || ((tail_read || tail_write) && list_tail[10] == m[0]) || walk_index_read;
       index_we[m] = (flush && buffer_row[8] == m[0]) || (tail_write && list_tail[10] == m[0]);
       index_wdata[m] = flush ? buffer_word : tail_patched[m];
