@@ -19,14 +19,14 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width \
   -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -pitch $strap_pitch \
   -offset [expr {$strap_pitch / 4.0}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
 # SRAMs
 # Their supply is horizontal M4 stripes under the obstruction, reached by
 # stacks where an M9 strap crosses them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
   -halo {0 0 0 0}
-add_pdn_connect -grid sram -layers {M4 M9}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
 pdngen
 

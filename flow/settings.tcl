@@ -81,6 +81,11 @@ set rail_layers {M1 M2}
 set strap_layers {M8 M9}
 set strap_width 0.48
 set m8_width 0.24
+
+# The stacks from the rails and the SRAM stripes up to M9 space their cuts at
+# the V8 pitch on every layer. At the grid generator's own pitch the V6 cuts
+# stand 34 nm apart, where the deck wants 45.
+set stack_cut_pitch 0.098
 set strap_pitch 12.96
 
 # Routing
