@@ -84,10 +84,16 @@ $(eval $(call stage,11_route_detail,route_detail,$(FLOW_DIR)/10_route_global.odb
 $(eval $(call stage,12_fill,fill,$(FLOW_DIR)/11_route_detail.odb))
 
 # Late fixes on the filled design: ECO_SCRIPT names a file of edits, or none
-# for repair and routing alone. The stage writes final.def and final.v anew.
+# for repair and routing alone. FINAL_STAGE=13_eco makes its result the one
+# that sign-off and the GDS take.
 ECO_SCRIPT ?=
 export ECO_SCRIPT
 $(eval $(call stage,13_eco,eco,$(FLOW_DIR)/12_fill.odb $(ECO_SCRIPT)))
+
+FINAL_STAGE ?= 12_fill
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	cp $(FLOW_DIR)/$(FINAL_STAGE).def $@
+	cp $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/final.v
 
 floorplan: $(FLOW_DIR)/4_power.odb
 place: $(FLOW_DIR)/8_place_detail.odb
@@ -101,7 +107,7 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)
   $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_fill.odb flow/gds.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	$(call logged,gds,klayout -zz -r flow/gds.py -rd layout_def=$(FLOW_DIR)/final.def -rd out=$@ \
 	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" -rd top=grus_swa)
 
@@ -113,7 +119,6 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 	  PICTURE_PNG=$@ PICTURE_SCALE=0.1 openroad -no_init -exit flow/picture.tcl)
 
 $(FLOW_DIR)/8_place_detail.def: $(FLOW_DIR)/8_place_detail.odb
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/12_fill.odb
 
 picture: $(FLOW_DIR)/8_place_detail.png
 

@@ -65,8 +65,8 @@ check_placement
 global_connect
 
 save_stage 13_eco
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_def $build_dir/13_eco.def
+write_verilog $build_dir/13_eco.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/13_eco.spef

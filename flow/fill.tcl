@@ -1,4 +1,4 @@
-# Filler cells, and the views for sign-off and the GDS merge
+# Filler cells, and the DEF and netlist for sign-off and the GDS merge
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -10,5 +10,5 @@ check_placement
 global_connect
 
 save_stage 12_fill
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_def $build_dir/12_fill.def
+write_verilog $build_dir/12_fill.v
