@@ -1,6 +1,7 @@
 # Common start of every stage
 
 source [file join [file dirname [info script]] settings.tcl]
+file mkdir $build_dir/reports
 
 proc corner_libraries {corner} {
   global lib_dir vt_names macro_masters

@@ -55,13 +55,13 @@ proc report_stage {name} {
     set acc_slack [format "%.1f" $acc_slack]
   }
 
-  # Vt mix and area of the standard cells, taps left out
+  # Vt mix and area of the standard cells, taps, fillers and decaps left out
   set count [dict create R 0 L 0 SL 0]
   set cells 0
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match DECAP* [$master getName]]} {
       continue
     }
     set vt [vt_of [$master getName]]
