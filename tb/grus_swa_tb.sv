@@ -841,6 +841,12 @@ module grus_swa_tb;
     reg_expect(REG_VOXELS, 0, "after a core reset");
   endtask
 
+  // 95% of the array's throughput over the workload's head-sets
+  function automatic longint workload_bound();
+    int head_set_cycles = 65536 / (lanes > 0 ? lanes : 16);
+    return longint'(tiles[0].head_sets * head_set_cycles) * 100 / 95;
+  endfunction
+
   // runs
   task automatic run_workload();
     load_case("workload");
@@ -848,6 +854,9 @@ module grus_swa_tb;
     $display("FIGURE lanes %0d", lanes);
     run_tile(0);
     $display("FIGURE workload_cycles %0d", irq_cycle - first_beat_cycle);
+    if (irq_cycle - first_beat_cycle > workload_bound())
+      fail($sformatf("workload took %0d cycles, more than the %0d that 95%% of the array's throughput allows",
+                     irq_cycle - first_beat_cycle, workload_bound()));
   endtask
 
   task automatic run_random_tiles();
