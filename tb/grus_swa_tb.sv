@@ -1236,6 +1236,29 @@ module grus_swa_tb;
     expect_reset_values("after a core reset");
     reg_write(REG_STATUS, STATUS_DONE);
     reg_expect(REG_STATUS, 0, "after a core reset");
+
+    // A power-on clears the port state, so a write open across it whose
+    // cfg_req falls during the reset is never executed.
+    while (reg_lock)
+      @(posedge clk_cfg);
+    reg_lock = 1'b1;
+    @(posedge clk_cfg);
+    cfg_req <= 1'b1;
+    cfg_write <= 1'b1;
+    cfg_addr <= REG_WINDOW;
+    cfg_wdata <= distinct[0];
+    repeat (2)
+      @(posedge clk_cfg);
+    fork
+      begin
+        repeat (6)
+          @(posedge clk_cfg);
+        cfg_req <= 1'b0;
+        reg_lock = 1'b0;
+      end
+    join_none
+    power_on();
+    expect_reset_values("after a power-on during a write");
   endtask
 
   initial begin
