@@ -664,6 +664,24 @@ module grus_swa_tb;
     read_lanes(lanes);
   endtask
 
+  // In test mode the pins bypass their synchronizers, so a power-on clears
+  // the port state at the next clk_core edge and withdraws an offered
+  // request or write there.
+  task automatic power_on_in_test_mode(string offered);
+    @(negedge clk_core);
+    checks_on = 1'b0;
+    cfg_checks_on = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    @(negedge clk_core);
+    if (vox_ready || gth_rsp_ready)
+      fail("vox_ready or gth_rsp_ready high one clk_core edge into a reset in test mode");
+    if (gth_req_valid || sct_valid)
+      fail($sformatf("%s still offered one clk_core edge into a power-on in test mode", offered));
+    tile_active = 1'b0;
+    power_on();
+  endtask
+
   task automatic abort_tile();
     if (tile_active) begin
       aborted_tile = current_tile;
@@ -1057,6 +1075,27 @@ module grus_swa_tb;
     end
     run_tile(0);
     $display("%0d reads of ID across the resets", id_reads_done);
+
+    // test mode, with a gather request and then a scatter write offered
+    test_mode = 1'b1;
+    power_on();
+    program_tile(0);
+    req_ready_percent = 0;
+    start_tile(0);
+    do
+      @(negedge clk_core);
+    while (!gth_req_valid);
+    power_on_in_test_mode("gather request");
+    req_ready_percent = 80;
+    program_tile(0);
+    sct_hold = 1'b1;
+    start_tile(0);
+    do
+      @(negedge clk_core);
+    while (!sct_valid);
+    power_on_in_test_mode("scatter write");
+    sct_hold = 1'b0;
+    test_mode = 1'b0;
   endtask
 
   task automatic run_edge_tiles();
