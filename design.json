@@ -68,7 +68,8 @@
    "+test=reset_phase +seed=7",
    "+test=edge_tiles +seed=8",
    "+test=back_to_back +seed=9",
-   "+test=registers +seed=10"
+   "+test=registers +seed=10",
+   "+test=softmax_timing +seed=11"
   ]
  },
  "spec": "doc/specification.rst",

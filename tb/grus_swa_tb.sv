@@ -19,6 +19,14 @@ module grus_swa_tb;
   // access raised in the first cycle after it.
   localparam int ACCESS_AFTER_RESET_LIMIT = 30;
 
+  // Delays in clk_core cycles from the last key or query response of a
+  // one-head-set tile. Values released after VALUES_LATE start the output
+  // phase about 250 cycles into softmax, and a core reset after
+  // RESET_IN_SOFTMAX lands in the period after softmax has written
+  // probability row 0.
+  localparam int VALUES_LATE = 2303;
+  localparam int RESET_IN_SOFTMAX = 2155;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -349,6 +357,7 @@ module grus_swa_tb;
   longint gather_reads = 0;
   int tile_reads = 0;
   bit rsp_hold = 1'b0;
+  int rsp_budget = -1;  // responses still allowed, -1 for no limit
   int rsp_phase_left = 0;
   bit rsp_phase_on = 1'b1;
   bit req_old_pending = 1'b1;
@@ -411,10 +420,12 @@ module grus_swa_tb;
       rsp_phase_left--;
     end
     if (checks_on && (!gth_rsp_valid || gth_rsp_ready)) begin
-      if (responses.size() > 0 && responses[0].due <= cycle + 1 && !rsp_hold &&
+      if (responses.size() > 0 && responses[0].due <= cycle + 1 && !rsp_hold && rsp_budget != 0 &&
           (rsp_phase_on || !rsp_long_stalls) && !chance(rsp_gap_percent)) begin
         gth_rsp_valid <= 1'b1;
         gth_rsp_data <= responses[0].data;
+        if (rsp_budget > 0)
+          rsp_budget--;
       end else begin
         gth_rsp_valid <= 1'b0;
         gth_rsp_data <= random256();
@@ -695,8 +706,9 @@ module grus_swa_tb;
   // four clk_cfg cycles, and abort the running tile.
   longint release_cfg_cycle = 0;
 
-  task automatic core_reset(int low_ns_min = 20, int low_ns_max = 60);
-    #(real'(random_below(5000)) / 1000.0);
+  task automatic core_reset(int low_ns_min = 20, int low_ns_max = 60, bit random_phase = 1'b1);
+    if (random_phase)
+      #(real'(random_below(5000)) / 1000.0);
     abort_tile();
     rst_core_n = 1'b0;
     $display("%0.3f ns: rst_core_n asserted after %0d beats and %0d writes of the tile, %0d reads owed",
@@ -1098,6 +1110,45 @@ module grus_swa_tb;
     test_mode = 1'b0;
   endtask
 
+  // Key and query responses of a one-head-set tile go out, and its value
+  // responses wait. Returns one cycle after the last allowed one was taken.
+  task automatic start_without_values(int t);
+    program_tile(t);
+    rsp_budget = tiles[t].reads * 2 / 3;
+    start_tile(t);
+    do
+      @(negedge clk_core);
+    while (rsp_budget != 0 || gth_rsp_valid);
+  endtask
+
+  task automatic run_softmax_timing();
+    load_case("single_head");
+    power_on();
+
+    // The values arrive after the score phase, so the output phase starts
+    // late, at one of four consecutive cycles. For one of them its
+    // probability reads fall in the cycle of softmax's row writes, which
+    // must then wait.
+    for (int t = 0; t < 4; t++) begin
+      start_without_values(t);
+      core_cycles(VALUES_LATE + t);
+      @(negedge clk_core);
+      rsp_budget = -1;
+      finish_tile(t);
+    end
+
+    // A core reset just after softmax has written probability row 0, then a
+    // tile whose output phase starts before its softmax has written any row.
+    for (int t = 4; t < 7; t++) begin
+      start_without_values(t);
+      core_cycles(RESET_IN_SOFTMAX + 6 * (t - 4));
+      @(negedge clk_core);
+      core_reset(20, 60, 1'b0);
+      rsp_budget = -1;
+      run_tile(t + 1);
+    end
+  endtask
+
   task automatic run_edge_tiles();
     load_case("edge_tiles");
     req_ready_percent = 90;
@@ -1323,6 +1374,7 @@ module grus_swa_tb;
       "edge_tiles": run_edge_tiles();
       "back_to_back": run_back_to_back();
       "registers": run_registers();
+      "softmax_timing": run_softmax_timing();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     core_cycles(20);

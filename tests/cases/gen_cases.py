@@ -288,6 +288,20 @@ def registers_tile():
     return [Tile("one set", values, beats, (16, 16), seed=41)]
 
 
+def single_head():
+    """Tiles of one head-set each, with their own data, bases and window."""
+    rng = random.Random(5)
+    tiles = []
+    for number, count in enumerate((1, 1, 1, 1, 2, 5, 3, 9)):
+        base = 0x0700_0000 + 0x0010_0000 * number
+        values = registers(edge=8, grid=(2, 2), heads=1, q_base=base, k_base=base + 0x1_0000,
+                           v_base=base + 0x2_0000, in_stride=32, out_base=base + 0x8_0000,
+                           out_stride=32, sm_shift=6, rq_mult=0x100, rq_shift=15)
+        beats = voxel_beats(model.Config(values), {number % 4: count}, rng)
+        tiles.append(Tile("%d voxels" % count, values, beats, (24, 32), seed=51 + number))
+    return tiles
+
+
 CASES = {
     "workload": ("the sustained workload, also played by the stall, latency and reset runs",
                  workload),
@@ -308,6 +322,7 @@ CASES = {
                    edge_tiles),
     "back_to_back": ("tiles of different window sizes run one after another", back_to_back),
     "registers": ("a one-set tile with a dropped beat, for the register run", registers_tile),
+    "single_head": ("one-head-set tiles of one to nine voxels, for the softmax timing run", single_head),
 }
 
 
