@@ -803,6 +803,8 @@ edge_tiles        an empty tile; 4,100 dropped beats (``DROPPED`` saturates
 back_to_back      64 and 40 voxels with two heads; ten voxels in six windows,
                   reusing two of them; 33, 17 and 1 voxels with three heads
 registers         one set of two voxels and one dropped beat
+single_head       one-head-set tiles of their own data and bases: four of
+                  one voxel, then 2, 5, 3 and 9 voxels
 ================  ========================================================
 
 Random tiles give the longer side of the grid to the faster-running window
@@ -846,7 +848,10 @@ run                         what it adds
 ==========================  ==================================================
 ``workload``                read latency 100, no back-pressure; prints
                             ``FIGURE workload_cycles`` (first voxel accepted
-                            to ``irq_done``) and ``FIGURE lanes`` (from ``ID``)
+                            to ``irq_done``) and ``FIGURE lanes`` (from ``ID``),
+                            and fails above the throughput bound, which it
+                            computes from the lane count (86,231 cycles at
+                            16 lanes, 43,115 at 32)
 ``random_tiles +seed=1``    case random_1 with random latency, ready patterns
                             and response gaps; the next tile's beats wait at
                             ``vox_*`` while a tile runs
@@ -870,7 +875,9 @@ run                         what it adds
                             while the tile runs on
 ``reset_phase``             core and ``clk_cfg`` resets at random phases of
                             both clocks while ``ID`` is read continuously;
-                            every read returns ``ID``
+                            every read returns ``ID``. Then two power-ons in
+                            test mode, one with a gather request offered and
+                            one with a scatter write offered
 ``edge_tiles``              case edge_tiles, each tile ending in ``irq_done``
 ``back_to_back``            the three tiles of back_to_back from power-on
 ``registers``               reset values, clamping, bits 1:0 ignored, read-only
@@ -878,7 +885,20 @@ run                         what it adds
                             writes and ``START`` while ``BUSY`` (and none on a
                             read-only write), write-1-to-clear, what ``START``
                             clears, and reset values again after a core reset
+                            and after a power-on during an open write
+``softmax_timing``          case single_head at latency 100, with the value
+                            responses held back until the score phase is
+                            over; four tiles whose output phase starts one
+                            cycle later each time, and three core resets in
+                            softmax, each followed by a tile
 ==========================  ==================================================
+
+In test mode the reset pins act at the next clock edge. One ``clk_core``
+edge after both pins fall, ``vox_ready`` and ``gth_rsp_ready`` are low, and
+an offered gather request or scatter write has been withdrawn. A power-on
+also clears the register port's request level, so an access open across it
+whose ``cfg_req`` falls during the reset is never executed, and every
+register reads its reset value afterwards.
 
 A register access raised in the first ``clk_cfg`` cycle after a core reset
 must be acknowledged within 30 ``clk_cfg`` cycles of the reset's release.
@@ -894,6 +914,40 @@ The bench builds and runs as follows (``build/tb`` holds the build)::
      <design.json files> tb/macros/*.sv tb/cells/*.sv tb/grus_swa_tb.sv
    build/tb/obj/grus_swa_tb +test=workload +period_ns=0.8888
 
-At 16 lanes the eleven runs pass and take about 15 seconds together, of
-which ``random_tiles +seed=1`` and ``edge_tiles`` take about 4 and 2. The
-workload takes 82,502 cycles, which is 99.3% of the array's throughput.
+At 16 lanes the twelve runs pass and take about 15 seconds together, of
+which the two ``random_tiles`` runs take about 3 each and ``edge_tiles``
+about 2. The workload takes 82,502 cycles, which is 99.3% of the array's
+throughput.
+
+Softmax timing run
+~~~~~~~~~~~~~~~~~~
+
+Softmax starts 8 cycles after the last score write of its head-set and
+writes probability row r in cycle 18 of its period r + 4. The array reads a
+probability row at the start of every output row, 64 cycles apart at 16
+lanes. Because 64 is 4 modulo the 20-cycle period, an output phase without
+holds reads in cycles 1, 5, 9, 13 and 17 and never meets a write. A hold
+shifts the reads, and when one falls in cycle 18 the array's read wins and
+softmax must keep its row for another cycle. The random runs reach this only
+by chance, so ``softmax_timing`` sets it up.
+
+The four one-voxel tiles get their key and query responses at once, and
+their value response 2,303 cycles after the last of them, one cycle later in
+each tile. The score phase ends 2,049 cycles after that response (32 rows of
+64 cycles), so the output phase waits for the value row and starts about 250
+cycles into softmax. That leaves eight probability reads among softmax's
+writes, and of four consecutive start times exactly one puts them in cycle
+18.
+
+In the second part a tile of 2, 5 or 3 voxels runs until softmax has written
+probability row 0. The core reset is asserted 2,155, 2,161 or 2,167 cycles
+after the last key or query response and reaches the engine two cycles later,
+in cycle 1, 7 or 13 of the next period. The tile after it has one head-set,
+so its output phase is ready as soon as its score phase ends, before its
+softmax has written row 0, and must wait for that row. A probability row or
+present mark left over from the aborted tile would be read in its place and
+show in the first scatter write.
+
+These delays follow from the engine's timing. A change to the sequencer or
+softmax leaves the run passing, but it may then miss the cycle or the
+period, so the delays must be measured again.
