@@ -97,9 +97,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # test ports
 set_input_delay {*}$core_ports -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_ports -min 0 [get_ports {scan_in[*]}]
-# scan_out carries the last flip-flop of each chain, which is observed only in
-# shift mode, where the shift constraints time it.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_out is observed only in shift mode. Here it gets a small budget, so
+# that the chain ends stay timed against the next edge.
+set_output_delay {*}$core_ports -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_ports -min 0 [get_ports {scan_out[*]}]
 
 # accumulator loops
 group_path -name acc_loop -to [get_cells {*.u_lane.acc*}]

@@ -61,3 +61,37 @@ reason = "request fields held stable while the request level is high, taken by c
 scheme = "qualified"
 from = ["u_cfg_port.ack_data"]
 reason = "read data held stable while the acknowledge level is high, taken by clk_cfg only after the synchronized level has risen"
+
+# Port budgets that the locked limits leave open. In functional mode the scan
+# ports carry no data and get the budgets of the functional constraints; in
+# shift mode the functional ports keep their functional budgets, so that no
+# path is left untimed there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = ["gth_*", "sct_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["vox_*", "irq_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["fbus_n_*", "fbus_s_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
