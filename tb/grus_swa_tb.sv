@@ -1138,7 +1138,7 @@ module grus_swa_tb;
     end
 
     // A core reset just after softmax has written probability row 0, then a
-    // tile whose output phase starts before its softmax has written any row.
+    // tile whose output phase is ready before its softmax has written a row.
     for (int t = 4; t < 7; t++) begin
       start_without_values(t);
       core_cycles(RESET_IN_SOFTMAX + 6 * (t - 4));
