@@ -174,6 +174,7 @@ HANDOFF_SPEF = $(FLOW_DIR)/$(if $(filter 13_eco,$(FINAL_STAGE)),13_eco,11_route_
 HANDOFF_SDC := $(HANDOFF_WORK)/grus_swa_func.sdc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/grus_swa,.gds .lef .v .spef _func.sdc _shift.sdc $(HANDOFF_CORNERS:%=_%.lib))
 HANDOFF_FLAT := $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_%.txt)
+HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/check_%.txt)
 HANDOFF_FLOW_FILES = $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(HANDOFF_DB) $(HANDOFF_SPEF)
 HANDOFF_SCRIPTS := flow/load.tcl flow/settings.tcl
 
@@ -236,12 +237,21 @@ $(HANDOFF_DIR)/grus_swa_%.lib $(HANDOFF_WORK)/flat_%.txt: $(HANDOFF_DB) $(HANDOF
 	  HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIB=$(HANDOFF_DIR)/grus_swa_$*.lib HANDOFF_FLAT=$(HANDOFF_WORK)/flat_$*.txt \
 	  $(PNR_RUN) flow/handoff_timing.tcl)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_FLAT)
+# LEF and Liberty read back, with figures against the flat design
+$(HANDOFF_WORK)/check_%.txt: private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/check_%.txt: $(HANDOFF_DIR)/grus_swa.lef $(HANDOFF_DIR)/grus_swa_%.lib $(HANDOFF_WORK)/flat_%.txt \
+    rtl/grus_swa.sv flow/handoff_check.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_step,check_$*,env HANDOFF_CORNER=$* HANDOFF_LEF=$(HANDOFF_DIR)/grus_swa.lef \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/grus_swa_$*.lib HANDOFF_FLAT=$(HANDOFF_WORK)/flat_$*.txt HANDOFF_RTL=rtl/grus_swa.sv \
+	  HANDOFF_REPORT=$@ $(PNR_RUN) flow/handoff_check.tcl)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_FLAT) $(HANDOFF_CHECKS)
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	@grep -q '^module grus_swa ' $(HANDOFF_DIR)/grus_swa.v || { echo "handoff: no module grus_swa in the netlist"; exit 1; }
 	@grep -q '^\*DESIGN "grus_swa"' $(HANDOFF_DIR)/grus_swa.spef || { echo "handoff: the SPEF is not of grus_swa"; exit 1; }
+	@grep -h '^handoff-check:' $(HANDOFF_CHECKS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 
 # The views from the flow's results as they stand, without looking at the
