@@ -1339,14 +1339,14 @@ module grus_swa_tb;
     cfg_wdata <= distinct[0];
     repeat (2)
       @(posedge clk_cfg);
-    fork
-      begin
-        repeat (6)
-          @(posedge clk_cfg);
-        cfg_req <= 1'b0;
-        reg_lock = 1'b0;
-      end
-    join_none
+    checks_on = 1'b0;
+    cfg_checks_on = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (6)
+      @(posedge clk_cfg);
+    cfg_req <= 1'b0;
+    reg_lock = 1'b0;
     power_on();
     expect_reset_values("after a power-on during a write");
   endtask
