@@ -94,13 +94,20 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # No hold check across the asynchronous clocks, the other way.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# test ports
-set_input_delay {*}$core_ports -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_ports -min 0 [get_ports {scan_in[*]}]
+# test ports: chains 0 to 15 on clk_core, 16 on clk_cfg
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_ports -max 400 $core_scan_in
+set_input_delay {*}$core_ports -min 0 $core_scan_in
+set_input_delay {*}$cfg_ports -max 400 [get_ports {scan_in[16]}]
+set_input_delay {*}$cfg_ports -min 0 [get_ports {scan_in[16]}]
+
 # scan_out is observed only in shift mode. Here it gets a small budget, so
-# that the chain ends stay timed against the next edge.
-set_output_delay {*}$core_ports -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_ports -min 0 [get_ports {scan_out[*]}]
+# that the chain ends stay timed against the next edge of their own clock.
+set_output_delay {*}$core_ports -max 100 $core_scan_out
+set_output_delay {*}$core_ports -min 0 $core_scan_out
+set_output_delay {*}$cfg_ports -max 100 [get_ports {scan_out[16]}]
+set_output_delay {*}$cfg_ports -min 0 [get_ports {scan_out[16]}]
 
 # accumulator loops
 group_path -name acc_loop -to [get_cells {*.u_lane.acc*}]

@@ -95,3 +95,14 @@ name = ["fbus_n_*", "fbus_s_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["gth_req_addr[0]", "gth_req_addr[1]", "gth_req_addr[2]", "gth_req_addr[3]", "gth_req_addr[4]", "sct_addr[0]", "sct_addr[1]", "sct_addr[2]", "sct_addr[3]", "sct_addr[4]"]
+reason = "gather and scatter addresses are 32-byte aligned rows, so their five low bits are always 0, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "vox_data[32]", "vox_data[33]", "vox_data[34]", "vox_data[35]", "vox_data[36]", "vox_data[37]", "vox_data[38]", "vox_data[39]", "vox_data[40]", "vox_data[41]", "vox_data[42]", "vox_data[43]", "vox_data[44]", "vox_data[45]", "vox_data[46]", "vox_data[47]", "vox_data[48]", "vox_data[49]", "vox_data[50]", "vox_data[51]", "vox_data[52]", "vox_data[53]", "vox_data[54]", "vox_data[55]", "vox_data[56]", "vox_data[57]", "vox_data[58]", "vox_data[59]", "vox_data[60]", "vox_data[61]", "vox_data[62]"]
+reason = "register addresses are word addresses whose two low bits are ignored, and voxel bits 62 to 32 are ignored by the voxel format"

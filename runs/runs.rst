@@ -1,0 +1,40 @@
+Layout runs
+===========
+
+Every run is the flow of ``make gds`` at the commit named, on 8 threads.
+Slack is the flow's own figure at SS (setup) and at FF (hold, both modes)
+with 5% OCV and extracted parasitics after detailed routing. Overflow is the
+global router's count of gcell edges beyond their capacity. DRC is the
+router's violation count after detailed routing. Area is standard-cell area
+after routing, without the 11,092 um2 of macros.
+
+====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
+run   commit      lanes  stage reached   WNS ps    TNS ps    hold   overflow  DRC   cells   area um2
+====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
+r1    7723220+    32     detailed route  +35.1     0         +6.1   0         2779  84,340  14,080
+r2    1d219e0+    16     detailed route  +19.0     0         +4.9   0         0     75,992  12,730
+r3    a3be56b     16     GDS, sign-off   +11.2     0         +3.9   0         0     76,476  12,705
+====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
+
+A commit with ``+`` means the working tree on top of it: r1 ran with the
+units before they were committed, and r2 with the flow changes that followed
+1d219e0 (supply vias on the V8 pitch, port-register hold measure, sign-off DEF
+from a chosen stage).
+
+Placement and clock-tree figures of the same runs:
+
+====  ==============  ===============  ===================  =====================
+run   placed WNS ps   after tree ps    acc_loop worst ps    port registers SS/FF
+====  ==============  ===============  ===================  =====================
+r1    -2.9            -3.1             +62.7                not measured
+r2    -32.9           -70.4            +82.1                29.2 / 18.7 ps
+r3    -34.0           -62.4            +20.5                34.0 / 17.7 ps
+====  ==============  ===============  ===================  =====================
+
+Records of the runs that decided something:
+
+* :doc:`r1_trial_32_lanes`: first full-size layout, the lane count, and the
+  M8 strap fault.
+* :doc:`r2_supply_and_clock`: supply via spacing, the SRAM clock buffers and
+  hold repair cells.
+* :doc:`r3_signoff`: the first whole sign-off run.
