@@ -86,7 +86,7 @@ set m8_width 0.24
 # the V8 pitch on every layer. At the grid generator's own pitch the V6 cuts
 # stand 34 nm apart, where the deck wants 45.
 set stack_cut_pitch 0.098
-set strap_pitch 12.96
+set strap_pitch 8.64
 
 # Routing
 # M1 carries cell pins only. Global routing keeps a quarter of each layer's

@@ -2,10 +2,13 @@ include = "signoff/grus_swa.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow_dir = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow_dir/synth.v"
+def = "$flow_dir/final.def"
+gds = "$flow_dir/final.gds"
 
 [[mode]]
 name = "func"
