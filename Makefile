@@ -84,13 +84,13 @@ $(eval $(call stage,11_route_detail,route_detail,$(FLOW_DIR)/10_route_global.odb
 $(eval $(call stage,12_fill,fill,$(FLOW_DIR)/11_route_detail.odb))
 
 # Late fixes on the filled design: ECO_SCRIPT names a file of edits, or none
-# for repair and routing alone. FINAL_STAGE=13_eco makes its result the one
-# that sign-off and the GDS take.
-ECO_SCRIPT ?=
+# for repair and routing alone. With FINAL_STAGE=13_eco its result is the one
+# that sign-off and the GDS take, and 12_fill gives the design without it.
+ECO_SCRIPT ?= eco/repair_slew.tcl
 export ECO_SCRIPT
 $(eval $(call stage,13_eco,eco,$(FLOW_DIR)/12_fill.odb $(ECO_SCRIPT)))
 
-FINAL_STAGE ?= 12_fill
+FINAL_STAGE ?= 13_eco
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	cp $(FLOW_DIR)/$(FINAL_STAGE).def $@
 	cp $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/final.v
