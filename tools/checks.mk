@@ -13,7 +13,7 @@ SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 XCHECK_RTL ?= rtl
 CHECK_DB ?= $(FLOW_DIR)/final.def
-CHECK_SPEF ?= $(FLOW_DIR)/11_route_detail.spef
+CHECK_SPEF ?= $(FLOW_DIR)/$(if $(filter 13_eco,$(FINAL_STAGE)),13_eco,11_route_detail).spef
 CHECK_SDC ?= $(SDC_FUNC)
 
 CHECK_PNR = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
