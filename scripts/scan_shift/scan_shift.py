@@ -11,7 +11,7 @@ import time
 
 CHAIN_CLOCKS = ["clk_core"] * 16 + ["clk_cfg"]
 UNSCANNED = re.compile(r"^u_reset\.")
-TABLE_HEADER = ["chain", "clock", "length", "first", "last"]
+TABLE_HEADER = ["chain", "clock", "position", "flop"]
 MODEL_FILES = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -41,26 +41,28 @@ def read_table(path):
         lines = table.read().splitlines()
     if not lines or lines[0].split("\t") != TABLE_HEADER:
         raise CheckError(f"{path}: first line is not the header {' '.join(TABLE_HEADER)}")
+
+    # one line a flop, in shift order from scan_in
     chains = []
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
-        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[2].isdigit():
             raise CheckError(f"{path}:{number}: unparsed line: {line!r}")
-        chains.append({
-            "chain": int(fields[0]),
-            "clock": fields[1],
-            "length": int(fields[2]),
-            "first": unescape(fields[3]),
-            "last": unescape(fields[4]),
-        })
+        chain = int(fields[0])
+        position = int(fields[2])
+        if chain == len(chains):
+            chains.append({"chain": chain, "clock": fields[1], "length": 0, "first": unescape(fields[3])})
+        if chain != len(chains) - 1 or position != chains[-1]["length"] or fields[1] != chains[-1]["clock"]:
+            raise CheckError(f"{path}:{number}: out of order: {line!r}")
+        chains[-1]["length"] += 1
+        chains[-1]["last"] = unescape(fields[3])
+
     if [entry["chain"] for entry in chains] != list(range(len(CHAIN_CLOCKS))):
         raise CheckError(f"{path}: chains are not numbered 0 to {len(CHAIN_CLOCKS) - 1}")
     for entry in chains:
         if entry["clock"] != CHAIN_CLOCKS[entry["chain"]]:
             raise CheckError(f"{path}: chain {entry['chain']} is on {entry['clock']}, "
                              f"not {CHAIN_CLOCKS[entry['chain']]}")
-        if entry["length"] < 1:
-            raise CheckError(f"{path}: chain {entry['chain']} is empty")
     return chains
 
 
