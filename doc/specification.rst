@@ -951,3 +951,29 @@ show in the first scatter write.
 These delays follow from the engine's timing. A change to the sequencer or
 softmax leaves the run passing, but it may then miss the cycle or the
 period, so the delays must be measured again.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Three mutants of the sign-off draw survive every run. No input sequence at
+the ports can tell them from the design, for the reasons below, so they
+stay listed here rather than answered by a test.
+
+======  ==========================================  ===================================================
+mutant  change                                      why no port sees it
+======  ==========================================  ===================================================
+12      score 1 address bit 5 stuck at 1            Both head-set halves then share the upper half.
+                                                    That matters only if a score row is overwritten
+                                                    before softmax reads it. Softmax reads row i about
+                                                    20i + 34 cycles after its score phase ends, while
+                                                    the next score phase writes row i at least
+                                                    64(i + 1) + 7 cycles after it starts. In all 12
+                                                    runs the least gap was 81 cycles.
+29      gather ``group_mem`` bit 0 stuck at 0 in    ``group_mem`` only holds key (1), query (0) or
+        the value-group compare                     value (2). The mutant maps 1 to 0, so the compare
+                                                    with value gives the same result in every state.
+108     sequencer array-valid reset to 1            A legal reset lasts at least three cycles, so the
+                                                    stray element is row 0, index 0, pass 0 with clear
+                                                    set. It only clears the accumulators, which every
+                                                    pass clears again, and no result copy follows.
+======  ==========================================  ===================================================
