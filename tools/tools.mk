@@ -56,3 +56,8 @@ define equiv_run
 	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
 endef
+
+# The tool commands, for a check that they are installed
+.PHONY: print-tools
+print-tools:
+	@echo $(SYNTH) $(PNR) $(SIM) $(EQUIV)
