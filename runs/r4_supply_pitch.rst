@@ -30,8 +30,8 @@ the flow's last slew repair. It was fixed by ECO on r4's routed database
 that one cell, and the ECO stage then repairs hold to the flow's 5 ps margin
 (2,121 more HB cells, where the extracted wires left endpoints under the
 margin) and routes the 4,266 touched nets again, with no violation. A
-sign-off run of electrical, slack, routing and parasitics on r5 passed all
-four.
+sign-off run of electrical, slack, routing, parasitics and clocks on r5
+passed all five.
 
 =====================  ===========  ===========  ===========
 figure                 r3           r4           r5

@@ -52,7 +52,7 @@ stands in `signoff/pending` with its figure:
 * `electrical`: one HB hold cell drove its net at 447 ps against the 320 ps
   slew limit at SS, in both modes. The ECO stage (`eco/repair_slew.tcl`, now
   the flow's final stage) fixes it, and a sign-off run of electrical, slack,
-  routing and parasitics on the ECO layout (r5) passes, but no whole run has
+  routing, parasitics and clocks on the ECO layout (r5) passes, but no whole run has
   been made on r5 yet.
 
 Closed:
