@@ -101,3 +101,10 @@ load_ff = 5.0
 figure = "sustained_throughput_pct"
 value = "100.0 * 20 * 65536 / (bench_lanes * bench_workload_cycles)"
 min = 95.0
+
+# outline at RTL freeze: 53% starting utilization, height 1.2 times width,
+# 184.464 x 221.400 um
+[[goal]]
+figure = "die_area_um2"
+min = 40835.0
+max = 40845.0
