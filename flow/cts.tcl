@@ -76,6 +76,7 @@ detailed_placement
 global_connect
 
 # Port budgets now count from the tree's mean arrival.
+file delete $build_dir/reports/9_cts.hold_cells.txt
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -83,7 +84,7 @@ add_shift_mode
 estimate_parasitics -placement
 
 repair_timing -setup
-repair_hold -hold_margin $hold_margin
+repair_hold_and_design 9_cts
 detailed_placement
 check_placement
 global_connect

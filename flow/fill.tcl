@@ -3,12 +3,12 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_views SS
-read_db $build_dir/11_route_detail.odb
+read_db $build_dir/12_route_repair.odb
 
 filler_placement $fill_cells
 check_placement
 global_connect
 
-save_stage 12_fill
-write_def $build_dir/12_fill.def
-write_verilog $build_dir/12_fill.v
+save_stage 13_fill
+write_def $build_dir/13_fill.def
+write_verilog $build_dir/13_fill.v

@@ -80,6 +80,60 @@ proc repair_hold {args} {
   set_dont_use $hold_cells
 }
 
+# Hold repair puts weak delay cells on nets whose length they can't always
+# drive, and no later step repairs slew. Slew, capacitance and fanout are
+# therefore repaired after it, and hold is judged once more, so that neither
+# repair leaves a miss of the other behind.
+proc repair_hold_and_design {stage} {
+  global hold_margin
+  for {set round 1} {$round <= 2} {incr round} {
+    repair_hold -hold_margin $hold_margin
+    report_hold_cells $stage "round $round, after hold repair"
+    repair_design -slew_margin 10 -cap_margin 10
+    report_hold_cells $stage "round $round, after slew and capacitance repair"
+    if {[sta::worst_slack -min] >= 0} {
+      return
+    }
+  }
+  error "$stage: hold slack [format %.1f [sta::worst_slack -min]] ps after slew repair"
+}
+
+# Delay cells and the worst slew that one drives, over every scene, which is
+# the slow corner's
+proc report_hold_cells {stage step} {
+  global build_dir
+  set count 0
+  set worst 0.0
+  set worst_pin none
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr count
+    set pin [get_pins [$inst getName]/Y]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set line [format "%s: %s: %d HB cells, worst HB output slew %.1f ps (%s)" $stage $step $count $worst $worst_pin]
+  puts "hold cells: $line"
+  set out [open $build_dir/reports/$stage.hold_cells.txt a]
+  puts $out $line
+  close $out
+}
+
+# Stops the stage on any slew, capacitance or fanout miss, or negative hold
+proc check_repaired {stage} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  set hold [sta::worst_slack -min]
+  puts [format "check: %s: slew %d, capacitance %d, fanout %d misses, hold %.1f ps" $stage $slew $cap $fanout $hold]
+  return [expr {$slew == 0 && $cap == 0 && $fanout == 0 && $hold >= 0}]
+}
+
 # A hook file of the layout tool may define after_open_stage, for settings
 # that are stored in the design.
 proc open_stage {db corners} {

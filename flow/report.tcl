@@ -77,6 +77,8 @@ proc report_stage {name} {
     set port_skew [port_register_skew]
   }
 
+  set kinds [cell_kinds]
+
   set summary [open $dir/$name.summary.txt w]
   foreach line [list \
     [format "stage %s" $name] \
@@ -86,7 +88,8 @@ proc report_stage {name} {
     [format "clk_core port registers from the mean arrival: %s" $port_skew] \
     [format "cells %d, area %.1f um2" $cells $area] \
     [format "Vt RVT %d, LVT %d, SLVT %d (SLVT %.1f%%)" [dict get $count R] [dict get $count L] [dict get $count SL] \
-      [expr {100.0 * [dict get $count SL] / max(1, $cells)}]]] {
+      [expr {100.0 * [dict get $count SL] / max(1, $cells)}]] \
+    "cells by kind: [join [lmap {kind number} $kinds {format "%s %d" $kind $number}] {, }]"] {
     puts $summary $line
     puts "report: $line"
   }
@@ -133,4 +136,41 @@ proc port_register_skew {} {
     set fast_worst [expr {max($fast_worst, abs([get_property $pin arrival_min_rise] - $fast_mean))}]
   }
   return [format "%.1f ps at SS, %.1f ps at FF, over %d registers" $slow_worst $fast_worst [llength [lsort -unique $clock_pins]]]
+}
+
+# Cells by what put them there. Taps include the row end caps, and repair
+# buffers are those of setup and slew repair.
+proc cell_kinds {} {
+  set kinds [dict create logic 0 registers 0 "clock gates" 0 "clock tree" 0 "hold cells" 0 \
+    "port buffers" 0 "repair buffers" 0 taps 0 fill 0 decaps 0 macros 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set cell [$master getName]
+    set name [$inst getName]
+    if {[$master isBlock]} {
+      set kind macros
+    } elseif {[string match FILLER* $cell]} {
+      set kind fill
+    } elseif {[string match DECAP* $cell]} {
+      set kind decaps
+    } elseif {[string match TAPCELL* $cell]} {
+      set kind taps
+    } elseif {[string match clkbuf* $name] || [string match sram_clock_buffer* $name]} {
+      set kind "clock tree"
+    } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
+      set kind "port buffers"
+    } elseif {[string match HB* $cell] || [string match hold* $name]} {
+      set kind "hold cells"
+    } elseif {[string match ICG* $cell]} {
+      set kind "clock gates"
+    } elseif {[$master isSequential]} {
+      set kind registers
+    } elseif {[regexp {^(rebuffer|load_slew|split|wire|max_length|max_cap)[0-9]+$} $name]} {
+      set kind "repair buffers"
+    } else {
+      set kind logic
+    }
+    dict incr kinds $kind
+  }
+  return $kinds
 }

@@ -96,8 +96,9 @@ set clock_layers {M4 M7}
 set route_adjustment 0.25
 
 # Scan
-# Reset synchronizers keep their asynchronous flops and stay out of the
-# chains. First stages of synchronizers may sit in a chain but never end one.
+# The reset synchronizers stay out of the chains. Test mode bypasses them, so
+# nothing behind them could observe a shifted value. First stages of the other
+# synchronizers may sit in a chain but never end one.
 set scan_exclude {*u_reset.*}
 set sync_first_stages {*sync.meta*}
 set scan_chains {clk_core 16 clk_cfg 1}

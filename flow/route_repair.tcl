@@ -1,0 +1,82 @@
+# Repair on the extracted wires of the routed design
+# Setup, then hold, then slew, capacitance and fanout, so that no delay cell
+# that hold repair adds is left driving a net beyond its limits. Only the nets
+# of new, moved or resized cells are routed again, in at most two rounds, and
+# only while a miss or negative setup slack is left. The stage fails unless
+# the design has no electrical miss and no negative hold at its end.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+set ::clock_tree_built 1
+open_stage 11_route_detail.odb {SS FF}
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+add_shift_mode
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+proc extract {name} {
+  global build_dir platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+}
+
+file delete $build_dir/reports/12_route_repair.hold_cells.txt
+read_spef $build_dir/11_route_detail.spef
+report_hold_cells 12_route_repair "routed"
+set clean [check_repaired 12_route_repair]
+
+for {set round 1} {(!$clean || [sta::worst_slack -max] < 0) && $round <= 2} {incr round} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup
+  repair_hold_and_design 12_route_repair
+  detailed_placement
+  check_placement
+
+  # Wires of touched nets
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "route repair: round $round, [dict size $touched] nets to route again"
+
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc $build_dir/reports/12_route_repair.drc.rpt -verbose 1
+  global_connect
+
+  extract 12_route_repair
+  report_hold_cells 12_route_repair "round $round, rerouted"
+  set clean [check_repaired 12_route_repair]
+}
+if {!$clean} {
+  error "12_route_repair: electrical or hold misses remain after two rounds"
+}
+
+if {![file exists $build_dir/12_route_repair.spef]} {
+  file copy -force $build_dir/11_route_detail.spef $build_dir/12_route_repair.spef
+}
+save_stage 12_route_repair
+report_stage 12_route_repair
