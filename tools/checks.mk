@@ -13,7 +13,7 @@ SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 XCHECK_RTL ?= rtl
 CHECK_DB ?= $(FLOW_DIR)/final.def
-CHECK_SPEF ?= $(FLOW_DIR)/$(if $(filter 13_eco,$(FINAL_STAGE)),13_eco,11_route_detail).spef
+CHECK_SPEF ?= $(FLOW_DIR)/$(if $(filter 14_eco,$(FINAL_STAGE)),14_eco,12_route_repair).spef
 CHECK_SDC ?= $(SDC_FUNC)
 
 CHECK_PNR = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
@@ -64,11 +64,12 @@ clock-report-SS clock-report-FF: clock-report-%:
 	  CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=$* CHECK_REPORT=$(CHECKS_DIR)/clock_report/$*.txt $(CHECK_PNR) \
 	  scripts/clock_report.tcl)
 
-# All four, each run whatever the others gave
+# All five, each run whatever the others gave. The floorplan and scan
+# targets come from the Makefile.
 own-checks:
 	@failed=""; \
-	for check in scan-shift xcheck vt-share clock-report; do \
+	for check in scan-shift xcheck vt-share clock-report check; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks: 4 passed"
+	echo "own checks: 5 passed"
