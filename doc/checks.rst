@@ -180,12 +180,12 @@ To see it fail, the leaf net that clocks ``u_fbus.out_data[0]`` was given 20
 times its extracted resistance and capacitance in a copy of the SPEF::
 
    leaf=$(grep 'u_fbus.out_data\[0\]\$_DFF_P_ ' build/flow/final.v | sed 's/.*CLK(\([^)]*\)).*/\1/')
-   awk -v net="$(grep -m1 " $leaf\$" build/flow/11_route_detail.spef | cut -d' ' -f1)" '
+   awk -v net="$(grep -m1 " $leaf\$" build/flow/12_route_repair.spef | cut -d' ' -f1)" '
      $1 == "*D_NET" { inside = ($2 == net) }
      inside && $1 == "*CAP" { section = "cap" } inside && $1 == "*RES" { section = "res" }
      inside && $1 == "*END" { inside = 0; section = "" }
      inside && section != "" && $1 ~ /^[0-9]+$/ { $NF = $NF * 20 } { print }' \
-     build/flow/11_route_detail.spef > build/checks/bad/slow_leaf.spef
+     build/flow/12_route_repair.spef > build/checks/bad/slow_leaf.spef
    make clock-report CHECKS_DIR=build/checks/bad CHECK_SPEF=build/checks/bad/slow_leaf.spef
 
 ::
