@@ -2,8 +2,14 @@ Grus-SWA integration notes
 ==========================
 
 These notes are for the NPU's top level, which carries two instances of
-``grus_swa``, one per sensor pipeline. The ports and registers are in
-:doc:`interface`.
+``grus_swa``, one per sensor pipeline. Both instances are the same hardened
+block with the same views, so everything below holds for each of them, and
+the top provides it twice: two pairs of clocks and resets, 34 scan chains and
+twice the power. The ports and registers are in :doc:`interface`, and the
+views with their checks in :doc:`release`. Figures that follow the layout
+(insertion delays, mean arrivals, chain lengths, power and drop) stand in the
+generated section at the end, `Figures of the hand-off layout`_. They are now
+those of r5, the slew ECO of layout r4, as the layout runs record them.
 
 Clocks
 ------
@@ -21,7 +27,17 @@ both (shift)   10 ns        ``scan_en`` = 1, ``test_mode`` = 1, resets released
 Port budgets count from the mean clock arrival at the block's registers, so
 the block's insertion delay cancels and only the skew of its port registers
 (within 44 ps of the mean) is the block's own. The top must balance its tree
-to the block's clock pin with the latency that the block's timing views give.
+to each instance's clock pins with the latency that the block's timing views
+give. Their clock tree paths carry no on-chip variation derate. With the
+top's 0.95 and 1.05 applied, they span the insertion delays in the figures
+below.
+
+The models also carry the least ``clk_core`` period at which the block's
+worst internal path meets, uncertainty included (``minimum_period``), and the
+top's timer checks the clock against it.
+
+Port budgets
+------------
 
 ==========================  =========  ==========
 ports                       budget in  budget out
@@ -34,7 +50,48 @@ ports                       budget in  budget out
 ==========================  =========  ==========
 
 Minimum input and output delays are 0 ps. Every input is taken as driven by
-a BUFx4 and every output as loaded with 5 fF.
+a BUFx4 and every output as loaded with 5 fF. In functional mode the scan
+ports get 400 ps in and 100 ps out, on the clock of their chain.
+
+A budget counts from the mean arrival at the block's flip-flops, not from
+the clock pin. A top that times against the clock at the block's pin adds
+the mean arrival of the figures below. On r5 at SS, for example, ``clk_core``
+reaches the flip-flops 219.4 ps after the pin on average, so the 400 ps
+input budget of ``gth_rsp_data`` ends 619.4 ps after the edge at the pin.
+
+The hand-off constraints stand alone. They are the sign-off SDC files with
+the line that sources the sign-off installation's helper replaced by our own
+``at_mean_arrival`` (``flow/handoff_arrival.tcl``), which picks the same
+reference register. It needs a timer that takes OpenSTA's commands
+(``all_registers``, ``report_arrival``). ``make handoff`` times the routed
+block with both versions at SS and FF in both modes and fails on any worst
+slack, by path group or by port group, that differs by more than 0.5 ps.
+On r5 all 142 figures agree to the last digit printed, 0.001 ps.
+
+Feature bus
+-----------
+
+The 528-bit feature bus (``fbus_n_data``, ``fbus_n_ctrl`` in, ``fbus_s_data``,
+``fbus_s_ctrl`` out) passes through exactly one register stage on
+``clk_core``. Its registers have no reset and an ungated clock, so the bus
+moves one step every cycle in every reset state. Bit i of ``fbus_n`` sits at
+the north edge exactly above bit i of ``fbus_s`` at the south edge, so the top
+joins two instances stacked north to south with straight M5 and M7 wires.
+
+Each leg has 445 ps of the period outside the block, from the block's mean
+arrival. The two legs together ask for 890 ps, more than the period, and the
+pair between two instances closes only because each block meets its own leg
+with the 27 ps of setup uncertainty inside. Between a register of the north
+instance and one of the south instance the top therefore has
+
+* for setup, 890 + 27 − 888.8 = 28.2 ps, for the delay of its wire between the
+  two pins and for the amount by which the north instance's mean arrival is
+  later than the south one's;
+* for hold, 8 ps (the hold uncertainty), by which the south instance's mean
+  arrival may be later than the north one's, plus the least delay of its wire.
+
+Both margins follow from the budgets alone, with each instance's mean arrival
+standing for its clock.
 
 Memory side
 -----------
@@ -45,6 +102,14 @@ of 100 cycles, and the block completes correctly at any latency up to 300
 cycles, with any pattern of ``gth_req_ready``, ``gth_rsp_valid`` and
 ``sct_ready``, only slower. Scatter writes and gather reads are independent,
 so the output region of a tile must not overlap its input regions.
+
+The block's nine SRAM macros (``fakeram7_64x256``, ``fakeram7_256x32`` and
+``fakeram_256x64``) have a typical timing view only, which every corner uses
+with a 10% derate. No arc of the models passes a memory, so the top's timing
+does not rest on them, but the block's internal paths through them are
+estimates at SS and FF. The memories have no layout, so the top's DRC and LVS
+take them as black boxes at their LEF pins, and sign-off counts each at 4 mW
+for power and drop.
 
 Reset sequencing
 ----------------
@@ -65,65 +130,42 @@ asserted alone:
 * ``rst_cfg_n`` alone holds ``cfg_ack`` low while asserted. An access that was
   open is completed once afterwards, and the tile runs on.
 
-The feature bus passes through in every reset state.
+The reset pins enter through two-stage synchronizers and are bounded only to 888.8 ps from the pin
+to the first stage, with no hold check.
 
 Test
 ----
 
 Every flip-flop except the reset synchronizers is on a scan chain: 16 chains
 on ``clk_core`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on
-``clk_cfg`` (``scan_in[16]`` to ``scan_out[16]``). The chains run through
-SDFH cells, whose output is inverted, so each chain inverts the pattern an odd
-or even number of times as the chain order file states. In test mode the reset
-pins bypass their synchronizers.
+``clk_cfg`` (``scan_in[16]`` to ``scan_out[16]``), so the top sees 34 chains
+from the two instances. The chains run through SDFH cells, whose output is
+inverted, and carry an even number of inverters between them, so a chain of
+odd length returns the pattern inverted. The lengths are in the figures below,
+and the order of every chain, flop by flop, in ``grus_swa_chains.txt``. In
+test mode the reset pins bypass their synchronizers.
 
-Hand-off views
---------------
+=============  ============  ==============  ============================================
+mode           ``scan_en``   ``test_mode``   other pins
+=============  ============  ==============  ============================================
+functional     0             0               as in :doc:`interface`
+shift          1             1               resets held released, both clocks at 10 ns
+=============  ============  ==============  ============================================
 
-``make handoff`` writes everything the top level takes of ``grus_swa`` into
-``build/handoff``. It starts from the flow's results in ``build/flow``, so
-after ``make gds`` it only writes the views, which takes about 40 s on four
-threads (``HANDOFF_THREADS``) and about 1 GB of memory. While another run
-reads the flow's results, ``make handoff-only`` takes them as they stand and
-does not look at the stages behind them. Both targets fail if a view is
-missing or empty, or if the read-back check below fails. Logs, the check
-reports and the constraints copy used for the models stay in
-``build/handoff_work``.
+The shift models time ``scan_in`` and ``scan_out`` against the clock of their
+chain, and the functional ports at their functional budgets. ``scan_en`` and
+``test_mode`` are held by case analysis in both modes, so they carry no arc,
+and the top must treat them as static. A change of ``scan_en`` runs through a
+chain of buffers and inverters, not a balanced tree, and reaches its last
+flip-flop more than two ``clk_core`` periods later at SS (the figures below).
+The block has no capture-mode constraints, so a top that runs capture at
+speed must change ``scan_en`` at least that long before the capture edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+Physical
+--------
 
-   * - file
-     - contents
-   * - ``grus_swa.gds``
-     - Copy of ``build/flow/final.gds``. Top cell ``grus_swa``, 184.464 by
-       221.4 um.
-   * - ``grus_swa.lef``
-     - Abstract of class ``BLOCK`` with the 1,825 signal pins as placed, VDD
-       and VSS as pins on their M9 straps, M1 to M7 closed over the whole
-       block, and the supply metal on M8 as obstructions.
-   * - ``grus_swa_ss.lib``
-     - Timing model at SS, library ``grus_swa_ss``, cell ``grus_swa``, in ps
-       and fF.
-   * - ``grus_swa_ff.lib``
-     - The same at FF, library ``grus_swa_ff``.
-   * - ``grus_swa.v``
-     - Routed netlist (``final.v``) with 76,514 standard cells and the nine
-       SRAMs, plus 105,320 tap, decap and filler cells. It has no supply
-       connections.
-   * - ``grus_swa.spef``
-     - Parasitics of the routed design from the flow's only extraction,
-       ``11_route_detail.spef`` (``13_eco.spef`` when ``FINAL_STAGE`` is
-       ``13_eco``). The same file serves SS and FF.
-   * - ``grus_swa_func.sdc``
-     - Functional constraints, as signed off.
-   * - ``grus_swa_shift.sdc``
-     - Scan shift constraints, as signed off.
-
-Both SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. The
-functional one holds ``scan_en`` at 0 unless ``::scan_free`` is set to 1,
-which only the layout flow does.
+The block is 184.464 by 221.4 um, of class ``BLOCK``, with its origin at the
+lower left corner. Its signal pins sit on the die edge, one shape each.
 
 Pin order
 ~~~~~~~~~
@@ -174,88 +216,148 @@ figures are pin centres in um.
 Beside an SRAM that stands at the west or east edge, whose obstruction covers
 M4, the pins take M6 only. On the north and south edges the tracks within
 0.3 um of an M9 strap are left free, because the strap's via stacks close M5
-and M7 there. M8 and M9 stay open between the supply shapes, so the top can
-route over the block on those two layers.
+and M7 there.
+
+Keep-outs and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ===================================================================
+layer  in the abstract
+=====  ===================================================================
+M1-M7  closed over the whole block
+M8     the block's supply metal as obstructions, open between the shapes
+M9     the VDD and VSS pins, 21 straps each, open between them
+=====  ===================================================================
+
+The straps run north to south over nearly the whole height (y 1.04 to
+220.36 um). They are 0.48 um wide, and each net repeats every 8.64 um, so
+VDD and VSS alternate every 4.32 um and leave 3.84 um of M9 free between
+neighbours. The top may route over the block on M8 between the obstructions
+and on M9 between the straps, and nowhere below. Signals reach the pins from
+outside the outline only.
+
+The abstract carries no antenna gate or diffusion areas, and the top's
+antenna check needs none. The kit has no antenna rule: none of the 30 layers
+of the technology LEF has one, and none of the 4,719 pins of the cell and
+memory LEFs gives an area, so the layout tool's antenna check finds 0
+violations on the routed block by having nothing to check against. The
+read-back check counts the technology's rules each time and fails if a rule
+appears while the pins still lack their areas.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, joined by the top only at its M9
+straps. The workload power and the static drop of one instance are in the
+figures below. Sign-off took the drop with each strap held ideal along its
+whole length, so the figure is the block's own share, from its M9 pins down
+to its cells.
+
+In a hierarchy the drops of the levels add, and the 2.5% limit holds from the
+bump to the cell. The block's share is its drop at its own M9 pins, and the
+top's grid must hold every point of each instance's straps within the rest,
+2.5% less that share, rail by rail and with both instances drawing their
+workload power at once. The table gives both in percent of 700 mV and in mV.
+On r4 VSS was the worse rail, with its worst point at an input buffer on the
+north edge, among those of the feature bus, which switch every cycle of the
+workload.
+
+These figures are from the whole sign-off run of r4, the layout before the
+slew ECO. The ECO added 2,121 hold cells, and no power or drop run has been
+made on it yet, so the table must be refreshed from the final run before the
+notes are taken as final.
+
+Hand-off views
+--------------
+
+``make handoff`` writes everything the top level takes of ``grus_swa`` into
+``build/handoff``, and the figures of this document into
+``doc/integration_figures.rst``. It starts from the flow's results in
+``build/flow`` (``13_fill.odb`` and ``12_route_repair.spef``, or the
+``14_eco`` pair when ``FINAL_STAGE`` is ``14_eco``), so after ``make gds`` it
+only writes the views, which takes about three minutes on four threads
+(``HANDOFF_THREADS``) and about 1 GB of memory. While another run reads the
+flow's results, ``make handoff-only`` takes them as they stand and does not
+look at the stages behind them. Both targets fail if a view is missing or
+empty, if a constraints file still names the sign-off installation, or if a
+read-back check fails. Logs, the check reports and the constraints copies
+used for the models stay in ``build/handoff_work``. Each view and its check
+is listed in :doc:`release`.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written by the layout tool in a session that has only that
-corner's libraries loaded, from the routed database, the SPEF and the
-functional constraints. With both corners in one session the fast model would
-take the slow clock-to-output and hide hold misses at the top. The
-constraints are a copy of ``grus_swa_func.sdc`` without ``set_driving_cell``,
-because the model counts an input's driving cell into every arc, the clock
-port's included, which adds about 25 ps on ASAP7. The models are of
-functional mode, with ``scan_en`` and ``test_mode`` at 0.
+There are four models, of functional and shift mode at SS and FF. Each is
+written by the layout tool in a session that has only that corner's
+libraries loaded, from the routed database, the SPEF and the hand-off
+constraints of its mode. With both corners in one session the fast model
+would take the slow clock-to-output and hide hold misses at the top. The
+constraints are taken without ``set_driving_cell``, because the model counts
+an input's driving cell into every arc, the clock port's included, which adds
+about 25 ps on ASAP7.
 
-A model holds 893 clock-to-output arcs (859 from ``clk_core`` and 34 from
-``clk_cfg``), 887 setup and 883 hold checks, the pulse width and period of
-both clocks, and their insertion delay as clock tree paths. The two reset
-pins have setup checks against both clocks and no hold check, as their
-constraints ask. The 45 pins below carry no arc, and the check expects
+A functional model holds 893 clock-to-output arcs (859 from ``clk_core`` and
+34 from ``clk_cfg``), 887 setup and 883 hold checks, the pulse width and
+period of both clocks, and their insertion delay as clock tree paths. The two
+reset pins have setup checks against both clocks and no hold check, as their
+constraints ask. A shift model has the same but for the reset pins, which
+shift mode holds released. These pins carry no arc, and the check expects
 exactly these:
 
 * ``scan_en`` and ``test_mode``, held by case analysis
 * ``cfg_addr[1:0]`` and ``vox_data[62:32]``, which the block does not read
 * ``gth_req_addr[4:0]`` and ``sct_addr[4:0]``, tied to 0
+* in the shift models also ``rst_core_n`` and ``rst_cfg_n``
 
-Note that the clock-to-output arcs come without the on-chip variation derate
-of the constraints, while the setup and hold checks already carry it. The top
-must therefore derate the block's arcs like its own cells, by 0.95 early and
-1.05 late. A plain ``set_timing_derate -early`` and ``-late`` at the top does
-that. The checks must not be derated again, so ``-cell_check`` is left out.
-For example, ``gth_req_valid`` at SS with 5 fF reads 495.6 ps from the model,
-and 520.4 ps once the top's 1.05 is applied. Each clock-to-output arc has a
-late table and an early one, and the early one stands in the group with an
-``sdf_cond``.
+Note that the clock-to-output arcs and clock tree paths come without the
+on-chip variation derate of the constraints, while the setup and hold checks
+already carry it. The top must therefore derate the block's arcs like its own
+cells, by 0.95 early and 1.05 late. A plain ``set_timing_derate -early`` and
+``-late`` at the top does that. The checks must not be derated again, so
+``-cell_check`` is left out. Each clock-to-output arc has a late table and an
+early one, and the early one stands in the group with an ``sdf_cond``.
 
-The figures below are taken from the clock's edge at the port with zero input
-slews and no clock uncertainty, and the flat ones in the same way from the
-routed design with its SPEF, in the session that wrote the model.
+Minimum period and sign-off slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================================  ==================  ==================
-figure, in ps                       SS                  FF
-==================================  ==================  ==================
-``clk_core`` insertion delay        200 to 246          122 to 152
-``clk_cfg`` insertion delay         50 to 56            32 to 37
-clock to ``gth_req_valid``, 5 fF    520.4 (flat 519.7)  287.9 (flat 287.6)
-setup of ``vox_valid``              167.3 (flat 167.3)  67.9 (flat 67.9)
-``clk_core`` minimum period         877.6               539.2
-==================================  ==================  ==================
+These notes once gave the ``clk_core`` minimum period at SS as 877.6 ps, 11 ps
+of slack, where sign-off reported +24.8 ps of setup slack. The two came from
+different layouts: 877.6 ps is r3, timed with the flow's parasitics, and
++24.8 ps is sign-off of r4 (r5 gives +24.7 ps). On one layout the remaining
+gap is the parasitics alone. The flow's extraction carries 121.6 pF of net
+capacitance where sign-off's own has 112.6 pF, 8% more, so the internal
+paths come out a little slower in the flow. We timed the readings of the
+flow in the layout tool at SS, one corner a session, beside sign-off's own
+figures:
 
-The insertion delays run from the earliest clock arrival at the block's
-registers to the latest at its memories (``u_key`` at SS), and the top
-balances its tree to ``clk_core`` with them. The minimum period is the
-``clk_core`` period at which the block's worst internal path would just meet,
-uncertainty included.
+===================================================  ======  ==========  ===========  ===========
+reading                                              layout  worst path  slack        min. period
+===================================================  ======  ==========  ===========  ===========
+hand-off session of the old notes, flow parasitics   r3      softmax     +11.2 ps     877.6 ps
+sign-off constraints, flow parasitics                r3      softmax     +11.2 ps     877.6 ps
+sign-off itself                                      r3      not kept    +20.5 ps     868.3 ps
+sign-off itself                                      r4      acc_loop    +24.8 ps     864.0 ps
+sign-off constraints, flow parasitics                r5      acc_loop    +22.0 ps     866.8 ps
+sign-off constraints, sign-off's parasitics          r5      acc_loop    +24.7 ps     864.1 ps
+sign-off itself                                      r5      acc_loop    +24.7 ps     864.1 ps
+===================================================  ======  ==========  ===========  ===========
 
-Read-back check
-~~~~~~~~~~~~~~~
+The other suspects change nothing on r5. The constraints without
+``set_driving_cell``, read before or after the SPEF, and with ``scan_en`` free
+as in the layout flow, all give 866.8 ps. Path groups do not matter, since
+both figures take the worst path of every group, and the port paths do not
+bind at SS. The derates (5%) and the uncertainty (27 ps) are the same in
+both. The worst path in the ``clk_core`` group moves most with the
+parasitics: 25.2 ps of slack with the flow's, 34.3 ps with sign-off's.
 
-``flow/handoff_check.tcl`` reads the LEF with the technology LEF, and one
-corner's model, into a session of the layout tool, and times the block alone
-in a small wrapper. It fails unless the LEF's signal pins and the model's
-pins are exactly the 1,825 ports of ``rtl/grus_swa.sv``, every feature-bus
-bit has its north and south pins at one x, the pins without an arc are the
-45 listed above, and both figures of the table agree with flat timing within
-2 ps. Its report is ``build/handoff_work/check_ss.txt`` (and ``_ff``), and
-it passes unchanged in OpenROAD too.
+At FF the worst setup path is an input (``gth_req_ready``), and there the
+layout tool reads 193.0 ps with the flow's parasitics and 183.7 ps with
+sign-off's, where sign-off reads 188.0 ps. Of that, the two timers pick
+different reference registers of nearly the same mean arrival, whose early
+and late arrivals differ by about 1.3 ps at FF and 3 ps at SS. We have not
+taken the rest of the timers' difference apart.
 
-What the views leave out
-~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the hand-off layout
+------------------------------
 
-* The SRAMs have a typical view only, used at every corner with the 10%
-  derate of the constraints. No arc of the models passes a memory, and an SS
-  model written without that derate came out the same. The memory timing
-  therefore bears only on the block's internal paths, whose SS and FF
-  figures are estimates.
-* The flow extracts the parasitics once, with the platform's rules, so there
-  is no SPEF per corner.
-* Exceptions with ``-to`` or ``-through`` are not in the models. The reset
-  pins' 888.8 ps bound becomes a plain setup check against each clock, and
-  ``scan_in[16]``, which the functional constraints count from ``clk_core``,
-  is checked against ``clk_cfg``, the clock of its chain.
-* There is no model of shift mode. A top that times shift mode does so flat,
-  with the netlist, the SPEF and ``grus_swa_shift.sdc``.
-* The LEF has no antenna figures and no implant or threshold layers.
+.. include:: integration_figures.rst

@@ -4,13 +4,21 @@ HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss ff
+HANDOFF_MODES := func shift
 HANDOFF_DB = $(FLOW_DIR)/$(FINAL_STAGE).odb
 HANDOFF_SPEF = $(FLOW_DIR)/$(if $(filter 14_eco,$(FINAL_STAGE)),14_eco,12_route_repair).spef
-HANDOFF_SDC := $(HANDOFF_WORK)/grus_swa_func.sdc
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/grus_swa,.gds .lef .v .spef _func.sdc _shift.sdc $(HANDOFF_CORNERS:%=_%.lib))
-HANDOFF_FLAT := $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_%.txt)
-HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/check_%.txt)
-HANDOFF_FLOW_FILES = $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(HANDOFF_DB) $(HANDOFF_SPEF)
+HANDOFF_CHAINS = $(FLOW_DIR)/scan_chains.txt
+HANDOFF_RTL := rtl/grus_swa.sv
+HANDOFF_TECH_LEF ?=
+HANDOFF_SIGNOFF_REPORTS ?= build/signoff/grus_swa/report.json
+HANDOFF_FIGURES ?= doc/integration_figures.rst
+
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/grus_swa,.gds .lef .v _pg.v .spef _chains.txt \
+  $(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_CASES:%=_%.lib))
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,check_lef.txt check_netlist.txt \
+  $(HANDOFF_CASES:%=check_%.txt) $(HANDOFF_CASES:%=compare_%.txt))
+HANDOFF_FLOW_FILES = $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_CHAINS)
 HANDOFF_SCRIPTS := flow/load.tcl flow/settings.tcl
 
 .PHONY: handoff handoff-only
@@ -27,9 +35,11 @@ define handoff_step
 	fi
 endef
 
-# The route repair and ECO stages write their SPEF beside the database.
+# The route repair and ECO stages write their SPEF beside the database, and
+# the stitching stage the chain table.
 $(FLOW_DIR)/12_route_repair.spef: $(FLOW_DIR)/12_route_repair.odb
 $(FLOW_DIR)/14_eco.spef: $(FLOW_DIR)/14_eco.odb
+$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/7_scan_stitch.odb
 
 # Copies
 $(HANDOFF_DIR)/grus_swa.gds: $(FLOW_DIR)/final.gds
@@ -44,13 +54,31 @@ $(HANDOFF_DIR)/grus_swa.spef: $(HANDOFF_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/grus_swa_func.sdc: $(SDC_FUNC)
+$(HANDOFF_DIR)/grus_swa_chains.txt: $(HANDOFF_CHAINS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/grus_swa_shift.sdc: $(SDC_SHIFT)
-	@mkdir -p $(@D)
-	cp $< $@
+# Constraints that stand alone: the sign-off SDC with the project's own
+# mean-arrival procedure in place of the line that sources the sign-off
+# installation's. The models are written without set_driving_cell, which
+# the model would count into every arc, the clock's included.
+HANDOFF_SDC_func = $(SDC_FUNC)
+HANDOFF_SDC_shift = $(SDC_SHIFT)
+
+define handoff_constraints
+$(HANDOFF_DIR)/grus_swa_$(1).sdc: $(HANDOFF_SDC_$(1)) flow/handoff_arrival.tcl
+	@mkdir -p $$(@D)
+	awk -v helper=flow/handoff_arrival.tcl '$$$$0 == "source /opt/signoff/sdc.tcl" { \
+	  while ((getline line < helper) > 0) print line; found = 1; next } { print } \
+	  END { if (!found) { print "handoff: no source line of the sign-off helper in " FILENAME > "/dev/stderr"; exit 1 } }' \
+	  $$< > $$@
+
+$(HANDOFF_WORK)/view_$(1).sdc: $(HANDOFF_DIR)/grus_swa_$(1).sdc
+	@mkdir -p $$(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(mode))))
 
 # LEF abstract
 $(HANDOFF_DIR)/grus_swa.lef: private THREADS = $(HANDOFF_THREADS)
@@ -58,36 +86,80 @@ $(HANDOFF_DIR)/grus_swa.lef: $(HANDOFF_DB) flow/handoff_lef.tcl $(HANDOFF_SCRIPT
 	$(call handoff_step,lef,env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LEF=$@ \
 	  $(PNR_RUN) flow/handoff_lef.tcl)
 
-# Timing models, one corner a session. The functional constraints are taken
-# without set_driving_cell, which the model would count into every arc,
-# the clock's included.
-$(HANDOFF_SDC): $(SDC_FUNC)
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+# Netlist with supply connections
+$(HANDOFF_DIR)/grus_swa_pg.v: private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_DIR)/grus_swa_pg.v: $(HANDOFF_DB) flow/handoff_netlist.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_step,netlist,env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_NETLIST=$@ $(PNR_RUN) flow/handoff_netlist.tcl)
 
-$(HANDOFF_DIR)/grus_swa_%.lib $(HANDOFF_WORK)/flat_%.txt: private THREADS = $(HANDOFF_THREADS)
-$(HANDOFF_DIR)/grus_swa_%.lib $(HANDOFF_WORK)/flat_%.txt: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
-    flow/handoff_timing.tcl $(HANDOFF_SCRIPTS)
-	$(call handoff_step,timing_$*,env HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIB=$(HANDOFF_DIR)/grus_swa_$*.lib HANDOFF_FLAT=$(HANDOFF_WORK)/flat_$*.txt \
-	  $(PNR_RUN) flow/handoff_timing.tcl)
+# Timing models and their flat figures, one mode and corner a session.
+# $(1) mode, $(2) corner
+define handoff_timing
+$(HANDOFF_DIR)/grus_swa_$(1)_$(2).lib $(HANDOFF_WORK)/flat_$(1)_$(2).txt: private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_DIR)/grus_swa_$(1)_$(2).lib $(HANDOFF_WORK)/flat_$(1)_$(2).txt &: $(HANDOFF_DB) $(HANDOFF_SPEF) \
+    $(HANDOFF_WORK)/view_$(1).sdc flow/handoff_timing.tcl $(HANDOFF_SCRIPTS)
+	$$(call handoff_step,timing_$(1)_$(2),env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_DB) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_WORK)/view_$(1).sdc \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/grus_swa_$(1)_$(2).lib HANDOFF_FLAT=$(HANDOFF_WORK)/flat_$(1)_$(2).txt \
+	  $$(PNR_RUN) flow/handoff_timing.tcl)
 
-# LEF and Liberty read back, with figures against the flat design
-$(HANDOFF_WORK)/check_%.txt: private THREADS = $(HANDOFF_THREADS)
-$(HANDOFF_WORK)/check_%.txt: $(HANDOFF_DIR)/grus_swa.lef $(HANDOFF_DIR)/grus_swa_%.lib $(HANDOFF_WORK)/flat_%.txt \
-    rtl/grus_swa.sv flow/handoff_check.tcl $(HANDOFF_SCRIPTS)
-	$(call handoff_step,check_$*,env HANDOFF_CORNER=$* HANDOFF_LEF=$(HANDOFF_DIR)/grus_swa.lef \
-	  HANDOFF_LIB=$(HANDOFF_DIR)/grus_swa_$*.lib HANDOFF_FLAT=$(HANDOFF_WORK)/flat_$*.txt HANDOFF_RTL=rtl/grus_swa.sv \
-	  HANDOFF_REPORT=$@ $(PNR_RUN) flow/handoff_check.tcl)
+# Model read back, with figures against the flat design
+$(HANDOFF_WORK)/check_$(1)_$(2).txt: private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/check_$(1)_$(2).txt: $(HANDOFF_DIR)/grus_swa_$(1)_$(2).lib $(HANDOFF_WORK)/flat_$(1)_$(2).txt \
+    $(HANDOFF_RTL) flow/handoff_check.tcl $(HANDOFF_SCRIPTS)
+	$$(call handoff_step,check_$(1)_$(2),env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/grus_swa_$(1)_$(2).lib HANDOFF_FLAT=$(HANDOFF_WORK)/flat_$(1)_$(2).txt \
+	  HANDOFF_RTL=$(HANDOFF_RTL) HANDOFF_REPORT=$$@ $$(PNR_RUN) flow/handoff_check.tcl)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_FLAT) $(HANDOFF_CHECKS)
+# Worst slack under the sign-off SDC, and the same under the handed-off one,
+# which must agree within 0.5 ps
+$(HANDOFF_WORK)/slack_signoff_$(1)_$(2).txt: private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/slack_signoff_$(1)_$(2).txt: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC_$(1)) \
+    flow/handoff_compare.tcl $(HANDOFF_SCRIPTS)
+	$$(call handoff_step,slack_signoff_$(1)_$(2),env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_DB) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_TABLE=$$@ \
+	  $$(PNR_RUN) flow/handoff_compare.tcl)
+
+$(HANDOFF_WORK)/compare_$(1)_$(2).txt: private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/compare_$(1)_$(2).txt: $(HANDOFF_WORK)/slack_signoff_$(1)_$(2).txt $(HANDOFF_DIR)/grus_swa_$(1).sdc \
+    $(HANDOFF_DB) $(HANDOFF_SPEF) flow/handoff_compare.tcl $(HANDOFF_SCRIPTS)
+	$$(call handoff_step,compare_$(1)_$(2),env HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(HANDOFF_DB) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_DIR)/grus_swa_$(1).sdc \
+	  HANDOFF_TABLE=$(HANDOFF_WORK)/slack_handoff_$(1)_$(2).txt HANDOFF_REFERENCE=$$< HANDOFF_REPORT=$$@ \
+	  $$(PNR_RUN) flow/handoff_compare.tcl)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
+
+# LEF read back
+$(HANDOFF_WORK)/check_lef.txt: private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/check_lef.txt: $(HANDOFF_DIR)/grus_swa.lef $(HANDOFF_RTL) flow/handoff_check_lef.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_step,check_lef,env HANDOFF_LEF=$(HANDOFF_DIR)/grus_swa.lef HANDOFF_RTL=$(HANDOFF_RTL) \
+	  $(if $(HANDOFF_TECH_LEF),HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF)) HANDOFF_REPORT=$@ \
+	  $(PNR_RUN) flow/handoff_check_lef.tcl)
+
+# Supplied netlist read back against the plain one
+$(HANDOFF_WORK)/check_netlist.txt: $(HANDOFF_DIR)/grus_swa_pg.v $(HANDOFF_DIR)/grus_swa.v flow/handoff_netlist.py
+	$(call handoff_step,check_netlist,python3 flow/handoff_netlist.py --supplied $(HANDOFF_DIR)/grus_swa_pg.v \
+	  --plain $(HANDOFF_DIR)/grus_swa.v --report $@)
+
+# Figures of the integration notes
+$(HANDOFF_FIGURES): $(HANDOFF_CASES:%=$(HANDOFF_WORK)/flat_%.txt) \
+    $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/slack_signoff_func_%.txt) $(HANDOFF_CHAINS) $(FLOW_DIR)/final.def \
+    $(wildcard $(HANDOFF_SIGNOFF_REPORTS)) flow/handoff_figures.py
+	$(call handoff_step,figures,python3 flow/handoff_figures.py --work $(HANDOFF_WORK) --chains $(HANDOFF_CHAINS) \
+	  --layout $(FLOW_DIR)/final.def --database $(HANDOFF_DB) --spef $(HANDOFF_SPEF) \
+	  --reports $(HANDOFF_SIGNOFF_REPORTS) --out $@)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_FIGURES)
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	@grep -q '^module grus_swa ' $(HANDOFF_DIR)/grus_swa.v || { echo "handoff: no module grus_swa in the netlist"; exit 1; }
 	@grep -q '^\*DESIGN "grus_swa"' $(HANDOFF_DIR)/grus_swa.spef || { echo "handoff: the SPEF is not of grus_swa"; exit 1; }
-	@grep -h '^handoff-check:' $(HANDOFF_CHECKS)
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+	@! grep -l '/opt/signoff' $(HANDOFF_MODES:%=$(HANDOFF_DIR)/grus_swa_%.sdc) || \
+	  { echo "handoff: the constraints above still name the sign-off installation"; exit 1; }
+	@grep -h -e '^handoff-check:' -e '^handoff-compare:' -e '^handoff-netlist:' $(HANDOFF_CHECKS)
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), figures in $(HANDOFF_FIGURES)"
 
 # The views from the flow's results as they stand, without looking at the
 # stages behind them, for use while another run reads those results

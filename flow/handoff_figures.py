@@ -1,0 +1,215 @@
+"""Figures of the hand-off views for the integration notes, as reStructuredText."""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import sys
+
+CORNERS = ("ss", "ff")
+DROP_LIMIT_PCT = 2.5
+
+
+def read_figures(path):
+    """Lines 'kind name value' of a timing session."""
+    figures = {}
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if len(words) == 3:
+                figures[(words[0], words[1])] = float(words[2])
+    return figures
+
+
+def read_slack(path):
+    """Rows 'kind name setup hold' of a slack table."""
+    rows = {}
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("#") or not line.strip():
+                continue
+            kind, name, setup, hold = line.rstrip("\n").split("\t")
+            rows[(kind, name)] = (setup, hold)
+    return rows
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as lines:
+        next(lines)
+        for line in lines:
+            chain, clock, _, _ = line.rstrip("\n").split("\t")
+            length, _ = chains.get(int(chain), (0, clock))
+            chains[int(chain)] = (length + 1, clock)
+    return chains
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def read_reports(paths, layout_digest):
+    """Sign-off reports that exist, each with the DEF it judged and whether that is the hand-off's."""
+    reports = []
+    for path in paths:
+        if not os.path.exists(path):
+            continue
+        with open(path) as data:
+            report = json.load(data)
+        defs = {name: value for name, value in report.get("inputs", {}).items() if name.endswith("final.def")}
+        def_name = next(iter(defs), "no DEF")
+        reports.append({"path": path, "report": report, "def": def_name,
+                        "same": layout_digest in defs.values()})
+    return reports
+
+
+def item(report, check, name):
+    for entry in report["checks"].get(check, {}).get("items", []):
+        if entry["name"] == name:
+            return entry["text"]
+    return None
+
+
+def table(header, rows):
+    """A simple reStructuredText table."""
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", required=True, help="folder of the timing figures and slack tables")
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--layout", required=True, help="DEF of the hand-off layout")
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--reports", nargs="*", default=[], help="sign-off report.json files, first wins")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    flat = {(mode, corner): read_figures(os.path.join(args.work, f"flat_{mode}_{corner}.txt"))
+            for mode in ("func", "shift") for corner in CORNERS}
+    slack = {corner: read_slack(os.path.join(args.work, f"slack_signoff_func_{corner}.txt")) for corner in CORNERS}
+    chains = read_chains(args.chains)
+    reports = read_reports(args.reports, digest(args.layout))
+
+    def figure(mode, kind, name, digits=1):
+        return [f"{flat[(mode, corner)][(kind, name)]:.{digits}f}" for corner in CORNERS]
+
+    def spread(mode, clock):
+        return [f"{flat[(mode, corner)][('insertion_min', clock)]:.0f} to "
+                f"{flat[(mode, corner)][('insertion_max', clock)]:.0f}" for corner in CORNERS]
+
+    rows = [
+        ["``clk_core`` insertion delay"] + spread("func", "clk_core"),
+        ["``clk_cfg`` insertion delay"] + spread("func", "clk_cfg"),
+        ["``clk_core`` mean arrival at its flip-flops"] + figure("func", "mean", "clk_core"),
+        ["``clk_cfg`` mean arrival at its flip-flops"] + figure("func", "mean", "clk_cfg"),
+        ["clock to ``gth_req_valid``, 5 fF"] + figure("func", "clock_to_output", "gth_req_valid"),
+        ["setup of ``vox_valid``"] + figure("func", "setup", "vox_valid"),
+        ["hold of ``vox_valid``"] + figure("func", "hold", "vox_valid"),
+        ["shift: clock to ``scan_out[0]``, 5 fF"] + figure("shift", "clock_to_output", "scan_out[0]"),
+        ["shift: setup of ``scan_in[0]``"] + figure("shift", "setup", "scan_in[0]"),
+        ["shift: hold of ``scan_in[0]``"] + figure("shift", "hold", "scan_in[0]"),
+        ["shift: clock to ``scan_out[16]``, 5 fF"] + figure("shift", "clock_to_output", "scan_out[16]"),
+        ["shift: setup of ``scan_in[16]``"] + figure("shift", "setup", "scan_in[16]"),
+        ["shift: hold of ``scan_in[16]``"] + figure("shift", "hold", "scan_in[16]"),
+        ["``scan_en`` settled at every pin"] + figure("shift", "settle", "scan_en", 0),
+        ["``test_mode`` settled at every pin"] + figure("shift", "settle", "test_mode", 0),
+        ["``clk_core`` minimum period, internal paths"]
+        + [f"{float(slack[corner][('period', 'clk_core')][0]):.1f}" for corner in CORNERS],
+        ["worst setup slack"] + [f"{float(slack[corner][('group', 'all')][0]):.1f}" for corner in CORNERS],
+        ["worst hold slack"] + [f"{float(slack[corner][('group', 'all')][1]):.1f}" for corner in CORNERS],
+    ]
+
+    # Sign-off's own figures count only where its report judged this very layout.
+    signoff_source = None
+    for side in ("setup", "hold"):
+        row = [f"worst {side} slack at sign-off"]
+        for corner in CORNERS:
+            cell = "not run on this layout"
+            for entry in reports:
+                text = item(entry["report"], "slack", f"{side}/func/{corner.upper()}") if entry["same"] else None
+                if text:
+                    cell = f"{float(text.split()[0]) * 1000:.1f}"
+                    signoff_source = signoff_source or entry["path"]
+                    break
+            row.append(cell)
+        rows.append(row)
+
+    lines = [
+        f".. Written by flow/handoff_figures.py in make handoff, from {args.database},",
+        f"   {args.spef} and {args.chains}.",
+        "   The next run of make handoff writes it again.",
+        "",
+        "Timing",
+        "~~~~~~",
+        "",
+        "Figures in ps, from the routed design with the flow's parasitics, in one",
+        "layout session a corner. The rows down to ``test_mode`` are those of the",
+        "hand-off constraints without ``set_driving_cell``, and the read-back check",
+        "holds the models to them within 2 ps. The period and slack rows are those",
+        "of the sign-off constraints in functional mode.",
+        "",
+    ]
+    lines += table(["figure, in ps", "SS", "FF"], rows)
+    lines += ["", f"The sign-off rows come from ``{signoff_source}``." if signoff_source else
+              "No sign-off report of this layout was found, so the sign-off rows are empty.", ""]
+
+    # Power and drop
+    power_source = next((entry for entry in reports if "power_mw" in entry["report"]["figures"]), None)
+    lines += ["Power and supply drop", "~~~~~~~~~~~~~~~~~~~~~", ""]
+    if power_source is None:
+        lines += ["No sign-off report holds power and drop figures yet. Each value below is",
+                  "**from the sign-off run** and must be filled in from the final one.", ""]
+        rows = [[label, "from the sign-off run"] for label in
+                ("workload power at 888.8 ps, TT", "drop on VDD at the block's M9 pins",
+                 "rise on VSS at the block's M9 pins", "left for the top on VDD", "left for the top on VSS")]
+        lines += table(["figure", "value"], rows)
+    else:
+        report = power_source["report"]
+        rows = [["workload power at 888.8 ps, TT", f"{report['figures']['power_mw']:.1f} mW"]]
+        for rail, label in (("VDD", "drop on VDD"), ("VSS", "rise on VSS")):
+            text = item(report, "ir", f"drop/{rail}") or ""
+            match = re.match(r"([0-9.]+) % .*?, ([0-9.]+) mV", text)
+            if not match:
+                rows += [[f"{label} at the block's M9 pins", "from the sign-off run"],
+                         [f"left for the top on {rail}", "from the sign-off run"]]
+                continue
+            percent, millivolts = float(match.group(1)), float(match.group(2))
+            supply = millivolts / percent * 100
+            left = DROP_LIMIT_PCT - percent
+            rows += [[f"{label} at the block's M9 pins", f"{percent:.2f} % ({millivolts:.1f} mV)"],
+                     [f"left for the top on {rail}", f"{left:.2f} % ({left * supply / 100:.1f} mV)"]]
+        lines += table(["figure", "value"], rows)
+        where = "of this layout" if power_source["same"] else \
+            f"of another layout, then in ``{power_source['def']}``"
+        lines += ["", f"From ``{power_source['path']}``,",
+                  f"a sign-off run {where} (verdict {report['verdict']})."]
+    lines.append("")
+
+    # Scan chains
+    lines += ["Scan chains", "~~~~~~~~~~~", ""]
+    rows = [[str(chain), f"``{clock}``", f"``scan_in[{chain}]``", f"``scan_out[{chain}]``", str(length),
+             "inverted" if length % 2 else "true"]
+            for chain, (length, clock) in sorted(chains.items())]
+    lines += table(["chain", "clock", "input", "output", "flip-flops", "pattern out"], rows)
+    lines.append("")
+
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines))
+    print(f"handoff-figures: wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
