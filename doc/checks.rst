@@ -223,3 +223,59 @@ clock-report     ``clk_cfg`` mean arrival and skew at FF          41.9 ps, 1.5 p
 clock-report     farthest port register at SS                     +27.4 ps
 clock-report     farthest port register at FF                     +20.2 ps
 ===============  ===============================================  =================
+
+RTL assertions
+--------------
+
+The sequencer asserts two margins of the engine that hide sign-off mutants 12
+and 108 (Grus-SWA specification, section Engine margins). Sign-off draws its
+mutants from the RTL without assertions, so each assertion was seen to fail on
+a changed copy of the RTL instead, built and run like the testbench.
+
+``score_read_first`` was broken by offering softmax its job only outside score
+phases. The second score phase of a tile then writes its rows before softmax
+has read any row of the first::
+
+   mkdir -p build/f2/bad
+   cp -r rtl build/f2/bad/late_softmax
+   sed -i "s/assign job_valid = waiting != 2'd0;/assign job_valid = waiting != 2'd0 \&\& !phase_score;/" \
+     build/f2/bad/late_softmax/swa_sequencer.sv
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module grus_swa_tb \
+     -Mdir build/f2/bad/late_softmax_obj -o grus_swa_tb tb/macros/*.sv tb/cells/*.sv \
+     build/f2/bad/late_softmax/*.sv tb/grus_swa_tb.sv
+   build/f2/bad/late_softmax_obj/grus_swa_tb +test=back_to_back +seed=9 +period_ns=0.8888
+
+The run stopped at the first score write of the second head-set::
+
+   [3762000] %Error: swa_sequencer.sv:480: Assertion failed in grus_swa_tb.dut.u_engine.u_sequencer.score_read_first: 'assert' failed.
+
+With ``+verilator+error+limit+1000`` the run goes on. The assertion then
+failed at all 64 score writes of each of the four second head-sets, while the
+testbench's own checks passed, because the two halves are still apart in this
+copy. The change of mutant 12, which sends both halves of score memory 1 to
+its upper half, was then added to a second copy, and the same run also failed
+64 scatter writes::
+
+   cp -r build/f2/bad/late_softmax build/f2/bad/late_softmax_m12
+   sed -i "/u_score1 (/,/);/ s/\.addr  (score_addr)/.addr  ({1'b1, score_addr[4:0]})/" \
+     build/f2/bad/late_softmax_m12/swa_engine.sv
+
+::
+
+   [5719000] %Error: grus_swa_tb.sv:120: Assertion failed in grus_swa_tb.fail: scatter write 0 of tile 0 at 02000000: data differs (got/expected) byte 0 26/21 byte 1 18/12 byte 2 10/6 byte 3 6/7
+
+Mutant 12 alone, on a copy of the RTL as it stands, passed all twelve runs
+with the assertion holding, since softmax still reads each row first.
+
+``no_element_after_reset`` was broken by mutant 108 itself, the reset value of
+``a_valid`` set to 1, built and run as above::
+
+   cp -r rtl build/f2/bad/m108
+   sed -i "s/^      a_valid <= 1'b0;/      a_valid <= 1'b1;/" build/f2/bad/m108/swa_sequencer.sv
+
+The run stopped in the power-on reset::
+
+   [3000] %Error: swa_sequencer.sv:489: Assertion failed in grus_swa_tb.dut.u_engine.u_sequencer.no_element_after_reset: 'assert' failed.
+
+The unknown-output check fails on the same copy too
+(``XCHECK_RTL=build/f2/bad/m108``), on this assertion.

@@ -879,7 +879,9 @@ run                         what it adds
                             test mode, one with a gather request offered and
                             one with a scatter write offered
 ``edge_tiles``              case edge_tiles, each tile ending in ``irq_done``
-``back_to_back``            the three tiles of back_to_back from power-on
+``back_to_back``            the three tiles of back_to_back from power-on,
+                            then the tile of small windows again at read
+                            latency 300
 ``registers``               reset values, clamping, bits 1:0 ignored, read-only
                             and unmapped addresses, ``WERR`` on configuration
                             writes and ``START`` while ``BUSY`` (and none on a
@@ -952,23 +954,67 @@ These delays follow from the engine's timing. A change to the sequencer or
 softmax leaves the run passing, but it may then miss the cycle or the
 period, so the delays must be measured again.
 
+Engine margins
+~~~~~~~~~~~~~~
+
+Two properties of the engine cannot be seen at the ports. The sequencer
+asserts both in the RTL, so they are checked in every run, and a failed
+assertion fails the run. Both were seen to fail on changed copies of the RTL
+(Grus-SWA own checks, section RTL assertions).
+
+Softmax of head-set n reads every score row before a later score phase writes
+that row again, in either half. A score phase follows another one directly
+only at the start of a tile (S0 S1). Counted from the last score write of S0,
+softmax takes the job in the next cycle and reads row i in cycle 20i + 19. S1
+starts once the key banks are reloaded, 30 cycles after that write at the
+earliest, and writes row i to score memory 0 in cycle 64i + 68 and to score
+memory 1 in cycle 64i + 100. The gap is therefore at least 44i + 49 cycles for
+score memory 0 and 44i + 81 for score memory 1. Port timing can only widen it.
+A late key or query row delays S1, softmax is idle when a tile starts, and its
+periods run on whatever the memory ports do. A probability write that loses to
+the array's read waits within its period, and no output phase runs between S0
+and S1 anyway. Every later score phase follows a whole output phase, by which
+time softmax has finished.
+
+``score_read_first`` checks this at every score write. No finished score phase
+may still wait for softmax, and softmax must be idle, have a read address past
+the row, or have been granted the row in one of the last two cycles. The read
+address carries the period modulo 32. In the four periods after the last read
+it shows 0 to 3, and the probability row at that address is already written,
+which tells these periods from the first four.
+
+``no_element_after_reset`` checks that none of the three issue stages before
+the lane array holds an element in a reset cycle after the first, or in the
+cycle after the reset.
+
+The gaps were measured with a monitor bound into the sequencer in a separate
+build, because the testbench sees only the ports. Every tile of two or more
+head-sets gave exactly 49 and 81 cycles at row 0, in the ten runs that have
+such a tile, and so did the tile of small windows at read latency 300 in
+``back_to_back``. ``registers`` and ``softmax_timing`` run only one-head-set
+tiles, where the least gaps were 2,954 and 3,765 cycles (score memory 0).
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Three mutants of the sign-off draw survive every run. No input sequence at
 the ports can tell them from the design, for the reasons below, so they
-stay listed here rather than answered by a test.
+stay listed here rather than answered by a test. The margins that hide
+mutants 12 and 108 are asserted (see Engine margins), but the sign-off draw
+reads the RTL without its assertions, so both mutants still survive there.
 
 ======  ==========================================  ===================================================
 mutant  change                                      why no port sees it
 ======  ==========================================  ===================================================
 12      score 1 address bit 5 stuck at 1            Both head-set halves then share the upper half.
                                                     That matters only if a score row is overwritten
-                                                    before softmax reads it. Softmax reads row i about
-                                                    20i + 34 cycles after its score phase ends, while
-                                                    the next score phase writes row i at least
-                                                    64(i + 1) + 7 cycles after it starts. In all 12
-                                                    runs the least gap was 81 cycles.
+                                                    before softmax reads it, and the next write of a
+                                                    row to score memory 1 comes at least 81 cycles
+                                                    after that read. ``score_read_first`` holds in
+                                                    every run. The least gap, 81 cycles at row 0,
+                                                    came at every tile start with two or more
+                                                    head-sets, in ten of the twelve runs, the tile at
+                                                    read latency 300 in ``back_to_back`` among them.
 29      gather ``group_mem`` bit 0 stuck at 0 in    ``group_mem`` only holds key (1), query (0) or
         the value-group compare                     value (2). The mutant maps 1 to 0, so the compare
                                                     with value gives the same result in every state.
@@ -976,4 +1022,6 @@ mutant  change                                      why no port sees it
                                                     stray element is row 0, index 0, pass 0 with clear
                                                     set. It only clears the accumulators, which every
                                                     pass clears again, and no result copy follows.
+                                                    ``no_element_after_reset`` fails on this mutant
+                                                    in every reset.
 ======  ==========================================  ===================================================

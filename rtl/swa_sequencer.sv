@@ -472,4 +472,20 @@ module swa_sequencer #(
     end
   end
 
+  // Softmax reads score row p in period p, so its read address tells which rows
+  // it has read. After row 31 the address runs on through 0 to 3, where the
+  // probability row is then already written. Every score write, to either half,
+  // must find its row read, so that no score phase overtakes the softmax of the
+  // one before.
+  score_read_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    score_write |-> waiting == 2'd0 && (job_ready
+      || prob_present[softmax_read_addr[5]][softmax_read_addr[4:0]]
+      || softmax_read_addr[4:0] > score_write_row
+      || softmax_read_addr[4:0] == score_write_row
+         && ($past(softmax_read_grant) && $past(softmax_read_addr[4:0]) == score_write_row
+             || $past(softmax_read_grant, 2) && $past(softmax_read_addr[4:0], 2) == score_write_row)));
+
+  // no array element in a reset or in the cycle after it
+  no_element_after_reset: assert property (@(posedge clk) $past(rst) |-> !(i_valid || a_valid || b_valid));
+
 endmodule

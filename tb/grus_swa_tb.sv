@@ -1166,6 +1166,13 @@ module grus_swa_tb;
       start_tile(t);
       finish_tile(t);
     end
+
+    // Small windows again at the longest read latency. Sets of one to three
+    // tokens still let the second score phase start as soon as the key banks
+    // are reloaded, as close to the softmax of the first as it gets.
+    latency_min = 300;
+    latency_max = 300;
+    run_tile(1);
   endtask
 
   // expected read-back after writing a configuration register
