@@ -16,14 +16,16 @@ r2    1d219e0+    16     detailed route  +19.0     0         +4.9   0         0 
 r3    a3be56b     16     GDS, sign-off   +11.2     0         +3.9   0         0     76,476  12,705
 r4    fa89ac8     16     GDS, sign-off   +22.0     0         +5.2   0         0     77,107  12,805
 r5    841a824     16     ECO, GDS        +22.0     0         +8.2   0         0     79,228  12,928
+r6    8164b61     16     GDS, sign-off   +14.2     0         +6.4   0         0     77,102  12,799
 ====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
 units before they were committed, and r2 with the flow changes that followed
 1d219e0 (supply vias on the V8 pitch, port-register hold measure, sign-off DEF
 from a chosen stage). r4 ran on 6 threads (``make gds THREADS=6``), the
-others on 8. r5 is the ECO stage (``eco/repair_slew.tcl``) on r4's routed
-database.
+others on 8. r5 is the ECO stage of that time (a slew repair script) on
+r4's routed database. r6 is ``make signoff`` as one command on a clean clone,
+and its figures are those of the route repair stage.
 
 Placement and clock-tree figures of the same runs:
 
@@ -34,6 +36,7 @@ r1    -2.9            -3.1             +62.7                not measured
 r2    -32.9           -70.4            +82.1                29.2 / 18.7 ps
 r3    -34.0           -62.4            +20.5                34.0 / 17.7 ps
 r4    -38.9           -51.4            +22.0                33.2 / 17.1 ps
+r6    -38.9           -51.4            +27.7                33.7 / 17.3 ps
 ====  ==============  ===============  ===================  =====================
 
 Records of the runs that decided something:
@@ -45,3 +48,5 @@ Records of the runs that decided something:
 * :doc:`r3_signoff`: the first whole sign-off run.
 * :doc:`r4_supply_pitch`: the denser supply straps and the second whole
   sign-off run.
+* :doc:`r6_route_repair`: slew repair after every hold repair, the route
+  repair stage, and the first SIGNOFF PASS.

@@ -1,17 +1,17 @@
 name,figure,value
 grus_swa,bench_lanes,16
 grus_swa,bench_workload_cycles,82502
-grus_swa,cell_area_um2,12806.4
+grus_swa,cell_area_um2,12800.5
 grus_swa,core_area_um2,39968.3
 grus_swa,die_area_um2,40840.3
 grus_swa,excepted_endpoints,1128
 grus_swa,exceptions,15
-grus_swa,hold_slack_ns,0.005567
+grus_swa,hold_slack_ns,0.004716
 grus_swa,max_delays_ns,0.8888
 grus_swa,period_ns,0.8888
-grus_swa,power_mw,94.8297
-grus_swa,setup_slack_ns,0.024756
+grus_swa,power_mw,94.7889
+grus_swa,setup_slack_ns,0.019891
 grus_swa,sustained_throughput_pct,99.2946
 grus_swa,synth_cells,61836
 grus_swa,timed_endpoints,83498
-grus_swa,wire_length_um,703148
+grus_swa,wire_length_um,703775
