@@ -31,6 +31,8 @@ memories' typical-only timing and power views.
 | clock `clk_core` at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps | met, +19.9 ps setup slack | sign-off slack |
 | hold at FF, 8 ps uncertainty, both modes | met | met, +4.7 ps | sign-off slack |
 | `clk_cfg`, scan shift at 100 MHz | 5.0 ns, 10 ns | met | sign-off slack |
+| port budgets: west 400 ps, east 355 ps, register port 2.0 ns, feature bus 445 ps each way | met | met; worst output setup +166.0 ps at SS (`sct_addr[12]`) | sign-off slack |
+| full scan and clock gating | both | 32 clock gates (ICG), scan as below | synthesis, own checks |
 | `acc_loop` group at SS, its own group, no exception | closes | +27.7 ps, 25.5% SLVT in its cone | own check vt-share, flow extraction |
 | SLVT share of cells | at most 32% | 6.8% of 77,140 logic cells | own check vt-share |
 | sustained workload throughput | at least 95% | 99.3% (82,502 cycles at 16 lanes) | testbench `workload`, sign-off goals |
