@@ -8,8 +8,9 @@ the top provides it twice: two pairs of clocks and resets, 34 scan chains and
 twice the power. The ports and registers are in :doc:`interface`, and the
 views with their checks in :doc:`release`. Figures that follow the layout
 (insertion delays, mean arrivals, chain lengths, power and drop) stand in the
-generated section at the end, `Figures of the hand-off layout`_. They are now
-those of r5, the slew ECO of layout r4, as the layout runs record them.
+generated section at the end, `Figures of the hand-off layout`_. They are
+those of the release run r7, at commit 25a7089, as the layout runs record
+them.
 
 Clocks
 ------
@@ -55,7 +56,7 @@ ports get 400 ps in and 100 ps out, on the clock of their chain.
 
 A budget counts from the mean arrival at the block's flip-flops, not from
 the clock pin. A top that times against the clock at the block's pin adds
-the mean arrival of the figures below. On r5 at SS, for example, ``clk_core``
+the mean arrival of the figures below. On r7 at SS, for example, ``clk_core``
 reaches the flip-flops 219.4 ps after the pin on average, so the 400 ps
 input budget of ``gth_rsp_data`` ends 619.4 ps after the edge at the pin.
 
@@ -66,7 +67,7 @@ reference register. It needs a timer that takes OpenSTA's commands
 (``all_registers``, ``report_arrival``). ``make handoff`` times the routed
 block with both versions at SS and FF in both modes and fails on any worst
 slack, by path group or by port group, that differs by more than 0.5 ps.
-On r5 all 142 figures agree to the last digit printed, 0.001 ps.
+On r7 all 142 figures agree to the last digit printed, 0.001 ps.
 
 Feature bus
 -----------
@@ -258,14 +259,10 @@ bump to the cell. The block's share is its drop at its own M9 pins, and the
 top's grid must hold every point of each instance's straps within the rest,
 2.5% less that share, rail by rail and with both instances drawing their
 workload power at once. The table gives both in percent of 700 mV and in mV.
-On r4 VSS was the worse rail, with its worst point at an input buffer on the
+On r7 VSS is the worse rail, with its worst point at an input buffer on the
 north edge, among those of the feature bus, which switch every cycle of the
-workload.
-
-These figures are from the whole sign-off run of r4, the layout before the
-slew ECO. The ECO added 2,121 hold cells, and no power or drop run has been
-made on it yet, so the table must be refreshed from the final run before the
-notes are taken as final.
+workload. The figures rest on the memories' typical-only power views (4 mW
+each), so they are estimates.
 
 Hand-off views
 --------------
@@ -320,8 +317,11 @@ early one, and the early one stands in the group with an ``sdf_cond``.
 Minimum period and sign-off slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These notes once gave the ``clk_core`` minimum period at SS as 877.6 ps, 11 ps
-of slack, where sign-off reported +24.8 ps of setup slack. The two came from
+The generated figures give the ``clk_core`` minimum period at SS as 874.6 ps
+on r7, with the flow's parasitics, where sign-off reports +19.9 ps of setup
+slack on the same layout (868.9 ps). The 5.7 ps between them is the
+parasitics, as on r5 below. An earlier edition of these notes gave 877.6 ps,
+11 ps of slack, where sign-off reported +24.8 ps. Those two came from
 different layouts: 877.6 ps is r3, timed with the flow's parasitics, and
 +24.8 ps is sign-off of r4 (r5 gives +24.7 ps). On one layout the remaining
 gap is the parasitics alone. The flow's extraction carries 121.6 pF of net
@@ -340,6 +340,8 @@ sign-off itself                                      r4      acc_loop    +24.8 p
 sign-off constraints, flow parasitics                r5      acc_loop    +22.0 ps     866.8 ps
 sign-off constraints, sign-off's parasitics          r5      acc_loop    +24.7 ps     864.1 ps
 sign-off itself                                      r5      acc_loop    +24.7 ps     864.1 ps
+sign-off constraints, flow parasitics                r7      clk_core    +14.2 ps     874.6 ps
+sign-off itself                                      r7      clk_core    +19.9 ps     868.9 ps
 ===================================================  ======  ==========  ===========  ===========
 
 The other suspects change nothing on r5. The constraints without
@@ -350,7 +352,7 @@ bind at SS. The derates (5%) and the uncertainty (27 ps) are the same in
 both. The worst path in the ``clk_core`` group moves most with the
 parasitics: 25.2 ps of slack with the flow's, 34.3 ps with sign-off's.
 
-At FF the worst setup path is an input (``gth_req_ready``), and there the
+On r5 at FF the worst setup path is an input (``gth_req_ready``), and there the
 layout tool reads 193.0 ps with the flow's parasitics and 183.7 ps with
 sign-off's, where sign-off reads 188.0 ps. Of that, the two timers pick
 different reference registers of nearly the same mean arrival, whose early

@@ -1,5 +1,5 @@
-.. Written by flow/handoff_figures.py in make handoff, from build/flow_eco/13_eco.odb,
-   build/flow_eco/13_eco.spef and build/flow_eco/scan_chains.txt.
+.. Written by flow/handoff_figures.py in make handoff, from build/flow/13_fill.odb,
+   build/flow/12_route_repair.spef and build/flow/scan_chains.txt.
    The next run of make handoff writes it again.
 
 Timing
@@ -14,29 +14,29 @@ of the sign-off constraints in functional mode.
 ===========================================  ==========  ==========
 figure, in ps                                SS          FF
 ===========================================  ==========  ==========
-``clk_core`` insertion delay                 190 to 262  116 to 159
-``clk_cfg`` insertion delay                  49 to 61    31 to 40
+``clk_core`` insertion delay                 189 to 262  116 to 159
+``clk_cfg`` insertion delay                  49 to 60    31 to 40
 ``clk_core`` mean arrival at its flip-flops  219.4       134.5
-``clk_cfg`` mean arrival at its flip-flops   54.6        35.6
-clock to ``gth_req_valid``, 5 fF             406.1       231.4
-setup of ``vox_valid``                       189.1       74.6
-hold of ``vox_valid``                        136.7       92.1
-shift: clock to ``scan_out[0]``, 5 fF        524.5       285.7
-shift: setup of ``scan_in[0]``               31.5        -16.7
-shift: hold of ``scan_in[0]``                71.5        67.6
-shift: clock to ``scan_out[16]``, 5 fF       306.3       156.0
-shift: setup of ``scan_in[16]``              83.2        25.4
-shift: hold of ``scan_in[16]``               -18.2       5.2
-``scan_en`` settled at every pin             1960        966
-``test_mode`` settled at every pin           984         489
-``clk_core`` minimum period, internal paths  866.8       541.1
-worst setup slack                            22.0        193.0
-worst hold slack                             18.8        8.2
-worst setup slack at sign-off                24.7        188.0
-worst hold slack at sign-off                 18.8        8.2
+``clk_cfg`` mean arrival at its flip-flops   54.4        35.6
+clock to ``gth_req_valid``, 5 fF             446.2       243.1
+setup of ``vox_valid``                       182.2       71.4
+hold of ``vox_valid``                        135.2       83.5
+shift: clock to ``scan_out[0]``, 5 fF        523.2       284.8
+shift: setup of ``scan_in[0]``               31.4        -17.1
+shift: hold of ``scan_in[0]``                71.3        67.7
+shift: clock to ``scan_out[16]``, 5 fF       301.2       153.2
+shift: setup of ``scan_in[16]``              48.8        13.1
+shift: hold of ``scan_in[16]``               4.6         15.3
+``scan_en`` settled at every pin             1967        967
+``test_mode`` settled at every pin           940         472
+``clk_core`` minimum period, internal paths  874.6       534.4
+worst setup slack                            14.2        196.2
+worst hold slack                             18.8        6.4
+worst setup slack at sign-off                19.9        188.2
+worst hold slack at sign-off                 18.9        4.7
 ===========================================  ==========  ==========
 
-The sign-off rows come from ``build/signoff_eco/report.json``.
+The sign-off rows come from ``build/signoff/grus_swa/report.json``.
 
 Power and supply drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -47,12 +47,12 @@ figure                              value
 workload power at 888.8 ps, TT      94.8 mW
 drop on VDD at the block's M9 pins  0.91 % (6.4 mV)
 left for the top on VDD             1.59 % (11.1 mV)
-rise on VSS at the block's M9 pins  1.40 % (9.8 mV)
-left for the top on VSS             1.10 % (7.7 mV)
+rise on VSS at the block's M9 pins  1.41 % (9.9 mV)
+left for the top on VSS             1.09 % (7.6 mV)
 ==================================  ================
 
 From ``build/signoff/grus_swa/report.json``,
-a sign-off run of another layout, then in ``build/flow/final.def`` (verdict FAIL).
+a sign-off run of this layout (verdict PASS).
 
 Scan chains
 ~~~~~~~~~~~

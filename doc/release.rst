@@ -3,7 +3,9 @@ Grus-SWA hand-off release
 
 The release of ``grus_swa`` to chip integration is the folder that
 ``make handoff`` writes, ``build/handoff``, from the flow's final database
-and its SPEF. How the top uses the views is in :doc:`integration`. Each view
+and its SPEF. Release 1.0 is the release run r7 at commit 25a7089, where
+``make signoff`` and ``signoff run --release`` both gave SIGNOFF PASS and
+``make handoff`` wrote and read back every view below. How the top uses the views is in :doc:`integration`. Each view
 is read back before the target passes, and the reports stay in
 ``build/handoff_work``.
 

@@ -17,6 +17,7 @@ r3    a3be56b     16     GDS, sign-off   +11.2     0         +3.9   0         0 
 r4    fa89ac8     16     GDS, sign-off   +22.0     0         +5.2   0         0     77,107  12,805
 r5    841a824     16     ECO, GDS        +22.0     0         +8.2   0         0     79,228  12,928
 r6    8164b61     16     GDS, sign-off   +14.2     0         +6.4   0         0     77,102  12,799
+r7    25a7089     16     release 1.0     +14.2     0         +6.4   0         0     77,102  12,799
 ====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -25,7 +26,8 @@ units before they were committed, and r2 with the flow changes that followed
 from a chosen stage). r4 ran on 6 threads (``make gds THREADS=6``), the
 others on 8. r5 is the ECO stage of that time (a slew repair script) on
 r4's routed database. r6 is ``make signoff`` as one command on a clean clone,
-and its figures are those of the route repair stage.
+and its figures are those of the route repair stage. r7 is the release
+run, made the same way on a later commit, with the same layout.
 
 Placement and clock-tree figures of the same runs:
 
@@ -37,6 +39,7 @@ r2    -32.9           -70.4            +82.1                29.2 / 18.7 ps
 r3    -34.0           -62.4            +20.5                34.0 / 17.7 ps
 r4    -38.9           -51.4            +22.0                33.2 / 17.1 ps
 r6    -38.9           -51.4            +27.7                33.7 / 17.3 ps
+r7    -38.9           -51.4            +27.7                33.7 / 17.3 ps
 ====  ==============  ===============  ===================  =====================
 
 Records of the runs that decided something:
@@ -50,3 +53,5 @@ Records of the runs that decided something:
   sign-off run.
 * :doc:`r6_route_repair`: slew repair after every hold repair, the route
   repair stage, and the first SIGNOFF PASS.
+* :doc:`r7_release`: release 1.0, with the release run and the hand-off
+  views.

@@ -1,4 +1,4 @@
-# Grus-SWA
+# Grus-SWA, release 1.0
 
 Grus-SWA is the sparse window attention engine of a lidar detection NPU. It
 takes a tile of up to 2,048 voxels on a valid/ready stream, sorts them into up
@@ -9,22 +9,26 @@ scatters the results back by voxel index. An unrelated 528-bit feature bus
 passes through the block with one register stage. The block is hardened flat
 in ASAP7 as `grus_swa` at 1.125 GHz (888.8 ps), with nine SRAM macros.
 
-![grus_swa layout, run r6](doc/images/grus_swa_layout.png)
+Release 1.0 is signed off, with figures from the release run r7 at commit
+25a7089 (`runs/r7_release.rst`). `make signoff` gave SIGNOFF PASS with all
+own checks passing, `signoff run --release` gave SIGNOFF PASS, and
+`make handoff` wrote and read back the 12 hand-off views (`doc/release.rst`).
 
-Layout r6: key, query and value memories on the west, score and probability
+![grus_swa layout, release run r7](doc/images/grus_swa_layout.png)
+
+Layout r7 (the same as r6): key, query and value memories on the west, score and probability
 memories in the middle column, window memories on the east, and the feature-bus
 register band along the south edge. The picture is made by `make gds`
 (`flow/picture.tcl`) and scaled down.
 
 ## Targets and results
 
-Figures are from run r6, `make signoff` as one command on a clean clone of
-commit 8164b61 (RTL, constraints and flow of that commit), unless a row names
-another source. Later commits add RTL assertions, which leave the synthesized
-netlist byte for byte the same, and change the flow's reports and the
-hand-off, not the layout. `runs/runs.rst` has every run, and
-`runs/signoff.csv` the sign-off figures. Figures marked *estimate* rest on the
-memories' typical-only timing and power views.
+Figures are from the release run r7, `make signoff` on a clean clone of
+commit 25a7089 (RTL, constraints and flow of that commit), unless a row
+names another source. Its layout is byte for byte that of r6 (commit
+8164b61), the first run to pass. `runs/runs.rst` has every run, and
+`runs/signoff.csv` the sign-off figures. Figures marked *estimate* rest on
+the memories' typical-only timing and power views.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -47,17 +51,18 @@ memories' typical-only timing and power views.
 | cells | about 50,000 (limit 100,000) | 61,836 synthesized, 77,102 after routing (taps aside) | sign-off size, flow report |
 | testbench coverage of lines and branches | 90% | 100% and 100% | sign-off coverage |
 | mutants caught | 85% of all, 70% of control | 28 of 30, 19 of 20 | sign-off mutants |
+| hand-off to the top: GDS, abstract, netlist, timing models at SS and FF, pin order as written | all | 12 views, each read back; LEF pins equal to the RTL ports, on the sides that `doc/integration.rst` gives | `make handoff` and floorplan check, r7 |
 | DRC and LVS | clean | pass (DRC samples 88 of 437 windows; memories are black boxes) | sign-off drc and lvs |
 | scan | every flop but the reset synchronizers, 16 chains on `clk_core` and one on `clk_cfg` | 19,539 flops in 17 chains, all shifted through | own checks scan-shift and floorplan |
 
 ## Status
 
-The block is **signed off**: r6 gave `SIGNOFF PASS grus_swa: 28 passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults`, and all five own
-checks passed (scan shift through 17 chains, four-state reset check, SLVT
-share and `acc_loop`, clock report at SS and FF, floorplan and scan targets).
-`signoff/pending` is empty. The `lock` check had nothing to compare in r6,
-because that clone had no locked limits beside it; it passes in CI.
+The block is **signed off** and released as 1.0. The release run r7 gave
+`SIGNOFF PASS grus_swa: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults` both from `make signoff` and from `signoff run --release`,
+and all five own checks passed (scan shift through 17 chains, four-state
+reset check, SLVT share and `acc_loop`, clock report at SS and FF, floorplan
+and scan targets). `signoff/pending` is empty.
 
 Closed:
 
@@ -74,12 +79,13 @@ Closed:
   repair, fill and GDS, all from `make`, and an ECO stage for change
   requests (`eco/`);
 * the own checks (`doc/checks.rst`);
-* the hand-off views (`make handoff`, `doc/release.rst`).
+* the hand-off views of release 1.0 (`make handoff`, `doc/release.rst`):
+  GDS, LEF, functional and shift-mode Liberty at SS and FF, netlists with and
+  without supplies, SPEF, stand-alone SDC and the scan chain table, each read
+  back.
 
 Left open:
 
-* Release 1.0: the release run (`signoff run --release` and `make handoff`
-  on a clean clone) is not yet recorded.
 * The memories have typical-only timing and no layout, so their paths,
   power and drop are estimates, and DRC and LVS take them as black boxes.
 * The sign-off command's DRC samples 88 of the die's 437 windows.
