@@ -4,8 +4,10 @@ Grus-SWA own checks
 Sign-off does not trace scan chains, does not run the design in four states
 and does not count threshold flavours, and of the clock tree it gives one
 figure of each kind. Four short checks of our own cover that ground. Each
-runs on the flow's results in ``build/flow`` and writes to ``build/checks``,
-and ``make own-checks`` runs all four, each whatever the others gave. The tool
+runs on the flow's results in ``build/flow`` and writes to ``build/checks``.
+``make own-checks`` runs all four, each whatever the others gave, and then
+the floorplan and scan target check (``make check``, ``scripts/check_floorplan.tcl``),
+which CI also runs on the placed design. The tool
 that runs each check, and its time limit, are in ``tools/checks.mk``. The
 run times below were taken with four threads, and the longer scan-shift time
 while layout runs went on beside it.

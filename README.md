@@ -92,6 +92,9 @@ Left open:
 * Three mutants survive (12, 29 and 108). No port behaviour can expose them,
   as the specification's Verification section explains; the margins behind 12
   and 108 are asserted in the RTL, which the mutant draw leaves out.
+* Sign-off's equivalence of the RTL and the routed netlist passes, but 252
+  of its 61,310 compare points rest on 20,000 random cycles rather than a
+  proof (its note; the accumulator products of the lanes).
 * The block is flat, so flat timing across a hierarchy does not apply.
 * The cell count (61,836 at synthesis) is above the planned 50,000, at the
   smaller of the two accepted lane counts.
