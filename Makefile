@@ -128,9 +128,11 @@ $(FLOW_DIR)/8_place_detail.def: $(FLOW_DIR)/8_place_detail.odb
 picture: $(FLOW_DIR)/8_place_detail.png
 
 # Floorplan and scan targets, on the floorplan and the placed design
-check: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/8_place_detail.odb
-	env CHECK_MODE=floorplan CHECK_DB=$(FLOW_DIR)/1_floorplan.odb $(PNR_RUN) scripts/check_floorplan.tcl | grep "^check:"
-	env CHECK_MODE=placed CHECK_DB=$(FLOW_DIR)/8_place_detail.odb $(PNR_RUN) scripts/check_floorplan.tcl | grep "^check:"
+CHECK_FLOORPLAN_DB ?= $(FLOW_DIR)/1_floorplan.odb
+CHECK_PLACED_DB ?= $(FLOW_DIR)/8_place_detail.odb
+check: $(CHECK_FLOORPLAN_DB) $(CHECK_PLACED_DB)
+	env CHECK_MODE=floorplan CHECK_DB=$(CHECK_FLOORPLAN_DB) $(PNR_RUN) scripts/check_floorplan.tcl | grep "^check:"
+	env CHECK_MODE=placed CHECK_DB=$(CHECK_PLACED_DB) $(PNR_RUN) scripts/check_floorplan.tcl | grep "^check:"
 
 # Placed netlist for equivalence, without the scan outputs
 $(FLOW_DIR)/8_place_detail.equiv.v: $(FLOW_DIR)/8_place_detail.odb flow/equiv_netlist.tcl

@@ -226,6 +226,26 @@ clock-report     farthest port register at SS                     +27.4 ps
 clock-report     farthest port register at FF                     +20.2 ps
 ===============  ===============================================  =================
 
+Pin order
+---------
+
+The floorplan and scan target check also holds the placed pins to the order
+of the integration notes (section Pin order): along the west and east edges
+from the top down, along the north and south edges from west to east, and
+every bus from bit 0 upward. On r7 it passes with 582, 187, 528 and 528 pins
+on the four edges. To see it fail, the first two west pins were swapped in a
+copy of the placed database, by a short layout-tool script that destroys the
+two pin boxes of ``gth_req_valid`` and ``gth_req_ready`` and creates each at
+the other's place (``build/checks/bad/swapped_pins.odb``)::
+
+   make check CHECK_PLACED_DB=build/checks/bad/swapped_pins.odb
+
+::
+
+   check: FAIL  582 pins along the west edge in the order of the integration notes (position 0 holds gth_req_ready, expected gth_req_valid)
+   check: 1 failed
+   make: *** [Makefile:135: check] Error 1
+
 RTL assertions
 --------------
 

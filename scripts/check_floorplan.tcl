@@ -131,6 +131,7 @@ if {$mode eq "floorplan"} {
   }
   set misplaced [dict create]
   set bus_place [dict create]
+  set edge_pins [dict create]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set bpin [lindex [$bterm getBPins] 0]
@@ -162,6 +163,7 @@ if {$mode eq "floorplan"} {
     if {$side ne $wanted || !$layer_ok} {
       dict lappend misplaced $wanted "$name on $side $layer"
     }
+    dict lappend edge_pins [string map {_upper "" _lower ""} $side] [list $name $x $y]
     if {$side in {north south}} {
       set bit [string map {fbus_n_ fbus_ fbus_s_ fbus_} $name]
       dict set bus_place $bit $side [list $x $layer]
@@ -183,6 +185,50 @@ if {$mode eq "floorplan"} {
   }
   verdict [expr {[dict size $bus_place] == 528 && [llength $apart] == 0}] \
     "[dict size $bus_place] feature-bus bits at one x and layer north and south [lrange $apart 0 2]"
+
+  # Pin order along each edge, as the integration notes give it: west and
+  # east from the top down, north and south from west to east, and every
+  # bus from bit 0 upward
+  set orders {
+    west {gth_req_valid gth_req_ready gth_req_addr* gth_rsp_valid gth_rsp_ready gth_rsp_data*
+          sct_valid sct_ready sct_addr* sct_data*}
+    east {vox_valid vox_ready vox_last vox_data* irq_done clk_core rst_core_n clk_cfg rst_cfg_n
+          cfg_req cfg_write cfg_ack cfg_addr* cfg_wdata* cfg_rdata* test_mode scan_en scan_in* scan_out*}
+    north {fbus_n_data* fbus_n_ctrl*}
+    south {fbus_s_data* fbus_s_ctrl*}
+  }
+  dict for {edge patterns} $orders {
+    set expected {}
+    foreach pattern $patterns {
+      set matched {}
+      foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+          lappend matched [list [$bterm getName] [bus_index [$bterm getName]]]
+        }
+      }
+      foreach entry [lsort -integer -index 1 $matched] {
+        lappend expected [lindex $entry 0]
+      }
+    }
+    set pins {}
+    if {[dict exists $edge_pins $edge]} {
+      set pins [dict get $edge_pins $edge]
+    }
+    if {$edge in {west east}} {
+      set pins [lsort -real -decreasing -index 2 $pins]
+    } else {
+      set pins [lsort -real -index 1 $pins]
+    }
+    set actual [lmap pin $pins {lindex $pin 0}]
+    set first ""
+    for {set i 0} {$i < max([llength $actual], [llength $expected])} {incr i} {
+      if {[lindex $actual $i] ne [lindex $expected $i]} {
+        set first "(position $i holds [lindex $actual $i], expected [lindex $expected $i])"
+        break
+      }
+    }
+    verdict [expr {$first eq ""}] "[llength $actual] pins along the $edge edge in the order of the integration notes $first"
+  }
 
   # Routing layers of the design and of the supply. Pads of via stacks,
   # under a micron long, are no wires.
