@@ -51,7 +51,7 @@ the memories' typical-only timing and power views.
 | cells | about 50,000 (limit 100,000) | 61,836 synthesized, 77,102 after routing (taps aside) | sign-off size, flow report |
 | testbench coverage of lines and branches | 90% | 100% and 100% | sign-off coverage |
 | mutants caught | 85% of all, 70% of control | 28 of 30, 19 of 20 | sign-off mutants |
-| hand-off to the top: GDS, abstract, netlist, timing models at SS and FF, pin order as written | all | 12 views, each read back; LEF pins equal to the RTL ports; pins in the order of `doc/integration.rst` | `make handoff`, r7; floorplan check (pin order, since r7) |
+| hand-off to the top: GDS, abstract, netlist, timing models at SS and FF, pin order as written | all | 12 views, each read back; LEF pins equal to the RTL ports; pins in the order of `doc/integration.rst` | `make handoff`, r7; pin order by the floorplan check, added after r7 and run on its layout |
 | DRC and LVS | clean | pass (DRC samples 88 of 437 windows; memories are black boxes) | sign-off drc and lvs |
 | scan | every flop but the reset synchronizers, 16 chains on `clk_core` and one on `clk_cfg` | 19,539 flops in 17 chains, all shifted through | own checks scan-shift and floorplan |
 
