@@ -64,6 +64,28 @@ the ECO. Sign-off's worst HB-driven pin is now ``hold21294/Y`` at 6.5 fF
 against 23.0 fF, and its worst slew anywhere is 246 ps at SS (a clock gate's
 enable).
 
+Since r6 needed no repair round, the rounds were run once on purpose, after
+r7, on a copy of the routed database in which the 265 LVT and SLVT cells of
+the 20 worst setup paths were swapped to RVT (``build/rr_test``, not part of
+any run). The stage took two rounds and 93 s, and ended clean:
+
+.. code-block:: text
+
+   check: 12_route_repair: slew 0, capacitance 0, fanout 0 misses, hold 6.4 ps
+   route repair: round 1, 4622 nets to route again
+   check: 12_route_repair: slew 0, capacitance 0, fanout 0 misses, hold 8.2 ps
+   route repair: round 2, 946 nets to route again
+   check: 12_route_repair: slew 0, capacitance 0, fanout 0 misses, hold 8.2 ps
+   report: setup wns -1.0 ps, tns -1.0 ps
+
+Two things showed. A round's hold repair adds about 2,200 HB cells (6,922 to
+9,105), because the 5 ps hold margin is applied again on the extracted wires,
+as in the r5 ECO. Setup was left at -1.0 ps after the second round, which the
+stage allows, since only electrical misses and negative hold stop it and
+setup is left to sign-off. The hold-cell report labels each step with the
+round of the repair procedure, so the second stage round also reads
+"round 1" there.
+
 Sign-off
 --------
 
