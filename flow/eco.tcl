@@ -18,10 +18,7 @@ write_spef $build_dir/eco_before.spef
 read_spef $build_dir/eco_before.spef
 
 # Where every cell stands before the edits
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_places]
 
 remove_fillers
 global_route -start_incremental
@@ -32,28 +29,7 @@ repair_hold_and_design 14_eco
 detailed_placement
 check_placement
 
-# Nets of cells that are new, moved or resized lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [unroute_touched_nets $before] nets to route again"
 
 global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \

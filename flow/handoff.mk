@@ -19,7 +19,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/grus_swa,.gds .lef .v _pg.v .spef _c
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,check_lef.txt check_netlist.txt \
   $(HANDOFF_CASES:%=check_%.txt) $(HANDOFF_CASES:%=compare_%.txt))
 HANDOFF_FLOW_FILES = $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_CHAINS)
-HANDOFF_SCRIPTS := flow/load.tcl flow/settings.tcl
+HANDOFF_SCRIPTS := flow/load.tcl flow/settings.tcl flow/handoff_ports.tcl
 
 .PHONY: handoff handoff-only
 

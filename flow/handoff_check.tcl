@@ -1,6 +1,7 @@
 # Timing model of one mode and corner read back against the RTL and flat timing
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] handoff_ports.tcl]
 
 set mode $::env(HANDOFF_MODE)
 set corner [string tolower $::env(HANDOFF_CORNER)]
@@ -21,30 +22,8 @@ set lines {}
 set failures {}
 
 # Ports of the RTL, bit by bit
-set in [open $rtl_file]
-set text [read $in]
-close $in
-set start [string first "module grus_swa" $text]
-set end [string first "\n);" $text $start]
-if {$start < 0 || $end < 0} {
-  error "handoff-check: no port list of grus_swa in $rtl_file"
-}
-set rtl_ports {}
-set rtl_buses [dict create]
-foreach line [split [string range $text $start $end] \n] {
-  if {![regexp {^\s*(input|output|inout)\s+(?:logic\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)} $line -> direction msb lsb name]} {
-    continue
-  }
-  dict set rtl_buses $name [list $direction $msb $lsb]
-  if {$msb eq ""} {
-    lappend rtl_ports $name
-  } else {
-    for {set bit $lsb} {$bit <= $msb} {incr bit} {
-      lappend rtl_ports $name\[$bit\]
-    }
-  }
-}
-set rtl_ports [lsort $rtl_ports]
+set rtl_buses [rtl_buses $rtl_file]
+set rtl_ports [rtl_bits $rtl_buses]
 
 # Report and verdict
 proc finish {} {

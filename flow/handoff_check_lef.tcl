@@ -1,6 +1,7 @@
 # LEF abstract read back against the RTL and the kit's antenna rules
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] handoff_ports.tcl]
 
 set lef_file $::env(HANDOFF_LEF)
 set rtl_file $::env(HANDOFF_RTL)
@@ -16,28 +17,7 @@ set lines {}
 set failures {}
 
 # Ports of the RTL, bit by bit
-set in [open $rtl_file]
-set text [read $in]
-close $in
-set start [string first "module grus_swa" $text]
-set end [string first "\n);" $text $start]
-if {$start < 0 || $end < 0} {
-  error "handoff-check: no port list of grus_swa in $rtl_file"
-}
-set rtl_ports {}
-foreach line [split [string range $text $start $end] \n] {
-  if {![regexp {^\s*(input|output|inout)\s+(?:logic\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)} $line -> direction msb lsb name]} {
-    continue
-  }
-  if {$msb eq ""} {
-    lappend rtl_ports $name
-  } else {
-    for {set bit $lsb} {$bit <= $msb} {incr bit} {
-      lappend rtl_ports $name\[$bit\]
-    }
-  }
-}
-set rtl_ports [lsort $rtl_ports]
+set rtl_ports [rtl_bits [rtl_buses $rtl_file]]
 
 read_lef $technology
 read_lef $lef_file

@@ -84,18 +84,53 @@ proc repair_hold {args} {
 # drive, and no later step repairs slew. Slew, capacitance and fanout are
 # therefore repaired after it, and hold is judged once more, so that neither
 # repair leaves a miss of the other behind.
-proc repair_hold_and_design {stage} {
+proc repair_hold_and_design {stage {label ""}} {
   global hold_margin
   for {set round 1} {$round <= 2} {incr round} {
     repair_hold -hold_margin $hold_margin
-    report_hold_cells $stage "round $round, after hold repair"
+    report_hold_cells $stage "${label}round $round, after hold repair"
     repair_design -slew_margin 10 -cap_margin 10
-    report_hold_cells $stage "round $round, after slew and capacitance repair"
+    report_hold_cells $stage "${label}round $round, after slew and capacitance repair"
     if {[sta::worst_slack -min] >= 0} {
       return
     }
   }
   error "$stage: hold slack [format %.1f [sta::worst_slack -min]] ps after slew repair"
+}
+
+# Place and master of every cell, to find what a repair touched
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# Nets of cells that are new, moved or resized since cell_places lose their
+# wires, so that incremental routing takes them again. Gives their count.
+proc unroute_touched_nets {before} {
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $touched]
 }
 
 # Delay cells and the worst slew that one drives, over every scene, which is

@@ -10,7 +10,6 @@ source [file join [file dirname [info script]] report.tcl]
 
 set ::clock_tree_built 1
 open_stage 11_route_detail.odb {SS FF}
-set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 add_shift_mode
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -28,39 +27,15 @@ report_hold_cells 12_route_repair "routed"
 set clean [check_repaired 12_route_repair]
 
 for {set round 1} {(!$clean || [sta::worst_slack -max] < 0) && $round <= 2} {incr round} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set before [cell_places]
 
   global_route -start_incremental
   repair_timing -setup
-  repair_hold_and_design 12_route_repair
+  repair_hold_and_design 12_route_repair "stage round $round, "
   detailed_placement
   check_placement
 
-  # Wires of touched nets
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "route repair: round $round, [dict size $touched] nets to route again"
+  puts "route repair: round $round, [unroute_touched_nets $before] nets to route again"
 
   global_route -end_incremental
   detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
@@ -68,7 +43,7 @@ for {set round 1} {(!$clean || [sta::worst_slack -max] < 0) && $round <= 2} {inc
   global_connect
 
   extract 12_route_repair
-  report_hold_cells 12_route_repair "round $round, rerouted"
+  report_hold_cells 12_route_repair "stage round $round, rerouted"
   set clean [check_repaired 12_route_repair]
 }
 if {!$clean} {

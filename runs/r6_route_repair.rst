@@ -82,9 +82,12 @@ Two things showed. A round's hold repair adds about 2,200 HB cells (6,922 to
 9,105), because the 5 ps hold margin is applied again on the extracted wires,
 as in the r5 ECO. Setup was left at -1.0 ps after the second round, which the
 stage allows, since only electrical misses and negative hold stop it and
-setup is left to sign-off. The hold-cell report labels each step with the
-round of the repair procedure, so the second stage round also reads
-"round 1" there.
+setup is left to sign-off. The hold-cell report then labelled each step
+with the round of the repair procedure alone, so the second stage round
+also read "round 1". It now names the stage round too. With that change
+and the rerouting steps moved into procedures shared with the ECO stage,
+the forced run repeated the same figures, and a rebuild of the whole flow
+gave a final DEF and netlist byte-identical to r7's.
 
 Sign-off
 --------
