@@ -20,6 +20,7 @@ read_spef $build_dir/eco_before.spef
 # Where every cell stands before the edits
 set before [cell_places]
 
+file delete $build_dir/reports/14_eco.hold_cells.txt
 remove_fillers
 global_route -start_incremental
 
