@@ -98,11 +98,17 @@ Left open:
 * The block is flat, so flat timing across a hierarchy does not apply.
 * The cell count (61,836 at synthesis) is above the planned 50,000, at the
   smaller of the two accepted lane counts.
-* `scan_en` reaches its last flop 1.96 ns after the pin at SS, through a
+* `scan_en` reaches its last flop 1.97 ns after the pin at SS, through a
   chain of buffers. Shift at 10 ns is met, but capture-mode timing is not
   constrained (`doc/integration.rst`).
 * 113 gcell edges at the west memories' pins use part of the routing
   reserve (`runs/r6_route_repair.rst`).
+* When the route repair or ECO stage runs a round, its hold repair adds
+  about 2,200 HB cells, because the 5 ps hold margin is applied again on the
+  extracted wires, and the route repair stage accepts a negative setup slack
+  after its second round, leaving setup to sign-off. Both were seen in
+  trials on copies of the r7 database (`runs/r6_route_repair.rst`,
+  `eco/README.rst`); r6 and r7 themselves needed no round.
 
 ## Layout of the repository
 
@@ -114,6 +120,7 @@ Left open:
 | `tests/cases/` | the testbench's cases and their generator; `tests/unit/` unit benches |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | layout scripts, one per stage, and their settings |
+| `eco/` | change requests on the frozen design (none yet) |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset check, SLVT share, clock report |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `runs/` | the table of layout runs and a record of each run that decided something |
