@@ -22,27 +22,28 @@ include tools/checks.mk
 
 export FLOW_HOME FLOW_DIR SDC_FUNC SDC_SHIFT LANES THREADS
 
-.PHONY: signoff bench all synth floorplan place cts route eco gds ci-flow check equiv early picture clean FORCE
+.PHONY: signoff bench all synth floorplan place cts route gds ci-flow check equiv early picture clean FORCE
 all: gds
 
 # Content stamps
 # A stage is redone when the hash of its inputs changes. The stamp is
 # rewritten only then, so make's dates follow the content. Each stamp also
 # depends on the file made before it, so that this is up to date when hashed.
-$(FLOW_DIR)/stamps/%.hash: FORCE
+%.hash: FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(HASH_VALUES)"; sha256sum $(HASH_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Runs one step with its log and time. $(1) name, then the command.
+LOG_DIR = $(FLOW_DIR)/logs
 define logged
-	@mkdir -p $(FLOW_DIR)/logs
+	@mkdir -p $(LOG_DIR)
 	@echo "$(1): started"
 	@start=$$SECONDS; \
-	if $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then \
-	  echo "$(1): $$((SECONDS - start)) s" | tee -a $(FLOW_DIR)/logs/times.txt; \
+	if $(2) > $(LOG_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): $$((SECONDS - start)) s" | tee -a $(LOG_DIR)/times.txt; \
 	else \
-	  tail -40 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; \
+	  tail -40 $(LOG_DIR)/$(1).log; echo "$(1): failed, see $(LOG_DIR)/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -84,18 +85,7 @@ $(eval $(call stage,11_route_detail,route_detail,$(FLOW_DIR)/10_route_global.odb
 $(eval $(call stage,12_route_repair,route_repair,$(FLOW_DIR)/11_route_detail.odb))
 $(eval $(call stage,13_fill,fill,$(FLOW_DIR)/12_route_repair.odb))
 
-# Change requests on the frozen design: ECO_SCRIPT names a file of edits in
-# eco/, applied to the filled design. With FINAL_STAGE=14_eco its result is
-# the one that sign-off and the GDS take.
-ECO_SCRIPT ?=
-export ECO_SCRIPT
-$(eval $(call stage,14_eco,eco,$(FLOW_DIR)/13_fill.odb $(ECO_SCRIPT)))
-$(FLOW_DIR)/stamps/14_eco.hash: | eco-script
-.PHONY: eco-script
-eco-script:
-	@test -n "$(ECO_SCRIPT)" || { echo "eco: ECO_SCRIPT names no change request"; exit 1; }
-
-FINAL_STAGE ?= 13_fill
+FINAL_STAGE := 13_fill
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	cp $(FLOW_DIR)/$(FINAL_STAGE).def $@
 	cp $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/final.v
@@ -104,7 +94,6 @@ floorplan: $(FLOW_DIR)/4_power.odb
 place: $(FLOW_DIR)/8_place_detail.odb
 cts: $(FLOW_DIR)/9_cts.odb
 route: $(FLOW_DIR)/12_route_repair.odb
-eco: $(FLOW_DIR)/14_eco.odb
 
 # GDS merge by KLayout, with the platform's layer map
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -112,15 +101,15 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)
   $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_64x256,$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
-	$(call logged,gds,klayout -zz -r flow/gds.py -rd layout_def=$(FLOW_DIR)/final.def -rd out=$@ \
+build/%/final.gds: build/%/final.def flow/gds.py
+	$(call logged,gds,klayout -zz -r flow/gds.py -rd layout_def=$< -rd out=$@ \
 	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" -rd top=grus_swa)
 
 gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # Pictures of the placed and the routed design, by OpenROAD from DEF
-$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
-	$(call logged,picture_$*,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< \
+build/%.png: build/%.def flow/picture.tcl
+	$(call logged,picture_$(subst /,_,$*),env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< \
 	  PICTURE_PNG=$@ PICTURE_SCALE=0.1 openroad -no_init -exit flow/picture.tcl)
 
 $(FLOW_DIR)/8_place_detail.def: $(FLOW_DIR)/8_place_detail.odb
@@ -170,4 +159,5 @@ signoff: gds
 bench:
 	signoff run signoff/grus_swa.toml --only lock,design,bench --out build/signoff/bench
 
+include flow/eco.mk
 include flow/handoff.mk
