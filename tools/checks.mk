@@ -13,7 +13,7 @@ SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 XCHECK_RTL ?= rtl
 CHECK_DB ?= $(FLOW_DIR)/final.def
-CHECK_SPEF ?= $(FLOW_DIR)/$(if $(filter 14_eco,$(FINAL_STAGE)),14_eco,12_route_repair).spef
+CHECK_SPEF ?= $(FLOW_DIR)/12_route_repair.spef
 CHECK_SDC ?= $(SDC_FUNC)
 
 CHECK_PNR = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
@@ -71,5 +71,5 @@ own-checks:
 	for check in scan-shift xcheck vt-share clock-report check; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks: 5 passed"
+	if [ -n "$$failed" ]; then echo "own checks on $(CHECK_DB) failed:$$failed"; exit 1; fi; \
+	echo "own checks on $(CHECK_DB): 5 passed"
