@@ -17,8 +17,29 @@ RTL := $(sort $(wildcard rtl/*.sv))
 space := $(subst ,, )
 comma := ,
 
+# Layout that the own checks read: release 1.0, or the change request's
+# with CHECK_RELEASE=1.1
+CHECK_RELEASE ?= 1.0
+ifeq ($(CHECK_RELEASE),1.0)
+CHECK_LAYOUT = $(FLOW_DIR)
+CHECK_SPEF ?= $(FLOW_DIR)/12_route_repair.spef
+CHECK_PLACED_DB ?= $(FLOW_DIR)/8_place_detail.odb
+XCHECK_RTL ?= rtl
+CHECKS_DIR ?= build/checks
+else
+CHECK_LAYOUT = $(ECO_DIR)
+CHECK_SPEF ?= $(ECO_DIR)/14_eco.spef
+CHECK_PLACED_DB ?= $(ECO_DIR)/14_eco.odb
+XCHECK_RTL ?= $(ECO_SRC)/rtl
+CHECKS_DIR ?= build/checks_$(CHECK_RELEASE)
+endif
+SCAN_NETLIST ?= $(CHECK_LAYOUT)/final.v
+SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
+CHECK_DB ?= $(CHECK_LAYOUT)/final.def
+
 include tools/tools.mk
 include tools/checks.mk
+include flow/eco.mk
 
 export FLOW_HOME FLOW_DIR SDC_FUNC SDC_SHIFT LANES THREADS
 
@@ -116,9 +137,9 @@ $(FLOW_DIR)/8_place_detail.def: $(FLOW_DIR)/8_place_detail.odb
 
 picture: $(FLOW_DIR)/8_place_detail.png
 
-# Floorplan and scan targets, on the floorplan and the placed design
+# Floorplan and scan targets, on the floorplan and the placed design (the
+# change request's final database, which holds its new scan flops)
 CHECK_FLOORPLAN_DB ?= $(FLOW_DIR)/1_floorplan.odb
-CHECK_PLACED_DB ?= $(FLOW_DIR)/8_place_detail.odb
 check: $(CHECK_FLOORPLAN_DB) $(CHECK_PLACED_DB)
 	env CHECK_MODE=floorplan CHECK_DB=$(CHECK_FLOORPLAN_DB) $(PNR_RUN) scripts/check_floorplan.tcl | grep "^check:"
 	env CHECK_MODE=placed CHECK_DB=$(CHECK_PLACED_DB) $(PNR_RUN) scripts/check_floorplan.tcl | grep "^check:"
@@ -147,17 +168,18 @@ ci-flow: $(FLOW_DIR)/8_place_detail.odb
 clean:
 	rm -rf $(FLOW_DIR)
 
-# Sign-off: the whole level from synthesis to GDS, the sign-off command in
-# every group, then the project's own checks
-signoff: gds
+# Sign-off: release 1.0 from synthesis to GDS and the change request on it,
+# then for each the sign-off command in every group and the own checks
+signoff: gds eco-gds
 	status=0; \
 	signoff run signoff/grus_swa.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/grus_swa_irq_enable.toml || status=1; \
+	$(MAKE) own-checks CHECK_RELEASE=1.1 || status=1; \
 	exit $$status
 
 # Function alone: lock, design, bench and mutants on the RTL
 bench:
 	signoff run signoff/grus_swa.toml --only lock,design,bench --out build/signoff/bench
 
-include flow/eco.mk
 include flow/handoff.mk

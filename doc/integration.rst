@@ -112,6 +112,34 @@ estimates at SS and FF. The memories have no layout, so the top's DRC and LVS
 take them as black boxes at their LEF pins, and sign-off counts each at 4 mW
 for power and drop.
 
+Interrupt and firmware
+----------------------
+
+Release 1.1 adds one register, ``IRQ_EN`` at byte address 0x03C, and with
+it a wider meaning of ``irq_done``. The register holds three enables,
+``DONE_EN`` (bit 0), ``DROP_EN`` (bit 1) and ``WERR_EN`` (bit 2), and
+``irq_done`` is high while any enabled bit of ``STATUS`` is set. Firmware
+can therefore mask the end-of-tile interrupt, and take an interrupt on a
+dropped voxel beat (``DROP``) or a rejected configuration write (``WERR``)
+instead of polling ``STATUS`` for them. Release 1.0 drove ``irq_done`` from
+``DONE`` alone.
+
+The reset value, 0x0000_0001, enables ``DONE`` only, so firmware written for
+release 1.0 sees the same interrupt on release 1.1. With more than one enable
+set, the handler reads ``STATUS`` to find the cause and writes 1 to the bits
+it has handled. ``IRQ_EN`` may be written while a tile runs, and such a write
+never sets ``WERR``. The rules are given in the Grus-SWA interface, sections
+Registers and Interrupt.
+
+Firmware tells the releases apart by the version field of ``ID``, bits 15:8,
+which reads 1 on release 1.0 (0x5753_01LL) and 2 on release 1.1
+(0x5753_02LL). On release 1.0, 0x03C is unmapped, so it reads 0 and ignores
+writes.
+
+Nothing changes for the top's wiring or constraints. ``irq_done`` is still a
+level on ``clk_core`` at the east edge, driven straight from a flip-flop, with
+the same 355 ps output budget, and no port is added, removed or moved.
+
 Reset sequencing
 ----------------
 
@@ -127,9 +155,11 @@ asserted alone:
   already offered on ``gth_req_*`` and ``sct_*`` stay offered until taken, and
   the memory side must return the responses it owes. The voxel source may
   finish the aborted tile, whose remaining beats are discarded. Software must
-  then program the registers again before the next ``CTRL.START``.
+  then program the registers again before the next ``CTRL.START``, ``IRQ_EN``
+  included unless its reset value is wanted.
 * ``rst_cfg_n`` alone holds ``cfg_ack`` low while asserted. An access that was
-  open is completed once afterwards, and the tile runs on.
+  open is completed once afterwards, and the tile runs on. ``IRQ_EN`` keeps
+  its value.
 
 The reset pins enter through two-stage synchronizers and are bounded only to 888.8 ps from the pin
 to the first stage, with no hold check.

@@ -27,7 +27,7 @@ east   ``vox_valid``          in   1      clk_core  voxel stream
 east   ``vox_ready``          out  1      clk_core
 east   ``vox_data``           in   64     clk_core  x [15:0], y [31:16], no voxel [63]
 east   ``vox_last``           in   1      clk_core  last beat of a tile
-east   ``irq_done``           out  1      clk_core  level, equal to ``STATUS.DONE``
+east   ``irq_done``           out  1      clk_core  level, enabled STATUS bits (since 1.1)
 east   ``cfg_req``            in   1      clk_cfg   register request, four-phase
 east   ``cfg_write``          in   1      clk_cfg
 east   ``cfg_addr``           in   12     clk_cfg   byte address, bits 1:0 ignored
@@ -108,7 +108,7 @@ clamped when they are written, so a read returns the value in use.
 =======  ==============  ====  ===========  ==================================================
 address  name            type  reset        fields
 =======  ==============  ====  ===========  ==================================================
-0x000    ``ID``          RO    0x5753_01LL  [31:16] 0x5753, [15:8] version 1, [7:0] LANES
+0x000    ``ID``          RO    0x5753_02LL  [31:16] 0x5753, [15:8] version 2, [7:0] LANES
 0x004    ``CTRL``        WO    0            [0] START: write 1 to open a tile
 0x008    ``STATUS``      RW1C  0            [0] BUSY (RO), [1] DONE, [2] DROP, [3] WERR
 0x00C    ``WINDOW``      RW    0x0101_0008  [4:0] EDGE (8 to 16), [8] SHIFT, [9] ORDER,
@@ -124,6 +124,7 @@ address  name            type  reset        fields
 0x030    ``REQUANT``     RW    0x0000_4000  [15:0] RQ_MULT (unsigned), [20:16] RQ_SHIFT
 0x034    ``VOXELS``      RO    0            [11:0] voxels kept in the last tile
 0x038    ``DROPPED``     RO    0            [11:0] beats dropped in the last tile (saturates)
+0x03C    ``IRQ_EN``      RW    0x0000_0001  [0] DONE_EN, [1] DROP_EN, [2] WERR_EN
 =======  ==============  ====  ===========  ==================================================
 
 Clamping: EDGE below 8 becomes 8 and above 16 becomes 16, GRID_X, GRID_Y and
@@ -133,7 +134,37 @@ HEADS of 0 become 1, GRID above 16 becomes 16, and HEADS above 4 becomes 4.
 clears ``DONE``, ``VOXELS`` and ``DROPPED``, sets ``BUSY``, and opens voxel
 intake. ``BUSY`` falls and ``DONE`` rises together when the tile has ended.
 ``DROP`` is set by any dropped beat. ``DONE``, ``DROP`` and ``WERR`` are sticky
-and cleared by writing 1. ``irq_done`` follows ``DONE``.
+and cleared by writing 1.
+
+Interrupt
+---------
+
+``irq_done`` is a level that is high while an enabled status bit is set::
+
+   irq_done = (DONE and DONE_EN) or (DROP and DROP_EN) or (WERR and WERR_EN)
+
+It changes in the same ``clk_core`` cycle as the register bits it is formed
+from, and it is driven straight from a flip-flop. A write of 1 to a status
+bit, or of 0 to its enable, therefore drops ``irq_done`` before that access's
+``cfg_ack`` rises, unless another enabled bit is still set. In the same way a
+rejected configuration write raises it before its ``cfg_ack`` when
+``WERR_EN`` is 1.
+
+``IRQ_EN`` can be written in any cycle, whether ``BUSY`` is 0 or 1, and a
+write to it never sets ``WERR``. Bits 31:3 read 0 and ignore writes. A core
+reset sets it to 0x0000_0001, and a reset of ``clk_cfg`` alone leaves it as
+it is.
+
+For example, firmware that only wants the end of a tile leaves ``IRQ_EN`` at
+its reset value. Firmware that also wants errors writes 0x7, reads
+``STATUS`` on each interrupt to find its cause (``DONE`` for the tile's end,
+``DROP`` or ``WERR`` for an error), and writes 1 to the bits it has handled.
+
+``IRQ_EN`` and the error interrupt are new in release 1.1, together with
+version 2 in ``ID``. Release 1.0 had version 1, no ``IRQ_EN`` (0x03C read 0
+and ignored writes) and ``irq_done`` equal to ``DONE``. With ``IRQ_EN`` at
+its reset value the block behaves as release 1.0 at every port in every
+cycle, except for a read of ``ID`` or of 0x03C.
 
 Where requests meet
 -------------------
@@ -147,13 +178,17 @@ START while BUSY                                ignored, WERR set
 START in the cycle that DONE rises              cannot happen: BUSY falls with DONE, and a register
                                                 access takes several cycles, so START sees BUSY = 0
                                                 only after DONE is set; it then clears DONE
-W1C of DONE in the cycle that DONE rises        DONE stays set (setting wins)
+W1C of DONE in the cycle that DONE rises        DONE stays set (setting wins), and so does
+                                                irq_done while DONE_EN is 1
+W1C of DROP in the cycle that a beat drops      DROP stays set (setting wins)
+IRQ_EN write while a tile runs                  accepted, WERR not set
+IRQ_EN write as a status bit is set             irq_done takes the new enables in that cycle
 voxel on a window boundary                      belongs to the window whose range starts there
 voxel outside the grid, or index >= 2,048       dropped, counted, DROP set; vox_last still ends
                                                 the tile
 two voxels with equal coordinates               both kept, in arrival order
-scatter write to an address a later gather      order free: the block does not order the two
-reads                                           channels, so the read may see old or new data
+gather of an address that a scatter just wrote  order free: the block does not order the two
+                                                channels, so the read may see old or new data
 two scatter writes to one address               in head-set and token order, the later one last
 gather response while its memory half is busy   held in the landing buffer; the response stream
                                                 stalls only when the buffer is full
@@ -171,14 +206,15 @@ Resets
 event                       outcome
 ==========================  ============================================================
 both resets asserted        everything cleared, port state included (power-on)
-``rst_core_n`` alone        tile aborted, registers to reset values, port state kept;
+``rst_core_n`` alone        tile aborted, registers to reset values (``IRQ_EN`` to
+                            1), port state kept;
                             ports take nothing while asserted; afterwards owed
                             responses and the rest of an open tile's voxels are
                             discarded, and register requests are served at once
 ``rst_cfg_n`` alone         ``cfg_ack`` held low while asserted; an open access is
                             executed once and acknowledged afterwards if ``cfg_req``
                             is still high; a new request waits for the end of the
-                            reset; the tile runs on
+                            reset; the tile runs on and ``IRQ_EN`` keeps its value
 feature bus                 passes through unchanged in every reset state
 ==========================  ============================================================
 

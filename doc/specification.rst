@@ -497,8 +497,8 @@ During a core reset the port register keeps its write until ``sct_ready``
 takes it, and no new write is loaded. The second entry, the record and the
 tile end are cleared.
 
-Register port and done
-~~~~~~~~~~~~~~~~~~~~~~
+Register port and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register port front end runs on ``clk_cfg``. When it is idle (its request
 level low, and the core's acknowledge level seen low) and sees ``cfg_req``
@@ -517,9 +517,21 @@ high. When ``cfg_req`` falls, the request level falls, then the core's
 acknowledge level, and then ``cfg_ack``.
 
 A write of ``CTRL.START`` that is served sets ``BUSY`` at once and sends the
-units a one-cycle ``start`` in the next cycle. ``irq_done`` rises when the
-window walk has ended and no scatter write is queued or outstanding, so a tile
-whose voxels were all dropped still completes.
+units a one-cycle ``start`` in the next cycle. ``DONE`` rises when the window
+walk has ended and no scatter write is queued or outstanding, so a tile whose
+voxels were all dropped still completes.
+
+Since release 1.1 the register file also holds ``IRQ_EN``, three flip-flops
+at word address 0x00F. Its write is decoded apart from the configuration
+range, so ``BUSY`` does not block it and it never sets ``WERR``. The
+interrupt is one more flip-flop, loaded in every cycle from the next values
+of ``DONE``, ``DROP``, ``WERR`` and the three enables, and ``irq_done`` is its
+output. We form it from the next values rather than from the register
+outputs, because the latter would put ``irq_done`` one cycle behind the bits
+that ``STATUS`` reads, and a gate after the flop would eat into the 355 ps
+output budget. Each next value lets a setting win over a clear, as before.
+With only ``DONE_EN`` set the flop holds exactly ``DONE``, which is what
+release 1.0 drove on ``irq_done``.
 
 Lane count
 ~~~~~~~~~~
@@ -598,7 +610,8 @@ when both resets are asserted together (power-on):
   acknowledge level with its read data on the ``clk_core`` side.
 
 A reset of ``clk_core`` alone aborts the tile and sets every other register to
-its reset value. While it is asserted, no ``clk_core`` port accepts a transfer
+its reset value, so ``IRQ_EN`` returns to ``DONE_EN`` alone and the interrupt
+flop is cleared. While it is asserted, no ``clk_core`` port accepts a transfer
 (``vox_ready`` and ``gth_rsp_ready`` are low, and no register request is
 served). After it, the block serves register requests at once, discards the
 owed responses of the aborted tile as they arrive, and discards voxel beats up
@@ -608,11 +621,11 @@ opens the new tile, and its first beat is the one after the discarded
 ``vox_last``.
 
 A reset of ``clk_cfg`` alone holds ``cfg_ack`` low while it is asserted and
-changes nothing else. An access already captured is served once by the core.
-A request that is still high afterwards is acknowledged without being executed
-again, and one that was dropped during the reset completes without an
-acknowledge. A new request is not captured until the reset has ended. The
-tile runs on.
+changes nothing else, so ``IRQ_EN`` keeps its value. An access already
+captured is served once by the core. A request that is still high afterwards
+is acknowledged without being executed again, and one that was dropped during
+the reset completes without an acknowledge. A new request is not captured
+until the reset has ended. The tile runs on.
 
 The feature-bus stage has no reset and an ungated clock, so the bus passes
 through in every reset state.
@@ -636,7 +649,7 @@ grus_swa            top: units, wrappers, scan ports
 swa_fbus            feature-bus register stage
 swa_reset           reset synchronizers and the power-on decode, per domain
 swa_cfg_port        register-port front end on clk_cfg, and its crossing
-swa_regs            register file, tile state, done
+swa_regs            register file, tile state, interrupt
 swa_window          voxel intake, window id, list insertion
 swa_pad             window walk and set descriptors
 swa_gather          gather requests, tags, landing buffer, zero rows, owed count
@@ -823,7 +836,8 @@ port on ``clk_cfg``. Each run picks its ready patterns, response gaps and
 memory stalls from ``+seed``. In every run the bench checks that:
 
 * every scatter write matches the case, address and data, in order, and
-  ``irq_done`` rises only after the last one;
+  the tile ends only after the last one. The tile monitor takes the end from
+  ``DONE`` alone, so an error interrupt in mid-tile is not taken for it;
 * the block reads only rows of the running tile, exactly one for each real
   token, head and memory, and never has more than 16 reads outstanding;
 * gather requests and scatter writes keep valid and payload until taken,
@@ -868,11 +882,16 @@ run                         what it adds
                             second one with 16 reads owed, a write held, the
                             next tile's beats waiting and an ``ID`` read open;
                             the owed responses arrive after the next tile has
-                            requests out, and that tile must be bit-exact
+                            requests out, and that tile must be bit-exact.
+                            ``IRQ_EN``, written before a core reset in
+                            mid-traffic, reads 1 after it, and is accessed
+                            in the first ``clk_cfg`` cycle after the reset
 ``cfg_reset``               a ``clk_cfg`` reset at a different point of each
                             ``CTRL.START`` access (each starts exactly one
                             tile, so ``WERR`` stays 0), and one in a read
-                            while the tile runs on
+                            while the tile runs on. ``IRQ_EN`` keeps a
+                            written value across each ``clk_cfg`` reset and
+                            is accessed in the first cycle after it
 ``reset_phase``             core and ``clk_cfg`` resets at random phases of
                             both clocks while ``ID`` is read continuously;
                             every read returns ``ID``. Then two power-ons in
@@ -887,7 +906,13 @@ run                         what it adds
                             writes and ``START`` while ``BUSY`` (and none on a
                             read-only write), write-1-to-clear, what ``START``
                             clears, and reset values again after a core reset
-                            and after a power-on during an open write
+                            and after a power-on during an open write. For
+                            ``IRQ_EN``, its reset value, each enable alone
+                            and all three together with ``DONE`` raised by a
+                            finished tile, ``DROP`` by a dropped beat and
+                            ``WERR`` by a configuration write while ``BUSY``,
+                            and a write to ``IRQ_EN`` while ``BUSY``, which
+                            is taken and sets no ``WERR``
 ``softmax_timing``          case single_head at latency 100, with the value
                             responses held back until the score phase is
                             over; four tiles whose output phase starts one
@@ -916,10 +941,30 @@ The bench builds and runs as follows (``build/tb`` holds the build)::
      <design.json files> tb/macros/*.sv tb/cells/*.sv tb/grus_swa_tb.sv
    build/tb/obj/grus_swa_tb +test=workload +period_ns=0.8888
 
-At 16 lanes the twelve runs pass and take about 15 seconds together, of
-which the two ``random_tiles`` runs take about 3 each and ``edge_tiles``
-about 2. The workload takes 82,502 cycles, which is 99.3% of the array's
+On release 1.0 at 16 lanes the twelve runs pass and take about 15 seconds
+together, of which the two ``random_tiles`` runs take about 3 each and
+``edge_tiles`` about 2. The workload takes 82,502 cycles, which is 99.3% of the array's
 throughput.
+
+Interrupt checks
+~~~~~~~~~~~~~~~~
+
+The interrupt rule of release 1.1 holds in every cycle, but the testbench
+cannot compare ``irq_done`` with the register bits cycle by cycle. ``DONE``
+and ``WERR`` change with no port event, and a ``STATUS`` read samples the
+bits in one core cycle of an access that lasts about 60, and the bench does
+not see which. We therefore check the rule where it shows at the ports, in
+every run:
+
+* at every ``STATUS`` read around which no status bit can change (no tile
+  running and no other access open), ``irq_done`` equals the function of the
+  value read and of ``IRQ_EN`` as last written;
+* a write of 1 to a status bit, or of 0 to its enable, that leaves no enabled
+  bit set has dropped ``irq_done`` by the time its ``cfg_ack`` rises.
+
+The runs ``registers``, ``core_reset`` and ``cfg_reset`` add the checks of
+``IRQ_EN`` listed in the table above. Every run that passed on release 1.0
+passes on release 1.1 with the same behaviour at the ports.
 
 Softmax timing run
 ~~~~~~~~~~~~~~~~~~

@@ -1,21 +1,49 @@
 Change requests
 ===============
 
-This folder holds change requests on the frozen design, one set of files each,
-named after the request. None has been made yet.
+This folder holds change requests on the frozen design, one folder each,
+named after the request. A request is an RTL patch and a testbench patch with
+a short description; the layout change is computed from them, not written by
+hand.
 
-A request is a Tcl file of edits on the filled database (cells sized, added or
-rewired), which ``make eco FINAL_STAGE=14_eco ECO_SCRIPT=eco/NAME.tcl``
-applies to ``13_fill``. The ECO stage then repairs setup, hold, slew and
-capacitance on the extracted wires, legalizes the touched cells, routes their
-nets again, and fails on any electrical miss or negative hold. An RTL or test
-change goes beside it as a patch that make applies to a copy, so that the
-frozen RTL and scripts still rebuild the frozen database. Each request has
-its own sign-off configuration in ``signoff/`` that includes the same locked
-limits and adds a ``[frozen]`` table and the request's own targets.
+==============  ===========================================  =========
+request         change                                       release
+==============  ===========================================  =========
+``irq_enable``  ``IRQ_EN`` register and error interrupt       1.1
+==============  ===========================================  =========
 
-The stage was last tried on a copy of the r7 database with a one-line edit
-(one delay cell resized). It rerouted 4,359 nets, mostly those of about
-2,180 delay cells that hold repair adds on the extracted wires to reach its
-5 ps margin, and ended with no electrical miss, hold at +8.2 ps and setup at
-+14.1 ps in the flow's own timing.
+How a request is made
+---------------------
+
+``make eco`` builds the request named by ``ECO_NAME`` (``irq_enable`` by
+default) in its own folder, ``build/ECO_NAME``, and only reads release 1.0's
+build in ``build/flow``:
+
+1. The patches are applied to a copy of ``rtl/``, ``tb/`` and
+   ``tests/cases/``, and a design description that names the copy is written
+   beside it.
+2. The patched RTL is synthesized with release 1.0's script and settings.
+3. ``flow/eco_diff.py`` compares the two synthesized netlists endpoint by
+   endpoint (register inputs, memory pins and outputs, with registers matched
+   by name) on random values of their leaves, and lists the endpoints that
+   differ and the cells of the patched netlist that drive them. Random values
+   can miss a difference, which is why sign-off's equivalence check of the
+   final netlist against the patched synthesis is what proves the patch.
+4. The ECO stage, ``flow/eco.tcl``, copies those cells into release 1.0's
+   filled database, moves the changed endpoints onto them and removes the
+   gates that nothing reads any more. New flops are scan flops, clocked from
+   the nearest flop on the ungated ``clk_core`` tree and stitched into the
+   shortest ``clk_core`` chain that passes within 20 um of them. The stage
+   writes its own chain table.
+5. Start cells are held in place and marked so that no repair sizes or
+   removes them; only new cells are legalized, and only nets of new cells and
+   rewired pins are routed again. On the extracted wires, hold gets the 5 ps
+   margin only at new and changed endpoints and at endpoints that the change
+   took below it, and setup, slew and capacitance are repaired only where
+   they miss. The stage fails on negative setup or hold, on any electrical
+   miss, and on any start cell that moved or changed master.
+
+Each request has its own sign-off configuration,
+``signoff/grus_swa_ECO_NAME.toml``, with the same locked limits, a
+``[frozen]`` table against release 1.0's filled layout, and its own goals for
+cells added and nets routed again.

@@ -38,7 +38,7 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.hash
 eco-synth: $(ECO_DIR)/synth.v
 
 # Endpoints that the patch changes, and the cells that drive them
-ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
 
 $(ECO_DIR)/stamps/patch.hash: $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v

@@ -1,24 +1,37 @@
 # Hand-off views for chip integration, from the flow's results. Every layout
 # session of these rules loads one corner only, on HANDOFF_THREADS threads.
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+# The views are release 1.1's, the change request on release 1.0, unless
+# HANDOFF_RELEASE=1.0 asks for release 1.0's. The integration notes' figures
+# are written for release 1.1 only.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_LAYOUT = $(FLOW_DIR)
+HANDOFF_DB = $(FLOW_DIR)/13_fill.odb
+HANDOFF_SPEF = $(FLOW_DIR)/12_route_repair.spef
+HANDOFF_SIGNOFF_REPORTS ?= build/signoff/grus_swa/report.json
+HANDOFF_FIGURES ?= $(HANDOFF_WORK)/integration_figures.rst
+else
+HANDOFF_LAYOUT = $(ECO_DIR)
+HANDOFF_DB = $(ECO_DIR)/14_eco.odb
+HANDOFF_SPEF = $(ECO_DIR)/14_eco.spef
+HANDOFF_SIGNOFF_REPORTS ?= build/signoff/grus_swa_irq_enable/report.json
+HANDOFF_FIGURES ?= doc/integration_figures.rst
+endif
+HANDOFF_DIR := build/handoff/$(HANDOFF_RELEASE)
+HANDOFF_WORK := build/handoff_work/$(HANDOFF_RELEASE)
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
-HANDOFF_DB = $(FLOW_DIR)/$(FINAL_STAGE).odb
-HANDOFF_SPEF = $(FLOW_DIR)/$(if $(filter 14_eco,$(FINAL_STAGE)),14_eco,12_route_repair).spef
-HANDOFF_CHAINS = $(FLOW_DIR)/scan_chains.txt
+HANDOFF_CHAINS = $(HANDOFF_LAYOUT)/scan_chains.txt
 HANDOFF_RTL := rtl/grus_swa.sv
 HANDOFF_TECH_LEF ?=
-HANDOFF_SIGNOFF_REPORTS ?= build/signoff/grus_swa/report.json
-HANDOFF_FIGURES ?= doc/integration_figures.rst
 
 HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/grus_swa,.gds .lef .v _pg.v .spef _chains.txt \
   $(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_CASES:%=_%.lib))
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,check_lef.txt check_netlist.txt \
   $(HANDOFF_CASES:%=check_%.txt) $(HANDOFF_CASES:%=compare_%.txt))
-HANDOFF_FLOW_FILES = $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_CHAINS)
+HANDOFF_FLOW_FILES = $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.def $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_CHAINS)
 HANDOFF_SCRIPTS := flow/load.tcl flow/settings.tcl flow/handoff_ports.tcl
 
 .PHONY: handoff handoff-only
@@ -35,20 +48,19 @@ define handoff_step
 	fi
 endef
 
-# The route repair and ECO stages write their SPEF beside the database, and
-# the stitching stage the chain table.
+# The route repair stage writes its SPEF beside the database, and the
+# stitching stage the chain table.
 $(FLOW_DIR)/12_route_repair.spef: $(FLOW_DIR)/12_route_repair.odb
-$(FLOW_DIR)/14_eco.spef: $(FLOW_DIR)/14_eco.odb
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/7_scan_stitch.odb
 
 # Copies
-$(HANDOFF_DIR)/grus_swa.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/grus_swa.gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/grus_swa.v: $(FLOW_DIR)/final.def
+$(HANDOFF_DIR)/grus_swa.v: $(HANDOFF_LAYOUT)/final.def
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
+	cp $(HANDOFF_LAYOUT)/final.v $@
 
 $(HANDOFF_DIR)/grus_swa.spef: $(HANDOFF_SPEF)
 	@mkdir -p $(@D)
@@ -144,10 +156,10 @@ $(HANDOFF_WORK)/check_netlist.txt: $(HANDOFF_DIR)/grus_swa_pg.v $(HANDOFF_DIR)/g
 
 # Figures of the integration notes
 $(HANDOFF_FIGURES): $(HANDOFF_CASES:%=$(HANDOFF_WORK)/flat_%.txt) \
-    $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/slack_signoff_func_%.txt) $(HANDOFF_CHAINS) $(FLOW_DIR)/final.def \
+    $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/slack_signoff_func_%.txt) $(HANDOFF_CHAINS) $(HANDOFF_LAYOUT)/final.def \
     $(wildcard $(HANDOFF_SIGNOFF_REPORTS)) flow/handoff_figures.py
 	$(call handoff_step,figures,python3 flow/handoff_figures.py --work $(HANDOFF_WORK) --chains $(HANDOFF_CHAINS) \
-	  --layout $(FLOW_DIR)/final.def --database $(HANDOFF_DB) --spef $(HANDOFF_SPEF) \
+	  --layout $(HANDOFF_LAYOUT)/final.def --database $(HANDOFF_DB) --spef $(HANDOFF_SPEF) \
 	  --reports $(HANDOFF_SIGNOFF_REPORTS) --out $@)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_FIGURES)

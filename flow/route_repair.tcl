@@ -3,7 +3,7 @@
 # that hold repair adds is left driving a net beyond its limits. Only the nets
 # of new, moved or resized cells are routed again, in at most two rounds, and
 # only while a miss or negative setup slack is left. The stage fails unless
-# the design has no electrical miss and no negative hold at its end.
+# the design has no electrical miss and no negative setup or hold at its end.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
@@ -48,6 +48,9 @@ for {set round 1} {(!$clean || [sta::worst_slack -max] < 0) && $round <= 2} {inc
 }
 if {!$clean} {
   error "12_route_repair: electrical or hold misses remain after two rounds"
+}
+if {[sta::worst_slack -max] < 0} {
+  error "12_route_repair: setup slack [format %.1f [sta::worst_slack -max]] ps remains after two rounds"
 }
 
 if {![file exists $build_dir/12_route_repair.spef]} {

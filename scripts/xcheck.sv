@@ -247,8 +247,9 @@ module xcheck_tb;
     rst_cfg_n = 1'b1;
     repeat (10) @(posedge clk_cfg);
 
-    // Registers: identity, a configuration written and read back
-    expect_register(12'h000, 32'hffff_ff00, 32'h5753_0100);
+    // Registers: identity, a configuration written and read back. The
+    // version field is left to the testbench, since each release has its own.
+    expect_register(12'h000, 32'hffff_0000, 32'h5753_0000);
     write_register(12'h00C, 32'h0202_0008);
     write_register(12'h010, 32'd1);
     write_register(12'h014, 32'h0001_0000);
