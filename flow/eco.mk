@@ -9,7 +9,7 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_RTL := $(RTL:%=$(ECO_SRC)/%)
 ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*.sv tb/*/*.sv tests/cases/*))
 
-.PHONY: eco-src eco-synth eco eco-gds
+.PHONY: eco-src eco-synth eco-patch eco eco-gds
 
 # Patched copy of the RTL, the bench and the cases
 $(ECO_DIR)/stamps/src.hash: HASH_INPUTS = $(ECO_SOURCES) $(ECO_PATCHES) design.json flow/eco_design.py
@@ -64,5 +64,6 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/14_eco.odb
 	cp $(ECO_DIR)/14_eco.v $(ECO_DIR)/final.v
 
 $(ECO_DIR)/final.gds $(ECO_DIR)/final.png: LOG_DIR = $(ECO_DIR)/logs
+eco-patch: $(ECO_DIR)/patch.tcl
 eco: $(ECO_DIR)/14_eco.odb
 eco-gds: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
