@@ -150,3 +150,67 @@ Second review
      - The handshake state is kept through a ``clk_cfg`` reset with
        ``cfg_ack`` held low, and the access is acknowledged once afterwards.
      - testbench ``cfg_reset``
+
+Change request irq_enable (release 1.1)
+---------------------------------------
+
+The change request was worked through against the requirements, the plan,
+the released interface and specification, the ECO stage and the sign-off
+rules before it was made. Its five findings and what covers each are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The new flops, copied as plain flops, fell outside scan, or, stitched
+       into a chain, disagreed with release 1.0's chain table.
+     - high
+     - The ECO stage makes them scan flops and stitches them into the
+       shortest ``clk_core`` chain within 20 um of them (chain 14), and
+       writes the change's own chain table, which the own checks and the
+       hand-off read.
+     - own checks scan-shift and floorplan and scan targets on the change's
+       layout (``make own-checks CHECK_RELEASE=1.1``), run r8
+   * - E2
+     - One set of build outputs held both releases, so building the change
+       overwrote release 1.0's final files, or its synthesis rebuilt release
+       1.0's stages.
+     - high
+     - The change is built in ``build/irq_enable`` (patched sources,
+       synthesis, database, DEF, netlist, SPEF, GDS, chain table), named in
+       its own sign-off configuration and passed to the own checks and the
+       hand-off by variables. ``build/flow`` is only read.
+     - one ``make signoff`` that judges both configurations, run r8
+   * - E3
+     - The bench could not check an every-cycle rule at the ports, and its
+       tile monitor took any rise of ``irq_done`` for the tile's end.
+     - high
+     - The rule is checked where it shows at the ports (against a ``STATUS``
+       read with nothing changing around it, and a clear or enable write
+       dropping ``irq_done`` before its ``cfg_ack``), and the tile monitor
+       takes the end from ``DONE`` alone.
+     - testbench ``registers``, ``core_reset`` and ``cfg_reset`` of the
+       change's bench patch, and the checks shared by every run
+   * - E4
+     - A resized start cell could move in detailed placement and fail the
+       frozen placement.
+     - medium
+     - Start cells are marked so that no repair sizes or removes them, and
+       held in place around detailed placement; the stage fails if any start
+       cell moved or changed master.
+     - sign-off ``frozen`` (placement) and its figures ``cells_moved`` and
+       ``cells_resized``, run r8
+   * - E5
+     - Hold repaired only to zero in the flow's timing read negative in
+       sign-off, which reads up to 1.7 ps worse.
+     - medium
+     - The 5 ps margin stays, at new and changed endpoints and at those that
+       the change took below it, and is not applied again to the design.
+     - hold slack at FF in the change's sign-off, and the count of hold cells
+       added, run r8
