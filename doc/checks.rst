@@ -301,3 +301,21 @@ The run stopped in the power-on reset::
 
 The unknown-output check fails on the same copy too
 (``XCHECK_RTL=build/f2/bad/m108``), on this assertion.
+
+Release 1.1
+-----------
+
+The change request ``irq_enable`` has its own layout in ``build/irq_enable``,
+and the five checks run on it with ``make own-checks CHECK_RELEASE=1.1``,
+which ``make signoff`` calls after release 1.0's own checks. The variable
+points them at the change's netlist, DEF, SPEF, chain table and patched RTL,
+and writes to ``build/checks_1.1``. The floorplan and scan target check then
+reads release 1.0's floorplan and the change's final database, so the chains
+it traces hold the four new scan flops. The unknown-output check compares
+the ``ID`` register only on its fixed upper half (0x5753), since the version
+field differs between releases and the testbench checks it.
+
+CI checks that the patch finds exactly the endpoints that the change
+request touches (10, four of them new flops) in the report of
+``flow/eco_diff.py``. Run on release 1.0's synthesized netlist against
+itself, the script finds 0 changed endpoints, and the CI step fails on that.

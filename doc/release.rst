@@ -2,12 +2,17 @@ Grus-SWA hand-off release
 =========================
 
 The release of ``grus_swa`` to chip integration is the folder that
-``make handoff`` writes, ``build/handoff``, from the flow's final database
-and its SPEF. Release 1.0 is the release run r7 at commit 25a7089, where
-``make signoff`` and ``signoff run --release`` both gave SIGNOFF PASS and
-``make handoff`` wrote and read back every view below. How the top uses the views is in :doc:`integration`. Each view
-is read back before the target passes, and the reports stay in
-``build/handoff_work``.
+``make handoff`` writes from a final database and its SPEF. Release 1.1, the
+change request ``irq_enable`` on release 1.0, is the default and goes to
+``build/handoff/1.1``, from ``build/irq_enable``. Release 1.0's views are
+written with ``make handoff HANDOFF_RELEASE=1.0`` to ``build/handoff/1.0``,
+from ``build/flow``, and both can stand in one build folder. Release 1.0 is
+the release run r7 at commit 25a7089, and release 1.1 the run r8
+(``runs/r8_irq_enable.rst``). The views of both releases have the same ports,
+pins and outline; release 1.1's netlist, SPEF, chain table and models carry
+the 146 cells and 4 scan flops of the change. How the top uses the views is
+in :doc:`integration`. Each view is read back before the target passes, and
+the reports stay in ``build/handoff_work/RELEASE``.
 
 Views
 -----

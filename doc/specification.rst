@@ -883,15 +883,17 @@ run                         what it adds
                             next tile's beats waiting and an ``ID`` read open;
                             the owed responses arrive after the next tile has
                             requests out, and that tile must be bit-exact.
-                            ``IRQ_EN``, written before a core reset in
-                            mid-traffic, reads 1 after it, and is accessed
-                            in the first ``clk_cfg`` cycle after the reset
+                            ``IRQ_EN`` is 6 when the reset comes and is read
+                            as 1 in the first ``clk_cfg`` cycle after it; a
+                            write of 7 in mid-traffic is taken and sets no
+                            ``WERR``
 ``cfg_reset``               a ``clk_cfg`` reset at a different point of each
                             ``CTRL.START`` access (each starts exactly one
                             tile, so ``WERR`` stays 0), and one in a read
-                            while the tile runs on. ``IRQ_EN`` keeps a
-                            written value across each ``clk_cfg`` reset and
-                            is accessed in the first cycle after it
+                            while the tile runs on. After each tile
+                            ``IRQ_EN`` is set to 6, 4 and 2 in turn, and a
+                            read in the first cycle after a ``clk_cfg``
+                            reset alone must return that value
 ``reset_phase``             core and ``clk_cfg`` resets at random phases of
                             both clocks while ``ID`` is read continuously;
                             every read returns ``ID``. Then two power-ons in

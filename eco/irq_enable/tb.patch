@@ -165,7 +165,7 @@
      end
      req_waiting = gth_req_valid && !gth_req_ready;
      req_address_held = gth_req_addr;
-@@ -586,9 +672,66 @@
+@@ -586,6 +672,97 @@
        cfg_reset_recent--;
    end
  
@@ -223,57 +223,81 @@
 +                     irq_function(status_model, irq_enable), status_model, irq_enable));
 +  endfunction
 +
++  // The interrupt model follows each access from these blocks, so that its
++  // code stands once rather than wherever reg_access is expanded.
++  bit access_write;
++  logic [11:0] access_address;
++  logic [31:0] access_data;
++  logic [31:0] access_rdata;
++  longint access_beats;
++  int access_resets;
++  bit access_reset_free;
++  event access_opened;
++  event access_acked;
++  event access_closed;
++
++  always @(access_opened) begin
++    irq_may_fall = access_write &&
++                   ((access_address[11:2] == REG_STATUS[11:2] && access_data[3:1] != '0) ||
++                    (access_address[11:2] == REG_CTRL[11:2] && access_data[0]) ||
++                    access_address[11:2] == REG_IRQ_EN[11:2]);
++    enable_write_open = access_write && access_address[11:2] == REG_IRQ_EN[11:2];
++    werr_write_open = access_write && (is_config(access_address) ||
++                                       (access_address[11:2] == REG_CTRL[11:2] && access_data[0]));
++    access_beats = beats_taken;
++    access_resets = core_resets;
++    access_reset_free = rst_core_n;
++  end
++
++  always @(access_acked)
++    track_interrupt(access_write, access_address, access_data, access_rdata,
++                    access_reset_free && rst_core_n && core_resets == access_resets,
++                    beats_taken == access_beats);
++
++  always @(access_closed) begin
++    irq_may_fall = 1'b0;
++    enable_write_open = 1'b0;
++    werr_write_open = 1'b0;
++  end
++
    task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                              output logic [31:0] rdata);
      longint start;
-+    longint beats_before;
-+    int resets_before;
-+    bit reset_free;
-     while (reg_lock)
-       @(posedge clk_cfg);
-     reg_lock = 1'b1;
-@@ -597,13 +740,18 @@
+@@ -597,12 +774,13 @@
      cfg_write <= write;
      cfg_addr <= address;
      cfg_wdata <= data;
 -    if (write && address[11:2] == REG_STATUS[11:2] && data[1])
 -      irq_clear_requested = 1'b1;
-+    irq_may_fall = write && ((address[11:2] == REG_STATUS[11:2] && data[3:1] != '0) ||
-+                             (address[11:2] == REG_CTRL[11:2] && data[0]) ||
-+                             address[11:2] == REG_IRQ_EN[11:2]);
-+    enable_write_open = write && address[11:2] == REG_IRQ_EN[11:2];
-+    werr_write_open = write && (is_config(address) || (address[11:2] == REG_CTRL[11:2] && data[0]));
++    access_write = write;
++    access_address = address;
++    access_data = data;
++    -> access_opened;
      if (write && address[11:2] == REG_CTRL[11:2] && data[0]) begin
        start_requested = 1'b1;
        start_access_open = 1'b1;
 -      irq_clear_requested = 1'b1;
      end
-+    beats_before = beats_taken;
-+    resets_before = core_resets;
-+    reset_free = rst_core_n;
      start = cfg_cycle;
      rdata = 'x;
-     do begin
-@@ -617,6 +765,8 @@
+@@ -617,6 +795,8 @@
      access_ack_cycle = cfg_cycle;
      if (write && rdata !== '0)
        fail($sformatf("cfg_rdata %h during a write acknowledge", rdata));
-+    reset_free = reset_free && rst_core_n && core_resets == resets_before;
-+    track_interrupt(write, address, data, rdata, reset_free, beats_taken == beats_before);
++    access_rdata = rdata;
++    -> access_acked;
      cfg_req <= 1'b0;
      cfg_write <= 1'(random32());
      cfg_addr <= 12'(random32());
-@@ -625,6 +775,9 @@
+@@ -625,6 +805,7 @@
        @(posedge clk_cfg);
      while (cfg_ack !== 1'b0);
      start_access_open = 1'b0;
-+    irq_may_fall = 1'b0;
-+    enable_write_open = 1'b0;
-+    werr_write_open = 1'b0;
++    -> access_closed;
      reg_lock = 1'b0;
    endtask
  
-@@ -653,7 +806,7 @@
+@@ -653,7 +834,7 @@
      reg_read(REG_ID, data);
      id_value = data;
      count = int'(data[7:0]);
@@ -282,7 +306,7 @@
        fail($sformatf("ID reads %h", data));
    endtask
  
-@@ -662,6 +815,11 @@
+@@ -662,6 +843,11 @@
      rst_cfg_n = 1'b0;
      checks_on = 1'b0;
      cfg_checks_on = 1'b0;
@@ -294,7 +318,7 @@
      repeat (8)
        @(posedge clk_cfg);
      #(real'(random_below(5000)) / 1000.0);
-@@ -673,6 +831,7 @@
+@@ -673,6 +859,7 @@
      checks_on = 1'b1;
      cfg_checks_on = 1'b1;
      read_lanes(lanes);
@@ -302,7 +326,7 @@
    endtask
  
    // In test mode the pins bypass their synchronizers, so a power-on clears
-@@ -711,6 +870,9 @@
+@@ -711,6 +898,9 @@
        #(real'(random_below(5000)) / 1000.0);
      abort_tile();
      rst_core_n = 1'b0;
@@ -312,7 +336,7 @@
      $display("%0.3f ns: rst_core_n asserted after %0d beats and %0d writes of the tile, %0d reads owed",
               $realtime, tile_beats_accepted, aborted_index, outstanding);
      #(real'(random_between(low_ns_min * 1000, low_ns_max * 1000)) / 1000.0);
-@@ -747,8 +909,10 @@
+@@ -747,8 +937,10 @@
      write_index = 0;
      tile_reads = 0;
      tile_irq_seen = 1'b0;
@@ -324,7 +348,7 @@
      first_beat_cycle = -1;
      irq_cycle = -1;
      started_serial++;
-@@ -777,27 +941,55 @@
+@@ -777,27 +969,55 @@
      end
    endtask
  
@@ -388,7 +412,7 @@
    task automatic run_tile(int t);
      program_tile(t);
      start_tile(t);
-@@ -866,6 +1058,7 @@
+@@ -866,6 +1086,7 @@
  
    task automatic expect_reset_registers();
      reg_expect(REG_STATUS, 0, "after a core reset");
@@ -396,7 +420,7 @@
      reg_expect(REG_HEADS, 1, "after a core reset");
      reg_expect(REG_REQUANT, 32'h0000_4000, "after a core reset");
      reg_expect(REG_VOXELS, 0, "after a core reset");
-@@ -949,16 +1142,21 @@
+@@ -949,16 +1170,21 @@
      vox_gap_percent = 60;
      power_on();
  
@@ -422,7 +446,7 @@
      if (data !== 32'h0101_0008)
        fail($sformatf("WINDOW reads %h after a core reset", data));
      expect_reset_registers();
-@@ -970,6 +1168,15 @@
+@@ -970,6 +1196,15 @@
      start_tile(0);
      vox_hold = 1'b0;
      queue_beats(0);
@@ -438,7 +462,7 @@
      while (!(write_index >= 3 && outstanding >= 2 && sct_valid && !sct_ready)) begin
        @(posedge clk_core);
        if (tile_irq_seen) begin
-@@ -1004,6 +1211,8 @@
+@@ -1004,6 +1239,8 @@
      finish_tile(0);
    endtask
  
@@ -447,7 +471,7 @@
    task automatic run_cfg_reset();
      logic [31:0] data;
      load_case("back_to_back");
-@@ -1037,7 +1246,30 @@
+@@ -1037,7 +1274,30 @@
        reg_read(REG_STATUS, data);
        if (data[31:3] !== '0 || data[0] == data[1] || (data[2] && tiles[t].drop == 0))
          fail($sformatf("STATUS reads %h while the tile runs", data));
@@ -479,7 +503,7 @@
      end
    endtask
  
-@@ -1182,7 +1414,7 @@
+@@ -1182,7 +1442,7 @@
      logic [31:0] expected;
    } clamp_t;
  
@@ -488,7 +512,7 @@
      '{REG_WINDOW, 32'hFFFF_FFFF, 32'h1010_0310},
      '{REG_WINDOW, 32'h0000_0000, 32'h0101_0008},
      '{REG_WINDOW, 32'h0000_0007, 32'h0101_0008},
-@@ -1204,10 +1436,14 @@
+@@ -1204,10 +1464,14 @@
      '{REG_SOFTMAX, 32'hFFFF_FFFF, 32'h0000_000F},
      '{REG_SOFTMAX, 32'h0000_0012, 32'h0000_0002},
      '{REG_REQUANT, 32'hFFFF_FFFF, 32'h001F_FFFF},
@@ -505,7 +529,7 @@
  
    task automatic expect_reset_values(string what);
      reg_expect(REG_ID, id_value, what);
-@@ -1225,6 +1461,7 @@
+@@ -1225,6 +1489,7 @@
      reg_expect(REG_REQUANT, 32'h0000_4000, what);
      reg_expect(REG_VOXELS, 0, what);
      reg_expect(REG_DROPPED, 0, what);
@@ -513,12 +537,12 @@
    endtask
  
    // distinct values in every configuration register, to catch aliasing
-@@ -1237,6 +1474,80 @@
+@@ -1237,6 +1502,82 @@
        reg_expect(REG_WINDOW + 12'(4 * i), distinct[i], what);
    endtask
  
-+  // Hold the running tile where it is, so that only the bench's accesses
-+  // change STATUS, and let it go again.
++  // Once every beat of a tile is in and its responses are held, only the
++  // bench's own accesses can change STATUS.
 +  task automatic freeze_status(logic [31:0] expected, string what);
 +    status_frozen = 1'b1;
 +    reg_expect(REG_STATUS, expected, what);
@@ -591,10 +615,12 @@
 +    tile_active = 1'b0;
 +  endtask
 +
++  logic [2:0] interrupt_enables [5] = '{DONE_EN, DROP_EN, WERR_EN, 3'b000, ALL_EN};
++
    task automatic run_registers();
      load_case("registers");
      power_on();
-@@ -1259,6 +1570,9 @@
+@@ -1259,6 +1600,9 @@
      reg_write(REG_HEADS | 12'h3, 32'h2);
      reg_expect(REG_HEADS | 12'h1, 32'h2, "through bits 1:0");
      reg_write(REG_HEADS, distinct[1]);
@@ -604,7 +630,7 @@
      reg_write(REG_ID, 32'h0);
      reg_write(REG_VOXELS, 32'hFFF);
      reg_write(REG_DROPPED, 32'hFFF);
-@@ -1271,7 +1585,9 @@
+@@ -1271,7 +1615,9 @@
      reg_expect(REG_VOXELS, 0, "after a write to it");
      reg_expect(REG_DROPPED, 0, "after a write to it");
      reg_expect(REG_STATUS, 0, "after writes to read-only and unmapped addresses");
@@ -614,7 +640,7 @@
      reg_write(REG_CTRL, 32'hFFFF_FFFE);
      reg_expect(REG_STATUS, 0, "after CTRL without START");
  
-@@ -1282,6 +1598,11 @@
+@@ -1282,6 +1628,11 @@
      reg_expect(REG_STATUS, STATUS_BUSY, "after START");
      reg_write(REG_VOXELS, 32'hFFF);
      reg_expect(REG_STATUS, STATUS_BUSY, "after a write to VOXELS while BUSY");
@@ -626,16 +652,13 @@
      reg_write(REG_WINDOW, 32'h0000_0010);
      reg_write(REG_REQUANT, 32'h0000_0001);
      reg_expect(REG_STATUS, STATUS_BUSY | STATUS_WERR, "after writes while BUSY");
-@@ -1324,10 +1645,19 @@
+@@ -1324,10 +1675,16 @@
        fail("irq_done high after DONE was cleared");
      tile_active = 1'b0;
  
 +    // each enable alone, none and all
-+    interrupt_tile(DONE_EN);
-+    interrupt_tile(DROP_EN);
-+    interrupt_tile(WERR_EN);
-+    interrupt_tile(3'b000);
-+    interrupt_tile(ALL_EN);
++    foreach (interrupt_enables[i])
++      interrupt_tile(interrupt_enables[i]);
 +
      // a core reset brings every register back
      for (int i = 0; i < 10; i++)
@@ -646,7 +669,7 @@
      repeat (2)
        @(posedge clk_cfg);
      expect_reset_values("after a core reset");
-@@ -1336,6 +1666,7 @@
+@@ -1336,6 +1693,7 @@
  
      // A power-on clears the port state, so a write open across it whose
      // cfg_req falls during the reset is never executed.
