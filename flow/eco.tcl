@@ -573,8 +573,13 @@ proc repair_hold_at {pins} {
       set master [lindex $hold_cells [expr {min($step, [llength $hold_cells] - 1)}]]
       set inst [$block findInst [db_name [get_full_name [get_cells -of_objects [get_pins [db_name $pin]]]]]]
       set location [lmap value [inst_center $inst] { microns $value }]
+      # A start cell keeps its place and master, but its input may move
+      # behind the delay cell, so its mark is lifted around the insertion.
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       insert_buffer -buffer_cell $master -load_pins [get_pins [db_name $pin]] -location $location \
         -buffer_name eco_hold -net_name eco_hold_net
+      $inst setDoNotTouch $held
       set new_slack [endpoint_slack $pin min]
       set setup [endpoint_slack $pin max]
       if {$setup < 0 || $new_slack <= $slack} {

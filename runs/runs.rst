@@ -18,6 +18,7 @@ r4    fa89ac8     16     GDS, sign-off   +22.0     0         +5.2   0         0 
 r5    841a824     16     ECO, GDS        +22.0     0         +8.2   0         0     79,228  12,928
 r6    8164b61     16     GDS, sign-off   +14.2     0         +6.4   0         0     77,102  12,799
 r7    25a7089     16     release 1.0     +14.2     0         +6.4   0         0     77,102  12,799
+r8    5f60408     16     ECO, rel. 1.1   +14.1     0         +6.4   0         0     77,221  12,809
 ====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -27,7 +28,10 @@ from a chosen stage). r4 ran on 6 threads (``make gds THREADS=6``), the
 others on 8. r5 is the ECO stage of that time (a slew repair script) on
 r4's routed database. r6 is ``make signoff`` as one command on a clean clone,
 and its figures are those of the route repair stage. r7 is the release
-run, made the same way on a later commit, with the same layout.
+run, made the same way on a later commit, with the same layout. r8 is
+``make signoff`` on a clean clone that rebuilt release 1.0 byte for byte as
+r7 and then made the change request ``irq_enable`` on it; its row gives the
+change's figures after the ECO stage (``runs/r8_irq_enable.rst``).
 
 Placement and clock-tree figures of the same runs:
 
