@@ -28,7 +28,7 @@ eco-src: $(ECO_DIR)/src/.applied
 $(ECO_DIR)/stamps/synth.hash: $(ECO_DIR)/src/.applied
 $(ECO_DIR)/stamps/synth.hash: HASH_INPUTS = $(ECO_RTL) $(SYNTH_SCRIPT) $(SDC_FUNC)
 $(ECO_DIR)/stamps/synth.hash: HASH_VALUES = LANES=$(LANES) $(SYNTH_EFFORT) $(SLVT_PRICE) $(TOOL_VERSIONS)
-$(ECO_DIR)/synth.v: LOG_DIR = $(ECO_DIR)/logs
+$(ECO_DIR)/synth.v: private LOG_DIR = $(ECO_DIR)/logs
 $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.hash
 	rm -rf $(ECO_DIR)/synth_stages
 	$(call logged,synth,env SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_DIR)/synth_stages \
@@ -43,7 +43,7 @@ ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.
 
 $(ECO_DIR)/stamps/patch.hash: $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v
 $(ECO_DIR)/stamps/patch.hash: HASH_INPUTS = $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v flow/eco_diff.py flow/eco_netlist.py
-$(ECO_DIR)/patch.tcl: LOG_DIR = $(ECO_DIR)/logs
+$(ECO_DIR)/patch.tcl: private LOG_DIR = $(ECO_DIR)/logs
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch.hash
 	$(call logged,patch,python3 flow/eco_diff.py --released $(FLOW_DIR)/synth.v --patched $(ECO_DIR)/synth.v \
 	  --liberty $(ECO_LIBERTY) --cache $(ECO_DIR)/cells.pickle --out $@ --report $(ECO_DIR)/patch.txt)
@@ -54,7 +54,7 @@ $(ECO_DIR)/stamps/14_eco.hash: $(FLOW_DIR)/13_fill.odb $(FLOW_DIR)/12_route_repa
 $(ECO_DIR)/stamps/14_eco.hash: HASH_INPUTS = flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/13_fill.odb \
   $(FLOW_DIR)/12_route_repair.spef $(FLOW_DIR)/scan_chains.txt $(ECO_DIR)/patch.tcl
 $(ECO_DIR)/stamps/14_eco.hash: HASH_VALUES = THREADS=$(THREADS) $(TOOL_VERSIONS)
-$(ECO_DIR)/14_eco.odb: LOG_DIR = $(ECO_DIR)/logs
+$(ECO_DIR)/14_eco.odb: private LOG_DIR = $(ECO_DIR)/logs
 $(ECO_DIR)/14_eco.odb: $(ECO_DIR)/stamps/14_eco.hash
 	$(call logged,14_eco,env ECO_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/patch.tcl $(PNR_RUN) flow/eco.tcl)
 
@@ -63,7 +63,7 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/14_eco.odb
 	cp $(ECO_DIR)/14_eco.def $@
 	cp $(ECO_DIR)/14_eco.v $(ECO_DIR)/final.v
 
-$(ECO_DIR)/final.gds $(ECO_DIR)/final.png: LOG_DIR = $(ECO_DIR)/logs
+$(ECO_DIR)/final.gds $(ECO_DIR)/final.png: private LOG_DIR = $(ECO_DIR)/logs
 eco-patch: $(ECO_DIR)/patch.tcl
 eco: $(ECO_DIR)/14_eco.odb
 eco-gds: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
