@@ -1,5 +1,5 @@
-.. Written by flow/handoff_figures.py in make handoff, from build/flow/13_fill.odb,
-   build/flow/12_route_repair.spef and build/flow/scan_chains.txt.
+.. Written by flow/handoff_figures.py in make handoff, from build/irq_enable/14_eco.odb,
+   build/irq_enable/14_eco.spef and build/irq_enable/scan_chains.txt.
    The next run of make handoff writes it again.
 
 Timing
@@ -14,29 +14,29 @@ of the sign-off constraints in functional mode.
 ===========================================  ==========  ==========
 figure, in ps                                SS          FF
 ===========================================  ==========  ==========
-``clk_core`` insertion delay                 189 to 262  116 to 159
+``clk_core`` insertion delay                 189 to 263  116 to 159
 ``clk_cfg`` insertion delay                  49 to 60    31 to 40
 ``clk_core`` mean arrival at its flip-flops  219.4       134.5
 ``clk_cfg`` mean arrival at its flip-flops   54.4        35.6
 clock to ``gth_req_valid``, 5 fF             446.2       243.1
-setup of ``vox_valid``                       182.2       71.4
-hold of ``vox_valid``                        135.2       83.5
-shift: clock to ``scan_out[0]``, 5 fF        523.2       284.8
+setup of ``vox_valid``                       182.2       71.3
+hold of ``vox_valid``                        135.4       83.6
+shift: clock to ``scan_out[0]``, 5 fF        523.3       284.8
 shift: setup of ``scan_in[0]``               31.4        -17.1
 shift: hold of ``scan_in[0]``                71.3        67.7
-shift: clock to ``scan_out[16]``, 5 fF       301.2       153.2
+shift: clock to ``scan_out[16]``, 5 fF       301.4       153.3
 shift: setup of ``scan_in[16]``              48.8        13.1
 shift: hold of ``scan_in[16]``               4.6         15.3
-``scan_en`` settled at every pin             1967        967
-``test_mode`` settled at every pin           940         472
-``clk_core`` minimum period, internal paths  874.6       534.4
-worst setup slack                            14.2        196.2
+``scan_en`` settled at every pin             1966        967
+``test_mode`` settled at every pin           942         474
+``clk_core`` minimum period, internal paths  874.7       534.5
+worst setup slack                            14.1        195.4
 worst hold slack                             18.8        6.4
 worst setup slack at sign-off                19.9        188.2
 worst hold slack at sign-off                 18.9        4.7
 ===========================================  ==========  ==========
 
-The sign-off rows come from ``build/signoff/grus_swa/report.json``.
+The sign-off rows come from ``build/signoff/grus_swa_irq_enable/report.json``.
 
 Power and supply drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -51,7 +51,7 @@ rise on VSS at the block's M9 pins  1.41 % (9.9 mV)
 left for the top on VSS             1.09 % (7.6 mV)
 ==================================  ================
 
-From ``build/signoff/grus_swa/report.json``,
+From ``build/signoff/grus_swa_irq_enable/report.json``,
 a sign-off run of this layout (verdict PASS).
 
 Scan chains
@@ -74,7 +74,7 @@ chain  clock         input            output            flip-flops  pattern out
 11     ``clk_core``  ``scan_in[11]``  ``scan_out[11]``  1217        inverted
 12     ``clk_core``  ``scan_in[12]``  ``scan_out[12]``  1216        true
 13     ``clk_core``  ``scan_in[13]``  ``scan_out[13]``  1216        true
-14     ``clk_core``  ``scan_in[14]``  ``scan_out[14]``  1216        true
+14     ``clk_core``  ``scan_in[14]``  ``scan_out[14]``  1220        true
 15     ``clk_core``  ``scan_in[15]``  ``scan_out[15]``  1217        inverted
 16     ``clk_cfg``   ``scan_in[16]``  ``scan_out[16]``  79          inverted
 =====  ============  ===============  ================  ==========  ===========
