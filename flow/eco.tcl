@@ -293,6 +293,68 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# A net of release 1.0 that the copy reads keeps its load. Where a new pin
+# lies farther than tap_distance from the net's driver (an input port's
+# pin), the copy reads the net through one new buffer placed at the driver,
+# so that the driver sees one pin more and no long wire. Without it, the
+# copy's wires loaded the core reset synchronizer's output from 1.2 to 16.2
+# fF, which cost its paths 82 ps, and the test_mode pin from 0.3 to 16.6 fF.
+# That was about 0.12 fF and 0.5 to 0.7 ps a micron of wire on an x1 flop's
+# output, so 10 um keeps what the change adds to a release 1.0 path to a
+# few picoseconds, about the hold margin's 5 ps.
+set tap_distance [dbu 10.0]
+set tap_buffer BUFx2_ASAP7_75t_R
+set tap_master [$db findMaster $tap_buffer]
+if {$tap_master eq "NULL"} {
+  error "no master $tap_buffer"
+}
+set taps {}
+dict for {name leaf} [dict get $patch leaves] {
+  set net [dict get $nets $name]
+  set driver ""
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [inst_center [$iterm getInst]]
+    } elseif {[dict exists $is_new [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "net [$net getName], read by the copy, has no driver"
+  }
+  lassign $driver driver_x driver_y
+  set farthest 0
+  foreach iterm $sinks {
+    lassign [inst_center [$iterm getInst]] x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$farthest <= $tap_distance} {
+    continue
+  }
+  set tap [odb::dbInst_create $block $tap_master "eco_tap_[llength $taps]"]
+  set tap_net [odb::dbNet_create $block "eco_tap_[llength $taps]_net"]
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  $tap setLocation [expr {round($driver_x)}] [expr {round($driver_y)}]
+  $tap setPlacementStatus PLACED
+  dict set is_new [$tap getName] 1
+  lappend new_cells $tap
+  lappend taps $tap
+  dict set touched [$net getName] 1
+  note [format "tap %s on %s: %d new pins up to %.1f um from its driver" [$tap getName] [$net getName] \
+    [llength $sinks] [microns $farthest]]
+}
+set new_insts [concat $new_flops $new_cells]
+
 # Clock and scan enable of each new flop from the nearest flop clocked
 # straight from clk_core, without a clock gate
 proc nearest_core_flop {inst} {
