@@ -31,7 +31,10 @@ build in ``build/flow``:
    final netlist against the patched synthesis is what proves the patch.
 4. The ECO stage, ``flow/eco.tcl``, copies those cells into release 1.0's
    filled database, moves the changed endpoints onto them and removes the
-   gates that nothing reads any more. New flops are scan flops, clocked from
+   gates that nothing reads any more. A net of release 1.0 that the copied
+   cells read keeps its load: where a new pin lies more than 10 um from the
+   net's driver (or an input port's pin), the copy reads the net through one
+   new buffer placed at the driver. New flops are scan flops, clocked from
    the nearest flop on the ungated ``clk_core`` tree and stitched into the
    shortest ``clk_core`` chain that passes within 20 um of them. The stage
    writes its own chain table.
