@@ -17,7 +17,7 @@ grus_swa,timed_endpoints,83498
 grus_swa,wire_length_um,703775
 grus_swa_irq_enable,bench_lanes,16
 grus_swa_irq_enable,bench_workload_cycles,82502
-grus_swa_irq_enable,cell_area_um2,12810.8
+grus_swa_irq_enable,cell_area_um2,12812.9
 grus_swa_irq_enable,core_area_um2,39968.3
 grus_swa_irq_enable,die_area_um2,40840.3
 grus_swa_irq_enable,excepted_endpoints,1150
@@ -25,9 +25,9 @@ grus_swa_irq_enable,exceptions,15
 grus_swa_irq_enable,hold_slack_ns,0.004716
 grus_swa_irq_enable,max_delays_ns,0.8888
 grus_swa_irq_enable,period_ns,0.8888
-grus_swa_irq_enable,power_mw,94.7949
-grus_swa_irq_enable,setup_slack_ns,0.019898
+grus_swa_irq_enable,power_mw,94.7957
+grus_swa_irq_enable,setup_slack_ns,0.019738
 grus_swa_irq_enable,sustained_throughput_pct,99.2946
 grus_swa_irq_enable,synth_cells,61675
 grus_swa_irq_enable,timed_endpoints,83517
-grus_swa_irq_enable,wire_length_um,705362
+grus_swa_irq_enable,wire_length_um,705594
