@@ -176,7 +176,7 @@ rules before it was made. Its five findings and what covers each are below.
        writes the change's own chain table, which the own checks and the
        hand-off read.
      - own checks scan-shift and floorplan and scan targets on the change's
-       layout (``make own-checks CHECK_RELEASE=1.1``), run r8
+       layout (``make own-checks CHECK_RELEASE=1.1``), run r11
    * - E2
      - One set of build outputs held both releases, so building the change
        overwrote release 1.0's final files, or its synthesis rebuilt release
@@ -186,7 +186,7 @@ rules before it was made. Its five findings and what covers each are below.
        synthesis, database, DEF, netlist, SPEF, GDS, chain table), named in
        its own sign-off configuration and passed to the own checks and the
        hand-off by variables. ``build/flow`` is only read.
-     - one ``make signoff`` that judges both configurations, run r8
+     - one ``make signoff`` that judges both configurations, run r11
    * - E3
      - The bench could not check an every-cycle rule at the ports, and its
        tile monitor took any rise of ``irq_done`` for the tile's end.
@@ -205,7 +205,7 @@ rules before it was made. Its five findings and what covers each are below.
        held in place around detailed placement; the stage fails if any start
        cell moved or changed master.
      - sign-off ``frozen`` (placement) and its figures ``cells_moved`` and
-       ``cells_resized``, run r8
+       ``cells_resized``, run r11
    * - E5
      - Hold repaired only to zero in the flow's timing read negative in
        sign-off, which reads up to 1.7 ps worse.
@@ -213,4 +213,4 @@ rules before it was made. Its five findings and what covers each are below.
      - The 5 ps margin stays, at new and changed endpoints and at those that
        the change took below it, and is not applied again to the design.
      - hold slack at FF in the change's sign-off, and the count of hold cells
-       added, run r8
+       added, run r11

@@ -9,10 +9,10 @@ twice the power. The ports and registers are in :doc:`interface`, and the
 views with their checks in :doc:`release`. Figures that follow the layout
 (insertion delays, mean arrivals, chain lengths, power and drop) stand in the
 generated section at the end, `Figures of the hand-off layout`_. They are
-those of release 1.1, run r8 at commit 5f60408, as the layout runs record
-them. Release 1.1 is release 1.0's layout (run r7) with the 146 cells of one
-change request, and its figures are release 1.0's within a few tenths of a
-picosecond. The examples below that name r7 hold for both.
+those of release 1.1, run r11 at commit e378ace, as the layout runs record
+them. Release 1.1 is release 1.0's layout (run r7) with the 174 cells of one
+change request (4 of them scan flops), and its figures are release 1.0's
+within a few tenths of a picosecond. The examples below that name r7 hold for both.
 
 Clocks
 ------

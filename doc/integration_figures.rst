@@ -19,20 +19,20 @@ figure, in ps                                SS          FF
 ``clk_core`` mean arrival at its flip-flops  219.4       134.5
 ``clk_cfg`` mean arrival at its flip-flops   54.4        35.6
 clock to ``gth_req_valid``, 5 fF             446.2       243.1
-setup of ``vox_valid``                       182.2       71.3
+setup of ``vox_valid``                       182.1       71.3
 hold of ``vox_valid``                        135.4       83.6
 shift: clock to ``scan_out[0]``, 5 fF        523.3       284.8
 shift: setup of ``scan_in[0]``               31.4        -17.1
 shift: hold of ``scan_in[0]``                71.3        67.7
-shift: clock to ``scan_out[16]``, 5 fF       301.4       153.3
+shift: clock to ``scan_out[16]``, 5 fF       302.1       153.6
 shift: setup of ``scan_in[16]``              48.8        13.1
 shift: hold of ``scan_in[16]``               4.6         15.3
 ``scan_en`` settled at every pin             1966        967
-``test_mode`` settled at every pin           942         474
-``clk_core`` minimum period, internal paths  874.7       534.5
-worst setup slack                            14.1        195.4
+``test_mode`` settled at every pin           948         476
+``clk_core`` minimum period, internal paths  874.6       534.4
+worst setup slack                            14.2        194.5
 worst hold slack                             18.8        6.4
-worst setup slack at sign-off                19.9        188.2
+worst setup slack at sign-off                19.7        190.3
 worst hold slack at sign-off                 18.9        4.7
 ===========================================  ==========  ==========
 

@@ -7,10 +7,12 @@ change request ``irq_enable`` on release 1.0, is the default and goes to
 ``build/handoff/1.1``, from ``build/irq_enable``. Release 1.0's views are
 written with ``make handoff HANDOFF_RELEASE=1.0`` to ``build/handoff/1.0``,
 from ``build/flow``, and both can stand in one build folder. Release 1.0 is
-the release run r7 at commit 25a7089, and release 1.1 the run r8
-(``runs/r8_irq_enable.rst``). The views of both releases have the same ports,
-pins and outline; release 1.1's netlist, SPEF, chain table and models carry
-the 146 cells and 4 scan flops of the change. How the top uses the views is
+the release run r7 at commit 25a7089, and release 1.1 the run r11
+(``runs/r11_eco_buffers.rst``), made as r8 (``runs/r8_irq_enable.rst``)
+describes with the ECO stage's read buffers added. The views of both
+releases have the same ports, pins and outline; release 1.1's netlist, SPEF,
+chain table and models carry the 174 cells of the change, 4 of them scan
+flops. How the top uses the views is
 in :doc:`integration`. Each view is read back before the target passes, and
 the reports stay in ``build/handoff_work/RELEASE``.
 

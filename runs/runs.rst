@@ -19,6 +19,9 @@ r5    841a824     16     ECO, GDS        +22.0     0         +8.2   0         0 
 r6    8164b61     16     GDS, sign-off   +14.2     0         +6.4   0         0     77,102  12,799
 r7    25a7089     16     release 1.0     +14.2     0         +6.4   0         0     77,102  12,799
 r8    5f60408     16     ECO, rel. 1.1   +14.1     0         +6.4   0         0     77,221  12,809
+r9    218f085     16     stopped         \-        \-        \-     \-        \-    \-      \-
+r10   45617c4     16     stopped         +14.2     0         +6.4   0         0     77,249  12,811
+r11   e378ace     16     ECO, rel. 1.1   +14.2     0         +6.4   0         0     77,249  12,811
 ====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -31,7 +34,12 @@ and its figures are those of the route repair stage. r7 is the release
 run, made the same way on a later commit, with the same layout. r8 is
 ``make signoff`` on a clean clone that rebuilt release 1.0 byte for byte as
 r7 and then made the change request ``irq_enable`` on it; its row gives the
-change's figures after the ECO stage (``runs/r8_irq_enable.rst``).
+change's figures after the ECO stage (``runs/r8_irq_enable.rst``). r9 and
+r10 were ``make signoff`` on clean clones, run side by side; they ran out of
+memory in sign-off and were stopped without a verdict (r9 before the ECO
+stage's read buffers, r10 with them). r11 is ``make signoff`` alone, with the
+read buffers: release 1.0 byte for byte as r7, and the change with 28 cells
+more than r8 (``runs/r11_eco_buffers.rst``).
 
 Placement and clock-tree figures of the same runs:
 
@@ -59,3 +67,8 @@ Records of the runs that decided something:
   repair stage, and the first SIGNOFF PASS.
 * :doc:`r7_release`: release 1.0, with the release run and the hand-off
   views.
+* :doc:`r8_irq_enable`: the change request ``irq_enable`` as an ECO on
+  release 1.0, and release 1.1's first release run.
+* :doc:`r11_eco_buffers`: the ECO stage's read buffers, the route repair
+  stage's forced setup failure, and one ``make signoff`` that passes both
+  releases.

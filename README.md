@@ -18,16 +18,17 @@ cases are kept as released, and `make` still rebuilds its layout byte for
 byte (its route repair stage now also fails on negative setup, which
 release 1.0 never reaches).
 
-Release 1.1 is **signed off**. Its release run gave `SIGNOFF PASS
-grus_swa_irq_enable: 30 passed`, with the `frozen` check of the change
-against release 1.0's layout applied and passing, and release 1.0, rebuilt
-from the same scripts, gave `SIGNOFF PASS grus_swa` again (run r8,
-`runs/r8_irq_enable.rst`). The hand-off views of release 1.1 are written and
-read back by `make handoff` (`doc/release.rst`).
+Release 1.1 is **signed off**. In run r11 (`runs/r11_eco_buffers.rst`), one
+`make signoff` on a clean clone gave `SIGNOFF PASS grus_swa` for release 1.0
+and `SIGNOFF PASS grus_swa_irq_enable` for the change, with the `frozen`
+check against release 1.0's layout applied and passing, and the own checks
+passed on both layouts. The change's release run then gave SIGNOFF PASS
+as well. The hand-off views of release 1.1 are written and read back by
+`make handoff` (`doc/release.rst`).
 
-![grus_swa layout, release 1.1, run r8](doc/images/grus_swa_layout.png)
+![grus_swa layout, release 1.1, run r11](doc/images/grus_swa_layout.png)
 
-Layout of release 1.1 (run r8), the same as release 1.0's but for 146 cells
+Layout of release 1.1 (run r11), the same as release 1.0's but for 174 cells
 of the change: key, query and value memories on the west, score and
 probability memories in the middle column, window memories on the east, and
 the feature-bus register band along the south edge. The picture is made by
@@ -35,26 +36,26 @@ the feature-bus register band along the south edge. The picture is made by
 
 ## Targets and results
 
-Figures are from run r8 (`runs/r8_irq_enable.rst`), unless a row names
-another source: `make signoff` on a clean clone of commit 5f60408, which
-built release 1.0 and the change and ran sign-off on both, then the change's
-release run and `make handoff` in the same clone at commit e54d272, on the
-same layout. Later commits change documents, the change's log folder in
-the make rules, and the ECO stage's hold repair path, which has nothing to
-repair in this change; the stage still gives r8's layout byte for byte. Where the two
-releases differ, both figures are given. `runs/runs.rst` has every run, and
-`runs/signoff.csv` the sign-off figures. Figures marked *estimate* rest on
-the memories' typical-only timing and power views.
+Figures are from run r11 (`runs/r11_eco_buffers.rst`), unless a row names
+another source: `make signoff` on a clean clone of commit e378ace, which
+built release 1.0 and the change and ran sign-off and the own checks on
+both, then the change's release run and `make handoff` in the same clone at
+commit ca82e02, which adds the change's sign-off figures and leaves the
+layout as it was. Where the two releases differ, both figures are given.
+Release 1.0's layout is byte for byte that of its release run r7.
+`runs/runs.rst` has every run, and `runs/signoff.csv` the sign-off figures.
+Figures marked *estimate* rest on the memories' typical-only timing and
+power views.
 
-| target | specification | release 1.1 (r8) | release 1.0 (r7, r8) | source |
+| target | specification | release 1.1 (r11) | release 1.0 (r7, r11) | source |
 |---|---|---|---|---|
-| clock `clk_core` at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps | met, +19.9 ps setup slack | met, +19.9 ps | sign-off slack |
+| clock `clk_core` at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.8 ps | met, +19.7 ps setup slack | met, +19.9 ps | sign-off slack |
 | hold at FF, 8 ps uncertainty, both modes | met | met, +4.7 ps | met, +4.7 ps | sign-off slack |
 | `clk_cfg`, scan shift at 100 MHz | 5.0 ns, 10 ns | met | met | sign-off slack |
-| port budgets: west 400 ps, east 355 ps, register port 2.0 ns, feature bus 445 ps each way | met | met; `irq_done` +293.9 ps in the flow's timing | met; worst output setup +166.0 ps at SS (`sct_addr[12]`) | sign-off slack, ECO stage |
+| port budgets: west 400 ps, east 355 ps, register port 2.0 ns, feature bus 445 ps each way | met | met; worst output setup +169.5 ps at SS (`sct_addr[12]`); `irq_done` +293.1 ps in the flow's timing | met; worst output setup +166.0 ps at SS (`sct_addr[12]`) | sign-off slack, flow timing |
 | full scan and clock gating | both | 32 clock gates (ICG), scan as below | the same | synthesis, own checks |
 | `acc_loop` group at SS, its own group, no exception | closes | +27.7 ps, 25.5% SLVT in its cone | the same | own check vt-share, flow extraction |
-| SLVT share of cells | at most 32% | 6.8% of 77,259 logic cells | 6.8% of 77,140 | own check vt-share |
+| SLVT share of cells | at most 32% | 6.8% of 77,287 logic cells | 6.8% of 77,140 | own check vt-share |
 | sustained workload throughput | at least 95% | 99.3% (82,502 cycles at 16 lanes) | the same | testbench `workload`, sign-off goals |
 | feature bus through the block | exactly one cycle | one cycle, every cycle of every run | the same | testbench, all runs |
 | power, workload at 888.8 ps, TT | (no target) | 94.8 mW (*estimate*) | 94.8 mW (*estimate*) | sign-off power |
@@ -63,29 +64,30 @@ the memories' typical-only timing and power views.
 | starting utilization | 53% | 52.98% (release 1.0's floorplan) | 52.98% | floorplan check |
 | routing layers | signals M1 to M7, power M8 and M9 | as stated | as stated | sign-off routing |
 | port registers from the mean clock arrival | within 44 ps | 14.5 ps at SS, 8.6 ps at FF | 14.3 ps at SS, 8.6 ps at FF | sign-off clocks, own clock report |
-| slew, capacitance at every corner | within Liberty's limits | 0 pins over | 0 pins over; worst slew 246 ps of 320 | sign-off electrical |
-| cells | about 50,000 (limit 100,000) | 61,684 synthesized from the patched RTL; 77,221 after the ECO (taps aside) | 61,836 synthesized, 77,102 after routing | sign-off size, flow report |
-| change: cells added, nets routed again | at most 300, at most 2,000 | 146 added, 27 removed, 0 resized, 0 moved; 327 nets | (no change) | sign-off frozen and goals |
+| slew, capacitance at every corner | within Liberty's limits | 0 pins over; worst slew 246 ps of 320 | 0 pins over; worst slew 246 ps of 320 | sign-off electrical |
+| cells | about 50,000 (limit 100,000) | 61,684 synthesized from the patched RTL; 77,249 after the ECO (taps aside) | 61,836 synthesized, 77,102 after routing | sign-off size, flow report |
+| change: cells added, nets routed again | at most 300, at most 2,000 | 174 added (142 copied, 28 read buffers, 4 scan flops), 27 removed, 0 resized, 0 moved; 349 nets | (no change) | sign-off frozen and goals |
 | testbench coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | sign-off coverage |
 | mutants caught | 85% of all, 70% of control | 28 of 30, 19 of 20 (the same survivors) | 28 of 30, 19 of 20 | sign-off mutants |
-| hand-off to the top | GDS, abstract, netlist, timing models at SS and FF, pin order as written | 12 views, each read back; LEF pins equal to the RTL ports; pins in the order of `doc/integration.rst` | 12 views, each read back (r7) | `make handoff` |
+| hand-off to the top | GDS, abstract, netlist, timing models at SS and FF, pin order as written | 12 views, each read back; LEF pins equal to the RTL ports; pins in the order of `doc/integration.rst`; `test_mode` pin 3.07 fF at SS (2.47 fF in release 1.0) | 12 views, each read back (r7) | `make handoff` |
 | DRC and LVS | clean | pass (DRC samples 88 of 437 windows; memories are black boxes) | the same | sign-off drc and lvs |
 | scan | every flop but the reset synchronizers, 16 chains on `clk_core` and one on `clk_cfg` | 19,543 flops in 17 chains (1,216 to 1,220 on `clk_core`), all shifted through | 19,539 flops (1,216 to 1,217) | own checks scan-shift and floorplan |
 
 ## Status
 
-Release 1.1 is signed off. Run r8 (`runs/r8_irq_enable.rst`) ran
-`make signoff` on a clean clone of commit 5f60408. It rebuilt release 1.0 byte for byte as r7 and
-gave `SIGNOFF PASS grus_swa: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`, with all five own checks passing on its layout.
-On the change it gave 29 passed, with the `frozen` check applied, and failed
-only `record`, because `runs/signoff.csv` had no rows for the new
-configuration yet. All five own checks passed on the change's layout. The
-rows were then written from that report (commit e54d272). The bench patch
-was also replaced by its final version, with the same checks and a build
-about 16 minutes shorter. In the same clone at e54d272,
-`signoff run signoff/grus_swa_irq_enable.toml --release` gave
-`SIGNOFF PASS grus_swa_irq_enable: 30 passed; not applicable: antenna, rebuilt, levels, faults`, and `make handoff` wrote release 1.1's 12 views in `build/handoff/1.1` and read each back.
+Release 1.1 is signed off. Run r11 (`runs/r11_eco_buffers.rst`) ran
+`make signoff` on a clean clone of commit e378ace, with an empty build
+folder, in 100 minutes. It rebuilt release 1.0 byte for byte as r7 and gave
+`SIGNOFF PASS grus_swa: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, then made the change on it and gave
+`SIGNOFF PASS grus_swa_irq_enable: 30 passed; not applicable: antenna,
+rebuilt, levels, faults`, with `frozen` applied and passing. All five own
+checks passed on each layout. The change's sign-off figures were written to
+`runs/signoff.csv` from that report (commit ca82e02), and in the same clone
+`signoff run signoff/grus_swa_irq_enable.toml --release` gave `SIGNOFF PASS
+grus_swa_irq_enable: 30 passed; not applicable: antenna, rebuilt, levels,
+faults`, and `make handoff` wrote release 1.1's 12 views in
+`build/handoff/1.1` and read each back.
 `signoff/pending` is empty.
 
 Closed with release 1.1:
@@ -96,18 +98,28 @@ Closed with release 1.1:
 * the ECO flow (`eco/README.rst`): the patched copy and its synthesis in
   `build/irq_enable`, the functional patch found by comparing the two
   netlists endpoint by endpoint, and the ECO stage on release 1.0's filled
-  database. The change added 146 cells, removed 27 and moved or resized
-  none, and 327 nets were routed again (sign-off's frozen figures). Hold got
+  database. The change added 174 cells, removed 27 and moved or resized
+  none, and 349 nets were routed again (sign-off's frozen figures). Hold got
   its 5 ps margin only at new and changed endpoints, where no delay cell was
   needed;
+* the ECO stage's read buffers: a net of release 1.0 that the copied cells
+  read more than 10 um from its driver is read through one new buffer at
+  the driver. In r8 the copy's wires had loaded the core reset
+  synchronizer's output with 16 fF (its paths about 82 ps slower, and
+  `vox_ready` the worst output at +113.7 ps) and the `test_mode` pin with 16
+  fF (20.5 fF in its hand-off model). With 28 buffers, no wire of release
+  1.0 gains more than 2.2 fF, the `test_mode` pin is 3.07 fF (2.47 fF in
+  release 1.0), and the worst output path is release 1.0's again;
 * the ECO stage's weaknesses from release 1.0's trials: the hold margin is no
   longer applied to the whole design, start cells can't be resized or moved,
-  and the ECO and route repair stages fail on negative setup;
+  and the ECO and route repair stages fail on negative setup. Both failures
+  were forced on trial copies: the ECO stage at a 840 ps period (r8), the
+  route repair stage at 800 ps (recorded with r11);
 * the change's own sign-off configuration with release 1.0's limits, a
   `[frozen]` table (ports, pins, pin order, outline, placement, clock tree)
   and its goals of at most 300 cells added and 2,000 nets routed again;
 * `make signoff`, the own checks and `make handoff` for both releases from
-  one build folder;
+  one build folder, and one `make signoff` that passes both;
 * the review rows E1 to E5 (`doc/design_review.rst`), and the interface,
   specification and integration notes of release 1.1;
 * release 1.0 as released: the specification, interface, integration
@@ -116,10 +128,6 @@ Closed with release 1.1:
 
 Left open:
 
-* No second whole `make signoff` was run after the `record` rows were
-  added, so the one `make signoff` that judges both configurations (r8) has
-  the change's `record` check failing. The release run at e54d272 ran every
-  check of the change, `record` included.
 * The bench cannot see a one-cycle lag of `irq_done` after a clear, a
   `START` or an enable write, because the register access is served in a
   core cycle that the ports don't show. Two broken copies of the patched RTL
@@ -133,12 +141,15 @@ Left open:
 * `cfg_reset` checks that `IRQ_EN` keeps its value only across `clk_cfg`
   resets between tiles, not across the resets inside `START` and read
   accesses, which run with `IRQ_EN` at 1.
-* The worst output path at SS moved to `vox_ready` from the core reset
-  synchronizer, whose output the copied cells also read: +113.7 ps against
-  +166.0 ps (`sct_addr[12]`) in release 1.0.
-* When the route repair stage runs a round, its hold repair still applies
-  the 5 ps margin to the whole design. Release 1.0's flow needed no round, so
-  this was left as it is, to keep release 1.0's scripts.
+* When the route repair stage runs a round, its hold repair still pads the
+  whole design: the 800 ps trial's first round added 2,171 delay cells.
+  Release 1.0's flow needs no round, so this was left as it is, to keep
+  release 1.0's scripts.
+* The read buffers' 10 um distance was set from r8's wires; no other
+  distance was tried.
+* Runs r9 and r10 ran side by side and ran out of memory, so neither gives
+  a verdict. A whole `make signoff` peaks at about 43 GB of the machine's
+  47 GB: run one at a time.
 * The memories have typical-only timing and no layout, so their paths,
   power and drop are estimates, and DRC and LVS take them as black boxes.
 * The sign-off command's DRC samples 88 of the die's 437 windows.
@@ -185,5 +196,9 @@ sign-off. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make signoff` | both of the above, then for each release the whole sign-off run and the own checks |
 | `make own-checks` | scan shift, four-state reset check, SLVT share, clock report, floorplan and scan targets on release 1.0's layout, or on release 1.1's with `CHECK_RELEASE=1.1` |
 | `make handoff` | release 1.1's GDS, LEF, Liberty of both modes at SS and FF, netlists with and without supplies, SPEF, stand-alone SDC and the scan chain table in `build/handoff/1.1`, each read back; release 1.0's with `HANDOFF_RELEASE=1.0` |
+
+`make signoff` took 100 minutes on the chip machine (run r11), and its memory
+use peaked at about 43 GB of the machine's 47 GB. Two whole sign-off runs
+side by side ran out of memory (runs r9 and r10), so run one at a time.
 
 `build/` is made by the flow and never committed.
