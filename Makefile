@@ -17,8 +17,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 space := $(subst ,, )
 comma := ,
 
-# Layout that the own checks read: release 1.0, or the change request's
-# with CHECK_RELEASE=1.1
+# Layout that the own checks read: release 1.0, the change request's with
+# CHECK_RELEASE=1.1, or release 1.2's, whose chains were reordered after the
+# clock tree
 CHECK_RELEASE ?= 1.0
 ifeq ($(CHECK_RELEASE),1.0)
 CHECK_LAYOUT = $(FLOW_DIR)
@@ -26,20 +27,29 @@ CHECK_SPEF ?= $(FLOW_DIR)/12_route_repair.spef
 CHECK_PLACED_DB ?= $(FLOW_DIR)/8_place_detail.odb
 XCHECK_RTL ?= rtl
 CHECKS_DIR ?= build/checks
-else
+SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
+else ifeq ($(CHECK_RELEASE),1.1)
 CHECK_LAYOUT = $(ECO_DIR)
 CHECK_SPEF ?= $(ECO_DIR)/14_eco.spef
 CHECK_PLACED_DB ?= $(ECO_DIR)/14_eco.odb
 XCHECK_RTL ?= $(ECO_SRC)/rtl
 CHECKS_DIR ?= build/checks_$(CHECK_RELEASE)
+SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
+else
+CHECK_LAYOUT = $(RECOVERY_DIR)
+CHECK_SPEF ?= $(RECOVERY_DIR)/12_route_repair.spef
+CHECK_PLACED_DB ?= $(RECOVERY_DIR)/13_fill.odb
+XCHECK_RTL ?= $(ECO_SRC)/rtl
+CHECKS_DIR ?= build/checks_$(CHECK_RELEASE)
+SCAN_CHAINS ?= $(RECOVERY_DIR)/scan_chains_ordered.txt
 endif
 SCAN_NETLIST ?= $(CHECK_LAYOUT)/final.v
-SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
 CHECK_DB ?= $(CHECK_LAYOUT)/final.def
 
 include tools/tools.mk
 include tools/checks.mk
 include flow/eco.mk
+include flow/recovery/recovery.mk
 
 export FLOW_HOME FLOW_DIR SDC_FUNC SDC_SHIFT LANES THREADS
 
@@ -168,14 +178,18 @@ ci-flow: $(FLOW_DIR)/8_place_detail.odb
 clean:
 	rm -rf $(FLOW_DIR)
 
-# Sign-off: release 1.0 from synthesis to GDS and the change request on it,
-# then for each the sign-off command in every group and the own checks
-signoff: gds eco-gds
+# Sign-off: release 1.0 from synthesis to GDS, the change request on it and
+# release 1.2 in its floorplan, then for each the sign-off command in every
+# group and the own checks. One sign-off runs at a time: two side by side
+# ran out of memory.
+signoff: gds eco-gds recovery-gds
 	status=0; \
 	signoff run signoff/grus_swa.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/grus_swa_irq_enable.toml || status=1; \
 	$(MAKE) own-checks CHECK_RELEASE=1.1 || status=1; \
+	signoff run signoff/grus_swa_recovery.toml || status=1; \
+	$(MAKE) own-checks CHECK_RELEASE=1.2 || status=1; \
 	exit $$status
 
 # Function alone: lock, design, bench and mutants on the RTL

@@ -1,0 +1,121 @@
+# Repair on the extracted wires of the routed design, to the flow's hold
+# margin. A round runs while any endpoint lies below the margin, so that the
+# routed wires leave no hold closer than the margin that the tree stage and
+# global routing repaired to.
+
+source [file join [file dirname [info script]] .. load.tcl]
+source [file join [file dirname [info script]] .. report.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+open_stage 11_route_detail.odb {SS FF}
+set_propagated_clock [all_clocks]
+add_shift_mode
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+proc extract {name} {
+  global build_dir platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+}
+
+proc clean {} {
+  global hold_margin
+  return [expr {[check_repaired 12_route_repair] && [sta::worst_slack -min] >= $hold_margin && [sta::worst_slack -max] >= 0}]
+}
+
+file delete $build_dir/reports/12_route_repair.hold_cells.txt
+file copy -force $build_dir/11_route_detail.spef $build_dir/12_route_repair.spef
+read_spef $build_dir/12_route_repair.spef
+report_hold_cells 12_route_repair "routed"
+
+for {set round 1} {![clean] && $round <= 2} {incr round} {
+  set before [cell_places]
+
+  global_route -start_incremental
+  repair_timing -setup
+  repair_hold_and_design 12_route_repair "stage round $round, "
+  detailed_placement
+  check_placement
+
+  puts "route repair: round $round, [unroute_touched_nets $before] nets to route again"
+
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc $build_dir/reports/12_route_repair.drc.rpt -verbose 1
+  global_connect
+
+  extract 12_route_repair
+  report_hold_cells 12_route_repair "stage round $round, rerouted"
+}
+if {![clean]} {
+  error [format "12_route_repair: setup %.1f ps, hold %.1f ps against the %s ps margin, or electrical misses, after two rounds" \
+    [sta::worst_slack -max] [sta::worst_slack -min] $hold_margin]
+}
+
+# Power recovery
+# Scan flops of the low threshold voltages draw about three times the power
+# of the regular ones in sign-off's workload. Each that has the slack goes
+# back to its regular twin, which has the same footprint and pins, so no
+# wire changes. Swaps on paths that then fall below the setup margin are
+# taken back until none is left there.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set plain_names [dict create]
+foreach inst [$block getInsts] {
+  dict set plain_names [string map {\\ ""} [$inst getName]] [$inst getName]
+}
+
+proc slack_through {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set swapped [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDFH\w+)_ASAP7_75t_(L|SL)$} $master -> base vt] && [slack_through $inst] >= $vt_swap_slack} {
+    dict set swapped [$inst getName] $master
+  }
+}
+set candidates [dict size $swapped]
+dict for {name master} $swapped {
+  regexp {^(.*)_ASAP7_75t_} $master -> base
+  [$block findInst $name] swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+}
+for {set pass 1} {[sta::worst_slack -max] < $vt_swap_margin && $pass <= 20} {incr pass} {
+  set reverted 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $vt_swap_margin] {
+    foreach point [get_property $path points] {
+      set plain [get_full_name [get_property [get_property $point pin] instance]]
+      if {[dict exists $plain_names $plain] && [dict exists $swapped [dict get $plain_names $plain]]} {
+        set name [dict get $plain_names $plain]
+        [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
+        dict unset swapped $name
+        incr reverted
+      }
+    }
+  }
+  if {!$reverted} {
+    break
+  }
+}
+puts [format "power recovery: %d of %d scan flops with %.0f ps of slack went to the regular threshold voltage, setup %.1f ps, hold %.1f ps" \
+  [dict size $swapped] $candidates $vt_swap_slack [sta::worst_slack -max] [sta::worst_slack -min]]
+if {![clean]} {
+  error [format "12_route_repair: setup %.1f ps, hold %.1f ps or electrical misses after power recovery" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+save_stage 12_route_repair
+report_stage 12_route_repair
