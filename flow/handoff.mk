@@ -1,28 +1,55 @@
 # Hand-off views for chip integration, from the flow's results. Every layout
 # session of these rules loads one corner only, on HANDOFF_THREADS threads.
-# The views are release 1.1's, the change request on release 1.0, unless
-# HANDOFF_RELEASE=1.0 asks for release 1.0's. The integration notes' figures
-# are written for release 1.1 only.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF_LAYOUT = $(FLOW_DIR)
-HANDOFF_DB = $(FLOW_DIR)/13_fill.odb
-HANDOFF_SPEF = $(FLOW_DIR)/12_route_repair.spef
-HANDOFF_SIGNOFF_REPORTS ?= build/signoff/grus_swa/report.json
-HANDOFF_FIGURES ?= $(HANDOFF_WORK)/integration_figures.rst
-else
-HANDOFF_LAYOUT = $(ECO_DIR)
-HANDOFF_DB = $(ECO_DIR)/14_eco.odb
-HANDOFF_SPEF = $(ECO_DIR)/14_eco.spef
-HANDOFF_SIGNOFF_REPORTS ?= build/signoff/grus_swa_irq_enable/report.json
-HANDOFF_FIGURES ?= doc/integration_figures.rst
+# The views are release 1.2's unless HANDOFF_RELEASE asks for 1.1 or 1.0.
+# Release 1.2 writes the integration notes' figures, with its comparison
+# against release 1.1, and the older releases keep theirs in their work folder.
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(filter 1.0 1.1 1.2,$(HANDOFF_RELEASE)),)
+$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))
 endif
+
+# Final results of each release
+HANDOFF_LAYOUT_1.0 = $(FLOW_DIR)
+HANDOFF_DB_1.0 = $(FLOW_DIR)/13_fill.odb
+HANDOFF_SPEF_1.0 = $(FLOW_DIR)/12_route_repair.spef
+HANDOFF_CHAINS_1.0 = $(FLOW_DIR)/scan_chains.txt
+HANDOFF_SIGNOFF_1.0 = build/signoff/grus_swa/report.json
+
+HANDOFF_LAYOUT_1.1 = $(ECO_DIR)
+HANDOFF_DB_1.1 = $(ECO_DIR)/14_eco.odb
+HANDOFF_SPEF_1.1 = $(ECO_DIR)/14_eco.spef
+HANDOFF_CHAINS_1.1 = $(ECO_DIR)/scan_chains.txt
+HANDOFF_SIGNOFF_1.1 = build/signoff/grus_swa_irq_enable/report.json
+
+# Release 1.2's chains are reordered after its clock tree, and the table
+# written at stitching no longer holds.
+HANDOFF_LAYOUT_1.2 = $(RECOVERY_DIR)
+HANDOFF_DB_1.2 = $(RECOVERY_DIR)/13_fill.odb
+HANDOFF_SPEF_1.2 = $(RECOVERY_DIR)/12_route_repair.spef
+HANDOFF_CHAINS_1.2 = $(RECOVERY_DIR)/scan_chains_ordered.txt
+HANDOFF_SIGNOFF_1.2 = build/signoff/grus_swa_recovery/report.json
+HANDOFF_PREVIOUS_1.2 = 1.1
+
+# $(1) release
+handoff_flow_files = $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_DB_$(1)) \
+  $(HANDOFF_SPEF_$(1)) $(HANDOFF_CHAINS_$(1))
+
+HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_RELEASE))
+HANDOFF_DB = $(HANDOFF_DB_$(HANDOFF_RELEASE))
+HANDOFF_SPEF = $(HANDOFF_SPEF_$(HANDOFF_RELEASE))
+HANDOFF_CHAINS = $(HANDOFF_CHAINS_$(HANDOFF_RELEASE))
+HANDOFF_SIGNOFF_REPORTS ?= $(HANDOFF_SIGNOFF_$(HANDOFF_RELEASE))
+HANDOFF_PREVIOUS := $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
 HANDOFF_DIR := build/handoff/$(HANDOFF_RELEASE)
 HANDOFF_WORK := build/handoff_work/$(HANDOFF_RELEASE)
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_FIGURES ?= doc/integration_figures.rst
+else
+HANDOFF_FIGURES ?= $(HANDOFF_WORK)/integration_figures.rst
+endif
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
-HANDOFF_CHAINS = $(HANDOFF_LAYOUT)/scan_chains.txt
 HANDOFF_RTL := rtl/grus_swa.sv
 HANDOFF_TECH_LEF ?=
 
@@ -31,7 +58,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/grus_swa,.gds .lef .v _pg.v .spef _c
   $(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_CASES:%=_%.lib))
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/,check_lef.txt check_netlist.txt \
   $(HANDOFF_CASES:%=check_%.txt) $(HANDOFF_CASES:%=compare_%.txt))
-HANDOFF_FLOW_FILES = $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.def $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_CHAINS)
+HANDOFF_FLOW_FILES = $(call handoff_flow_files,$(HANDOFF_RELEASE))
 HANDOFF_SCRIPTS := flow/load.tcl flow/settings.tcl flow/handoff_ports.tcl
 
 .PHONY: handoff handoff-only
@@ -49,9 +76,10 @@ define handoff_step
 endef
 
 # The route repair stage writes its SPEF beside the database, and the
-# stitching stage the chain table.
+# stitching or reordering stage the chain table.
 $(FLOW_DIR)/12_route_repair.spef: $(FLOW_DIR)/12_route_repair.odb
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/7_scan_stitch.odb
+$(RECOVERY_DIR)/scan_chains_ordered.txt: $(RECOVERY_DIR)/9_scan_order.odb
 
 # Copies
 $(HANDOFF_DIR)/grus_swa.gds: $(HANDOFF_LAYOUT)/final.gds
@@ -154,13 +182,53 @@ $(HANDOFF_WORK)/check_netlist.txt: $(HANDOFF_DIR)/grus_swa_pg.v $(HANDOFF_DIR)/g
 	$(call handoff_step,check_netlist,python3 flow/handoff_netlist.py --supplied $(HANDOFF_DIR)/grus_swa_pg.v \
 	  --plain $(HANDOFF_DIR)/grus_swa.v --report $@)
 
+# Comparison with the previous release
+# Its views come from a make of its own with these rules, after which each
+# is looked at again, so that a comparison is redone only when a view has
+# changed. Under handoff-only that make takes the previous release's results
+# as they stand too. The LEF pins must match exactly, and every pin, arc and
+# chain must exist in both releases. Moves of the arcs, changes of chain
+# length and the clock arrival are reported for the integration notes.
+ifneq ($(HANDOFF_PREVIOUS),)
+HANDOFF_PREVIOUS_DIR := build/handoff/$(HANDOFF_PREVIOUS)
+HANDOFF_PREVIOUS_WORK := build/handoff_work/$(HANDOFF_PREVIOUS)
+HANDOFF_PREVIOUS_VIEWS := $(addprefix $(HANDOFF_PREVIOUS_DIR)/grus_swa,.lef _chains.txt $(HANDOFF_CASES:%=_%.lib)) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_PREVIOUS_WORK)/flat_func_%.txt)
+HANDOFF_RELEASE_STEPS := lef chains arrival $(HANDOFF_CASES:%=arcs_%)
+HANDOFF_RELEASE_CHECKS := $(HANDOFF_RELEASE_STEPS:%=$(HANDOFF_WORK)/release_%.txt)
+HANDOFF_CHECKS += $(HANDOFF_RELEASE_CHECKS)
+
+.PHONY: handoff-previous
+handoff-previous:
+	$(MAKE) --no-print-directory HANDOFF_RELEASE=$(HANDOFF_PREVIOUS) \
+	  $(if $(HANDOFF_AS_IS),$(addprefix -o ,$(call handoff_flow_files,$(HANDOFF_PREVIOUS)))) $(HANDOFF_PREVIOUS_VIEWS)
+
+$(HANDOFF_PREVIOUS_VIEWS): handoff-previous ;
+
+# $(1) report, $(2) check, $(3) earlier and $(4) later view, $(5) files read if not these
+define handoff_release
+$(HANDOFF_WORK)/release_$(1).txt $(HANDOFF_WORK)/release_$(1).json &: $(or $(5),$(3) $(4)) flow/handoff_release_compare.py
+	$$(call handoff_step,release_$(1),python3 flow/handoff_release_compare.py \
+	  --releases $(HANDOFF_PREVIOUS) $(HANDOFF_RELEASE) $(2) $(3) $(4) \
+	  --report $(HANDOFF_WORK)/release_$(1).txt --json $(HANDOFF_WORK)/release_$(1).json)
+endef
+
+$(eval $(call handoff_release,lef,lef,$(HANDOFF_PREVIOUS_DIR)/grus_swa.lef,$(HANDOFF_DIR)/grus_swa.lef))
+$(eval $(call handoff_release,chains,chains,$(HANDOFF_PREVIOUS_DIR)/grus_swa_chains.txt,$(HANDOFF_DIR)/grus_swa_chains.txt))
+$(eval $(call handoff_release,arrival,arrival,$(HANDOFF_PREVIOUS_WORK),$(HANDOFF_WORK), \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_PREVIOUS_WORK)/flat_func_%.txt) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_func_%.txt)))
+$(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_release,arcs_$(case),arcs, \
+  $(HANDOFF_PREVIOUS_DIR)/grus_swa_$(case).lib,$(HANDOFF_DIR)/grus_swa_$(case).lib)))
+endif
+
 # Figures of the integration notes
 $(HANDOFF_FIGURES): $(HANDOFF_CASES:%=$(HANDOFF_WORK)/flat_%.txt) \
     $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/slack_signoff_func_%.txt) $(HANDOFF_CHAINS) $(HANDOFF_LAYOUT)/final.def \
-    $(wildcard $(HANDOFF_SIGNOFF_REPORTS)) flow/handoff_figures.py
+    $(HANDOFF_RELEASE_CHECKS:.txt=.json) $(wildcard $(HANDOFF_SIGNOFF_REPORTS)) flow/handoff_figures.py
 	$(call handoff_step,figures,python3 flow/handoff_figures.py --work $(HANDOFF_WORK) --chains $(HANDOFF_CHAINS) \
 	  --layout $(HANDOFF_LAYOUT)/final.def --database $(HANDOFF_DB) --spef $(HANDOFF_SPEF) \
-	  --reports $(HANDOFF_SIGNOFF_REPORTS) --out $@)
+	  --reports $(HANDOFF_SIGNOFF_REPORTS) \
+	  $(if $(HANDOFF_RELEASE_CHECKS),--comparison $(HANDOFF_RELEASE_CHECKS:.txt=.json)) --out $@)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_FIGURES)
 	@for view in $(HANDOFF_VIEWS); do \
@@ -170,10 +238,10 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_FIGURES)
 	@grep -q '^\*DESIGN "grus_swa"' $(HANDOFF_DIR)/grus_swa.spef || { echo "handoff: the SPEF is not of grus_swa"; exit 1; }
 	@! grep -l '/opt/signoff' $(HANDOFF_MODES:%=$(HANDOFF_DIR)/grus_swa_%.sdc) || \
 	  { echo "handoff: the constraints above still name the sign-off installation"; exit 1; }
-	@grep -h -e '^handoff-check:' -e '^handoff-compare:' -e '^handoff-netlist:' $(HANDOFF_CHECKS)
+	@grep -h -e '^handoff-check:' -e '^handoff-compare:' -e '^handoff-netlist:' -e '^handoff-release:' $(HANDOFF_CHECKS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), figures in $(HANDOFF_FIGURES)"
 
 # The views from the flow's results as they stand, without looking at the
 # stages behind them, for use while another run reads those results
 handoff-only:
-	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_FLOW_FILES)) handoff
+	$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_FLOW_FILES)) HANDOFF_AS_IS=1 handoff

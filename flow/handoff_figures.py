@@ -45,6 +45,11 @@ def read_chains(path):
     return chains
 
 
+def polarity(length):
+    """Pattern at scan_out against scan_in. Each SDFH flop has only QN, so it inverts."""
+    return "inverted" if length % 2 else "true"
+
+
 def digest(path):
     sha = hashlib.sha256()
     with open(path, "rb") as data:
@@ -85,6 +90,108 @@ def table(header, rows):
     return lines
 
 
+def read_comparison(paths):
+    """Results of the comparison with the previous release, by kind, the models in a list."""
+    results = {"arcs": []}
+    for path in paths:
+        with open(path) as data:
+            result = json.load(data)
+        if result["kind"] == "arcs":
+            results["arcs"].append(result)
+        else:
+            results[result["kind"]] = result
+    order = {(mode, corner): index for index, (mode, corner) in
+             enumerate((mode, corner) for mode in ("func", "shift") for corner in CORNERS)}
+    results["arcs"].sort(key=lambda result: order.get((result["mode"], result["corner"]), len(order)))
+    return results
+
+
+ARC_NAMES = {"rising_edge": "clock to output", "setup_rising": "setup", "hold_rising": "hold",
+             "min_clock_tree_path": "clock tree, earliest", "max_clock_tree_path": "clock tree, latest",
+             "minimum_period": "minimum period", "min_pulse_width": "pulse width"}
+
+
+def arc_name(arc):
+    words = arc.split(" ")
+    return " ".join([ARC_NAMES.get(words[0], words[0])] + words[1:])
+
+
+def comparison(results):
+    """Section on the previous release: pins, arcs of the models, chains and clock arrival."""
+    old, new = (results["arcs"] + [result for kind, result in results.items() if kind != "arcs"])[0]["releases"]
+    heading = f"Release {new} against release {old}"
+    lines = [heading, "~" * len(heading), ""]
+
+    lef = results.get("lef")
+    if lef:
+        if lef["verdict"] == "PASS":
+            lines += [f"The {lef['pins']} pins of the abstract are release {old}'s in name, direction, use,",
+                      "layer and shape, in the same order along every edge, and the block is",
+                      f"{lef['size'][0]:g} by {lef['size'][1]:g} um in both releases.", ""]
+        else:
+            lines += [f"The pins of the abstract differ from release {old}'s:", ""]
+            lines += [f"* {text}" for text in lef["differences"]] + [""]
+
+    models = results["arcs"]
+    if models:
+        lines += [f"Each table of the models is read in its middle, at release {old}'s index",
+                  f"point, and release {new}'s value is taken at the same point. Moves are",
+                  f"release {new} less release {old}, in ps, and the medians are over every",
+                  "table of the kind, early and late arcs together. The full lists, sorted",
+                  "by the size of the move, stay in the work folder (``release_arcs_*.txt``).", ""]
+
+        def median(result, kind):
+            entry = result["by_kind"].get(kind)
+            return f"{entry['median']:+.1f}" if entry else "none"
+
+        rows = []
+        for result in models:
+            top = result["largest"][0] if result["largest"] else None
+            rows.append([f"{result['mode']} {result['corner'].upper()}", str(result["arcs"]),
+                         f"{result['moved']} of {result['tables']}",
+                         median(result, "rising_edge delay"), median(result, "setup_rising constraint"),
+                         median(result, "hold_rising constraint"),
+                         f"{top['move']:+.1f}, ``{top['pin']}``" if top else "none"])
+        lines += table(["model", "arcs", "tables moved", "clock to output", "setup", "hold", "largest move"],
+                       rows)
+        lines += ["", "The pins that moved most, each by its largest table:", ""]
+        rows = []
+        for result in models:
+            for move in result["largest"][:3]:
+                rows.append([f"{result['mode']} {result['corner'].upper()}", f"``{move['pin']}``",
+                             f"{arc_name(move['arc'])} from ``{move['related']}``", move["table"],
+                             f"{move['before']:.1f}", f"{move['after']:.1f}", f"{move['move']:+.1f}"])
+        lines += table(["model", "pin", "arc", "table", old, new, "move"], rows)
+        lines.append("")
+
+    chains = results.get("chains")
+    if chains:
+        rows = [row for row in chains["rows"] if row["before"] != row["after"]]
+        lines += [f"The chains hold the same {chains['flops']} flip-flops as in release {old},",
+                  f"{chains['moved']} of them in another chain than before."]
+        if not rows:
+            lines += [f"Every chain keeps its length and pattern-out polarity of release {old}.", ""]
+        else:
+            flipped = chains["polarity_changed"]
+            lines += [f"{len(rows)} chains changed their length, and {len(flipped)} of them their pattern-out",
+                      "polarity:", ""]
+            lines += table(["chain", f"flip-flops in {old}", f"flip-flops in {new}", f"pattern out in {old}",
+                            f"pattern out in {new}"],
+                           [[str(row["chain"]), str(row["before"]), str(row["after"]), polarity(row["before"]),
+                             polarity(row["after"])] for row in rows])
+            lines.append("")
+
+    arrival = results.get("arrival")
+    if arrival:
+        lines += ["The mean ``clk_core`` arrival at the flip-flops, from which the port budgets",
+                  "count, in functional mode:", ""]
+        lines += table(["corner", f"{old}, ps", f"{new}, ps", "move, ps", f"within {arrival['limit']:g} ps"],
+                       [[row["corner"], f"{row['before']:.1f}", f"{row['after']:.1f}", f"{row['difference']:+.1f}",
+                         "yes" if row["within"] else "no"] for row in arrival["rows"]])
+        lines.append("")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True, help="folder of the timing figures and slack tables")
@@ -93,6 +200,8 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--reports", nargs="*", default=[], help="sign-off report.json files, first wins")
+    parser.add_argument("--comparison", nargs="*", default=[],
+                        help="JSON results of flow/handoff_release_compare.py against the previous release")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -146,9 +255,14 @@ def main():
             row.append(cell)
         rows.append(row)
 
+    compared = read_comparison(args.comparison) if args.comparison else None
     lines = [
         f".. Written by flow/handoff_figures.py in make handoff, from {args.database},",
         f"   {args.spef} and {args.chains}.",
+    ]
+    if compared:
+        lines.append("   The last section is flow/handoff_release_compare.py's, from both releases' views.")
+    lines += [
         "   The next run of make handoff writes it again.",
         "",
         "Timing",
@@ -200,10 +314,13 @@ def main():
     # Scan chains
     lines += ["Scan chains", "~~~~~~~~~~~", ""]
     rows = [[str(chain), f"``{clock}``", f"``scan_in[{chain}]``", f"``scan_out[{chain}]``", str(length),
-             "inverted" if length % 2 else "true"]
+             polarity(length)]
             for chain, (length, clock) in sorted(chains.items())]
     lines += table(["chain", "clock", "input", "output", "flip-flops", "pattern out"], rows)
     lines.append("")
+
+    if compared:
+        lines += comparison(compared)
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
