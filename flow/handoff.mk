@@ -1,8 +1,10 @@
 # Hand-off views for chip integration, from the flow's results. Every layout
 # session of these rules loads one corner only, on HANDOFF_THREADS threads.
 # The views are release 1.2's unless HANDOFF_RELEASE asks for 1.1 or 1.0.
-# Release 1.2 writes the integration notes' figures, with its comparison
-# against release 1.1, and the older releases keep theirs in their work folder.
+# Release 1.2 writes its figures, with its comparison against release 1.1,
+# beside the integration notes' figures of release 1.1, which stays current
+# until release 1.2 is signed off. The older releases keep theirs in their
+# work folder.
 HANDOFF_RELEASE ?= 1.2
 ifeq ($(filter 1.0 1.1 1.2,$(HANDOFF_RELEASE)),)
 $(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))
@@ -43,7 +45,7 @@ HANDOFF_PREVIOUS := $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
 HANDOFF_DIR := build/handoff/$(HANDOFF_RELEASE)
 HANDOFF_WORK := build/handoff_work/$(HANDOFF_RELEASE)
 ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_FIGURES ?= doc/integration_figures.rst
+HANDOFF_FIGURES ?= doc/integration_figures_1.2.rst
 else
 HANDOFF_FIGURES ?= $(HANDOFF_WORK)/integration_figures.rst
 endif
