@@ -214,3 +214,79 @@ rules before it was made. Its five findings and what covers each are below.
        the change took below it, and is not applied again to the design.
      - hold slack at FF in the change's sign-off, and the count of hold cells
        added, run r11
+
+Release 1.2, power and area recovery
+------------------------------------
+
+The request for release 1.2 was read against the requirements, the plan and
+release 1.1's runs and scripts before it was worked on. Its seven findings
+and what covers each are below. Run r12 is ``runs/r12_recovery.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - finding
+     - severity
+     - resolution
+     - covered by
+   * - P1
+     - The floorplan script sizes the core from the netlist, so a new netlist
+       moves the outline, pins and macros and breaks the die-area goal.
+     - high
+     - Release 1.2's floorplan (die, rows, tracks, pins, macro places,
+       feature-bus fence) is read from release 1.1's final DEF
+       (``flow/recovery/floorplan.tcl``), and the power grid is release
+       1.0's script on it.
+     - sign-off ``frozen`` (ports, pins, pin order, outline against release
+       1.1's final DEF) and the die-area goal, run r12; the hand-off's LEF
+       comparison with release 1.1
+   * - P2
+     - A hold margin traded down to zero in sign-off gives away the top's
+       flat-timing allowance.
+     - high
+     - The flow's margin stays 5 ps, and release 1.2's route repair stage
+       repairs until every end has it after detailed routing.
+     - sign-off hold at FF in both modes: +8.1 ps against release 1.1's
+       +4.7 ps, run r12
+   * - P3
+     - Memory inputs and input ports need hold cells whatever the skew, and
+       a memory clocked with its pin registers locks that in.
+     - medium
+     - Each memory is clocked early on a buffer of its own. The input ports
+       were tried with their registers a level earlier, which came out
+       later, and are left as they are.
+     - hold cells by class before and after (memory inputs 744 to 491,
+       input ports 631 to 878) and the memories' clock offsets, run r12
+   * - P4
+     - A new tree moves the latency that the top balances to, and a chain's
+       length can flip its pattern-out polarity.
+     - high
+     - The tree builder's tree is kept, and the placed-trunk tree, which
+       came out 50 ps and more later, was not taken. The chain table is
+       handed off anew and compared with release 1.1's.
+     - mean arrival at SS and FF against release 1.1's, the port arc and
+       chain comparisons of ``make handoff`` (``doc/integration_figures.rst``)
+   * - P5
+     - Per-lane sink groups split the replicated ``product_valid`` and
+       ``product_clear`` registers from three of their four lanes.
+     - medium
+     - The placed-trunk tree grouped four lanes with their group registers;
+       the tree builder's tree, which the release keeps, has no groups.
+     - ``acc_loop`` slack in sign-off's slack check and the own check
+       vt-share, run r12
+   * - P6
+     - The flow has no power figure to judge ideas by, and the baseline
+       breakdown was not in the run records.
+     - medium
+     - Release 1.1's sign-off power is recorded first, and every candidate
+       is judged by sign-off's power check on its own layout.
+     - run r12, baseline and candidates A to C
+   * - P7
+     - The first clean ``make signoff`` fails ``record`` without the new
+       configuration's rows.
+     - medium
+     - The chosen layout's figures are written with ``--record`` and
+       committed before the clean run.
+     - ``runs/signoff.csv``, rows of ``grus_swa_recovery``

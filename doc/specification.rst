@@ -636,6 +636,47 @@ on ``clk_cfg``, built from SDFH cells after the floorplan and stitched by
 location after the first global placement. In shift mode (``scan_en`` = 1,
 ``test_mode`` = 1) both clocks run at 10 ns.
 
+Floorplan and clock tree
+------------------------
+
+The die is 184.464 by 221.400 um, with the core 1.08 um inside it. The
+three macro columns stand along the north edge: key, query and value in the
+west column facing east, score0, score1 and prob between the lane array and
+softmax, and table, index0 and index1 at the east edge. The feature-bus
+registers are fenced into the rows along the south edge. Release 1.2 reads
+this floorplan (die, rows, tracks, pins, macro places, fence and power grid)
+from release 1.1's final layout, so its outline and pins are release 1.1's.
+
+``clk_core`` enters on the east edge at y = 104.2 um. In release 1.2 its
+tree is built by the tree builder over all registers and clock gates, with
+the leaves aiming at a 50 ps clock slew at SS, under the 60 ps that the
+registers' Liberty allows. The tree builder puts two levels behind each
+bank clock gate and sizes the gates itself. Three things are added by the
+flow:
+
+* Each memory has a clock buffer of its own beside its clock pin, fed from
+  the tree where the arrival at SS lies nearest 40 ps before the registers'
+  mean less 30 ps for the buffer and its wire. The memories' inputs need
+  50 ps of hold in their typical-only view, and a memory clocked early needs
+  fewer delay cells on them, while its read paths gain the same time.
+* After the tree, each scan chain is ordered so that neighbours hang on one
+  leaf buffer wherever the chain's flops allow. A shift path between two
+  flops of one leaf sees almost no skew and no on-chip variation, so it
+  needs no delay cell. The chains keep their flops, so their lengths are
+  those of the stitching.
+* After routing, scan flops of LVT and SLVT with at least 20 ps of setup
+  slack go back to RVT, which has the same footprint, unless a path then
+  falls below 10 ps.
+
+The mean ``clk_core`` arrival at the flip-flops must stay within 10 ps of
+release 1.1's, 219.4 ps at SS and 134.5 ps at FF, because the top level is
+balanced to it. A tree with a placed trunk, one tap for each group of
+registers that exchange data (four lane groups, the bank gates, the
+sequencer, softmax, requantizer, the port registers and the memory columns)
+and the tree builder below each tap came out 50 to 80 ps later than that,
+and was not taken (run r12). The levels, buffers, insertion delays, skew
+and clock power of each release are in the run records.
+
 Units and their boundaries
 --------------------------
 

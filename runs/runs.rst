@@ -22,6 +22,9 @@ r8    5f60408     16     ECO, rel. 1.1   +14.1     0         +6.4   0         0 
 r9    218f085     16     stopped         \-        \-        \-     \-        \-    \-      \-
 r10   45617c4     16     stopped         +14.2     0         +6.4   0         0     77,249  12,811
 r11   e378ace     16     ECO, rel. 1.1   +14.2     0         +6.4   0         0     77,249  12,811
+r12A  7ab9382*    16     rel. 1.2 cand.  +31.3     0         +8.1   0         0     71,850  12,443
+r12B  51769c1     16     rel. 1.2 cand.  +11.4     0         +8.2   0         0     71,850  12,443
+r12C  51769c1+    16     rel. 1.2 cand.  +10.2     0         +8.2   0         0     71,943  12,390
 ====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -39,7 +42,13 @@ r10 were ``make signoff`` on clean clones, run side by side; they ran out of
 memory in sign-off and were stopped without a verdict (r9 before the ECO
 stage's read buffers, r10 with them). r11 is ``make signoff`` alone, with the
 read buffers: release 1.0 byte for byte as r7, and the change with 28 cells
-more than r8 (``runs/r11_eco_buffers.rst``).
+more than r8 (``runs/r11_eco_buffers.rst``). r12A to r12C are candidates of
+release 1.2 (``make recovery-gds``), judged by sign-off's power, slack,
+clocks and goals checks: A the flow of 7ab9382 before its power recovery
+after routing was added (``*``), B the flow as committed, C with a leaf slew
+aim of 50 ps on top of B
+(``runs/r12_recovery.rst``). Their cell counts leave out taps, as the
+others do.
 
 Placement and clock-tree figures of the same runs:
 
@@ -72,3 +81,5 @@ Records of the runs that decided something:
 * :doc:`r11_eco_buffers`: the ECO stage's read buffers, the route repair
   stage's forced setup failure, and one ``make signoff`` that passes both
   releases.
+* :doc:`r12_recovery`: release 1.2's causes of hold padding, the placed-trunk
+  tree that was not taken, candidates A to C, and the whole sign-off run of B.

@@ -73,6 +73,62 @@ power views.
 | DRC and LVS | clean | pass (DRC samples 88 of 437 windows; memories are black boxes) | the same | sign-off drc and lvs |
 | scan | every flop but the reset synchronizers, 16 chains on `clk_core` and one on `clk_cfg` | 19,543 flops in 17 chains (1,216 to 1,220 on `clk_core`), all shifted through | 19,539 flops (1,216 to 1,217) | own checks scan-shift and floorplan |
 
+## Release 1.2, power and area recovery (not released)
+
+Release 1.2 is a new layout of release 1.1's function in release 1.1's
+floorplan, with the same ports, pins, pin order and outline, made to take
+back power and cell area (`make recovery-gds`, `flow/recovery/`). Its hold
+cells were classed by cause first (`make causes`), and the flow then orders
+each scan chain after the clock tree so that neighbours share a leaf,
+clocks each memory early on a buffer of its own, repairs hold to the 5 ps
+margin after routing, and puts scan flops back on RVT where setup allows.
+Run r12 (`runs/r12_recovery.rst`) has the candidates and what was tried.
+
+Its whole sign-off run (`signoff run signoff/grus_swa_recovery.toml
+--record` on layout B, built by the flow of commit 51769c1, run r12) gave `SIGNOFF
+OPEN grus_swa_recovery: 28 passed; open: goals`, with `frozen` (ports,
+pins, pin order, outline against release 1.1's final DEF) applied and
+passing. The open item is the power goal, listed in `signoff/pending`:
+93.945 mW against at most 93.5 mW after three attempts. Release 1.1
+therefore stays the current release.
+
+| figure (sign-off unless marked) | release 1.1 (r11) | release 1.2 (r12, B) |
+|---|---|---|
+| workload power at TT (*estimate*) | 94.796 mW | 93.945 mW (goal 93.5: missed) |
+| clock network power | 7.428 mW | 6.926 mW |
+| standard cell area | 12,813 um2 | 12,445 um2 (goal 12,500: met) |
+| hold cells (flow) | 6,796 | 2,215 |
+| HB cells serving scan inputs, register D, memory inputs, input ports | 5,544, 3, 744, 631 | 1,028, 30, 491, 878 |
+| repair buffers (flow) | 5,740 | 5,475 |
+| clock tree buffers (flow) | 1,114 | 948 |
+| setup at SS, hold at FF (both modes) | +19.7 ps, +4.7 ps | +13.1 ps, +8.1 ps |
+| port registers from the mean arrival, SS and FF | 14.5 ps, 8.6 ps | 34.6 ps, 19.3 ps |
+| SLVT share of cells (flow) | 6.8% | 8.1% |
+| static IR drop, VDD and VSS (*estimate*) | 0.91%, 1.41% | 0.91%, 1.45% |
+| gcell edges using the routing reserve (flow) | 113 (release 1.0) | 143 |
+| routed wire | 705,594 um | 694,796 um |
+
+Open for release 1.2:
+
+* The power goal (above). A leaf slew aim of 50 ps met it (93.314 mW) but
+  left 29 port registers of the window unit up to 50.0 ps after the mean
+  arrival, against 44.4 ps, and three repairs of that tree did not pay.
+* The designed clock tree of the request: a tree with a placed trunk and one
+  tap for each group of registers that exchange data came out 50 ps and more
+  later than the mean arrival that the top is balanced to, and the release
+  keeps the tree builder's tree. The lane groups therefore share no branch
+  by design.
+* The input ports' hold cells rose from 631 to 878 (`gth_rsp_data`), and
+  moving their registers a level up made them later. The repair buffers
+  were not changed at their cause: the feature bus's share is its 220 um
+  wires.
+* The chain lengths changed with the new stitching: chains 1, 5, 9 and 13
+  have 1,217 flops (their pattern out flips) and chain 14 has 1,216.
+* The table memory has no early tap within reach and is clocked about 50 ps
+  after the registers' mean (flow).
+* One clean `make signoff` of the three releases, the release run and
+  `make handoff` of release 1.2 are still to be run on the final commit.
+
 ## Status
 
 Release 1.1 is signed off. Run r11 (`runs/r11_eco_buffers.rst`) ran
@@ -88,7 +144,7 @@ checks passed on each layout. The change's sign-off figures were written to
 grus_swa_irq_enable: 30 passed; not applicable: antenna, rebuilt, levels,
 faults`, and `make handoff` wrote release 1.1's 12 views in
 `build/handoff/1.1` and read each back.
-`signoff/pending` is empty.
+`signoff/pending` holds only release 1.2's power goal (above).
 
 Closed with release 1.1:
 
@@ -174,10 +230,10 @@ Left open:
 | `model/` | the bit-exact reference model |
 | `tests/cases/` | the testbench's cases and their generator; `tests/unit/` unit benches |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | layout scripts, one per stage, their settings, and the change requests' make rules and scripts |
+| `flow/` | layout scripts, one per stage, their settings, and the change requests' make rules and scripts; `flow/recovery/` holds release 1.2's |
 | `eco/` | change requests on release 1.0: RTL and testbench patches with their description |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset check, SLVT share, clock report |
-| `signoff/` | the sign-off configurations of release 1.0 and of the change, the locked limits and the list of open items |
+| `signoff/` | the sign-off configurations of release 1.0, of the change and of release 1.2, the locked limits and the list of open items |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes, design review, own checks, hand-off |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
@@ -193,9 +249,11 @@ sign-off. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `.ci/run` | the test command: model self-test, sign-off's lock, design, bench and mutant checks of both releases, the flow through placement with its checks and equivalence, sign-off's early check of the placed design, and the change's patch |
 | `make gds` | release 1.0: synthesis, floorplan, placement, clock tree, routing, route repair, fill and GDS in `build/flow` |
 | `make eco-gds` | release 1.1: the patched sources, their synthesis, the patch and the ECO stage on release 1.0's filled database, and GDS, in `build/irq_enable` |
-| `make signoff` | both of the above, then for each release the whole sign-off run and the own checks |
-| `make own-checks` | scan shift, four-state reset check, SLVT share, clock report, floorplan and scan targets on release 1.0's layout, or on release 1.1's with `CHECK_RELEASE=1.1` |
-| `make handoff` | release 1.1's GDS, LEF, Liberty of both modes at SS and FF, netlists with and without supplies, SPEF, stand-alone SDC and the scan chain table in `build/handoff/1.1`, each read back; release 1.0's with `HANDOFF_RELEASE=1.0` |
+| `make recovery-gds` | release 1.2: release 1.1's patched synthesis in release 1.1's floorplan, its own tree, chain order, route repair and power recovery, and GDS, in `build/recovery` |
+| `make causes` | hold cells and repair buffers by cause on release 1.1's and release 1.2's routed databases, in `build/causes` |
+| `make signoff` | the three of the above, one after another, then for each release the whole sign-off run and the own checks |
+| `make own-checks` | scan shift, four-state reset check, SLVT share, clock report, floorplan and scan targets on release 1.0's layout, or on release 1.1's or 1.2's with `CHECK_RELEASE=1.1` or `1.2` |
+| `make handoff` | release 1.2's GDS, LEF, Liberty of both modes at SS and FF, netlists with and without supplies, SPEF, stand-alone SDC and the scan chain table in `build/handoff/1.2`, each read back, and compared with release 1.1's (LEF pins, arcs, chains, mean arrival); release 1.1's or 1.0's with `HANDOFF_RELEASE` |
 
 `make signoff` took 100 minutes on the chip machine (run r11), and its memory
 use peaked at about 43 GB of the machine's 47 GB. Two whole sign-off runs
