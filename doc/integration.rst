@@ -397,19 +397,22 @@ Release 1.2
 Release 1.2, a new layout of release 1.1's function with less power and
 area, is not released: its power goal is still open (``runs/r12_recovery.rst``).
 A top that takes it later must expect the following changes, which ``make
-handoff`` measures against release 1.1 (``doc/integration_figures_1.2.rst``
-once it has been run on the final layout; the figures below are of layout A
-of run r12):
+handoff`` measures against release 1.1 (``doc/integration_figures_1.2.rst``,
+layout B of run r12):
 
 * the LEF pins, pin order and outline are release 1.1's;
-* the mean ``clk_core`` arrival at the flip-flops is 5.8 ps later at SS and
+* the mean ``clk_core`` arrival at the flip-flops is 5.7 ps later at SS and
   3.3 ps later at FF, within the 10 ps that keeps a top balanced to release
   1.1;
 * chains 1, 5, 9 and 13 have 1,217 flops, so their pattern comes out
   inverted where release 1.1's came out true, and chain 14 has 1,216;
-* output arcs move by up to 92 ps (``gth_req_valid`` clock-to-output at
-  SS), and ``fbus_s_data[215]`` and ``[218]`` are driven by delay cells, with
-  an output transition of about 110 ps at FF against 40 ps.
+* clock-to-output arcs are 32 ps later at SS (median), and 11 ps at FF,
+  mostly because port registers went back to RVT, and ``gth_req_valid``'s
+  early arc moves by 165 ps at SS; every port still meets its budget in
+  sign-off;
+* ``fbus_s_data[215]`` and ``[218]`` are driven by delay cells, with an
+  output transition of about 110 ps at FF against 40 ps (layout A, not
+  measured again on B).
 
 Figures of the hand-off layout
 ------------------------------

@@ -283,13 +283,26 @@ SS and 145.9 ps at FF (release 1.1's hand-off figures, made by another
 measure, are 219.4 and 134.5 ps); the hand-off comparison of the two
 releases by one measure is still to be run on B.
 
+Hand-off of B
+-------------
+
+``make handoff-only`` (release 1.2, 4 threads, 100 s) wrote the 12 views of
+B, read each back, and compared them with release 1.1's:
+
+.. code-block:: text
+
+   handoff-release: PASS, LEF pins of 1.2 against 1.1, 1827 pins, 0 differences
+   handoff-release: PASS, 17 chains of 1.2 against 1.1, 19543 flops, length changed in chains 1, 5, 9, 13, 14, polarity in 1, 5, 9, 13, 11606 flops in another chain
+   handoff-release: REPORT, mean clk_core arrival of 1.2 against 1.1, within 10 ps at SS and FF
+   handoff-release: PASS, func model at ss, 3564 arcs of 1825 pins against 1.1, 0 only in one model, 10441 of 10700 tables moved, largest -199.72 ps (scan_out[15] rising_edge from clk_core, cell_rise)
+
+The mean ``clk_core`` arrival moves from 219.4 to 225.1 ps at SS and from
+134.5 to 137.8 ps at FF. Clock-to-output arcs are 32.2 ps later at SS
+(median, 10.2 ps on layout A), since the power recovery put port registers
+back on RVT too.
+
 Not run on B
 ------------
 
-The own checks and ``make handoff`` were not run on B in this record; the
-clean ``make signoff`` of the three releases (r13) runs the own checks. The
-hand-off comparison that was run, on layout A, found the LEF pins equal to
-release 1.1's, no arc missing, the mean arrival 5.8 ps later at SS and 3.3 ps
-at FF, and output moves up to 92 ps (``gth_req_valid`` clock-to-output at
-SS); B changes only flop thresholds after routing, and its figures are
-still to be made.
+The own checks were not run on B in the working build; the clean
+``make signoff`` of the three releases (r13) runs them.

@@ -107,6 +107,8 @@ therefore stays the current release.
 | static IR drop, VDD and VSS (*estimate*) | 0.91%, 1.41% | 0.91%, 1.45% |
 | gcell edges using the routing reserve (flow) | 113 (release 1.0) | 143 |
 | routed wire | 705,594 um | 694,796 um |
+| mean `clk_core` arrival at the flops, SS and FF (hand-off) | 219.4 ps, 134.5 ps | 225.1 ps, 137.8 ps (within 10 ps) |
+| LEF pins against release 1.1 (hand-off) | \- | equal, 1,827 pins |
 
 Open for release 1.2:
 
@@ -126,8 +128,12 @@ Open for release 1.2:
   have 1,217 flops (their pattern out flips) and chain 14 has 1,216.
 * The table memory has no early tap within reach and is clocked about 50 ps
   after the registers' mean (flow).
-* One clean `make signoff` of the three releases, the release run and
-  `make handoff` of release 1.2 are still to be run on the final commit.
+* Clock-to-output arcs are 32 ps later at SS (median) than release 1.1's,
+  mostly from port registers put back on RVT; the ports meet their budgets.
+* One clean `make signoff` of the three releases and the release run are
+  still to be run on the final commit. `make handoff` wrote and read back
+  release 1.2's views of layout B and compared them with release 1.1's
+  (`doc/integration_figures_1.2.rst`).
 
 ## Status
 
