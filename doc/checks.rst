@@ -319,3 +319,34 @@ CI checks that the patch finds exactly the endpoints that the change
 request touches (10, four of them new flops) in the report of
 ``flow/eco_diff.py``. Run on release 1.0's synthesized netlist against
 itself, the script finds 0 changed endpoints, and the CI step fails on that.
+
+Release 1.2
+-----------
+
+Release 1.2's layout is in ``build/recovery``, and the five checks run on it
+with ``make own-checks CHECK_RELEASE=1.2`` (writing to ``build/checks_1.2``),
+which ``make signoff`` calls after release 1.1's. Its chains are reordered
+after the clock tree, so the scan shift check and the floorplan and scan
+targets read ``build/recovery/scan_chains_ordered.txt``, not the table of
+the stitching.
+
+Three more checks come with the release:
+
+* The chain order stage (``flow/recovery/scan_order.tcl``) walks every chain
+  of the database it writes from ``scan_in[N]`` to ``scan_out[N]`` and fails
+  on any difference from the table it wrote, a flop in two chains or a scan
+  flop in none; ``SCAN_ORDER_CHECK=1`` runs that walk alone. It failed on
+  four broken copies in its trial: two positions swapped, a flop renamed to
+  another chain's, a table line removed, and a flop bypassed in the netlist.
+* ``make handoff`` for release 1.2 compares its views with release 1.1's.
+  Any difference of the LEF pins (name, direction, use, shapes, order along
+  an edge, size), a pin or arc in one model only, or a flop in one chain
+  table only fails it. Each failed on a broken copy: a pin moved 4.32 um,
+  two pins swapped, an arc removed, a pin removed, a Liberty file cut
+  short, an FF model set against an SS one, and a flop dropped from a
+  chain.
+* The causes report (``make causes``) fails where it can't class what it
+  counts: an unreadable input, an unparsed report line, a parse that does
+  not add up to the reported slack, or totals that don't tie out with the
+  cell kinds. Given a SPEF that does not exist, and a database from before
+  hold repair (``9_tree.odb``, no HB cell), it stopped with an error.
