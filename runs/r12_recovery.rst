@@ -189,6 +189,13 @@ holds. The area goal is met by every candidate.
 Release 1.2 as built (B)
 ------------------------
 
+.. image:: ../doc/images/grus_swa_layout_1.2.png
+   :alt: routed layout of release 1.2, layout B of r12
+
+Layout B (``build/recovery/final.png`` of ``make recovery-gds``, scaled
+down): release 1.1's floorplan, macro columns and feature-bus band, with a
+new placement and routing.
+
 Hold cells by class after routing, by the same report as above:
 
 ==============  ===========  ===========
