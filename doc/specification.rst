@@ -649,10 +649,9 @@ from release 1.1's final layout, so its outline and pins are release 1.1's.
 
 ``clk_core`` enters on the east edge at y = 104.2 um. In release 1.2 its
 tree is built by the tree builder over all registers and clock gates, with
-the leaves aiming at a 50 ps clock slew at SS, under the 60 ps that the
-registers' Liberty allows. The tree builder puts two levels behind each
-bank clock gate and sizes the gates itself. Three things are added by the
-flow:
+a skew limit of 35 ps, and its leaves aim at the libraries' 33 ps of clock
+slew at SS. The tree builder puts two levels behind each bank clock gate
+and sizes the gates itself. Three things are added by the flow:
 
 * Each memory has a clock buffer of its own beside its clock pin, fed from
   the tree where the arrival at SS lies nearest 40 ps before the registers'
