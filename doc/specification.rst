@@ -672,8 +672,8 @@ release 1.1's, 219.4 ps at SS and 134.5 ps at FF, because the top level is
 balanced to it. A tree with a placed trunk, one tap for each group of
 registers that exchange data (four lane groups, the bank gates, the
 sequencer, softmax, requantizer, the port registers and the memory columns)
-and the tree builder below each tap came out 50 to 80 ps later than that,
-and was not taken (run r12). The levels, buffers, insertion delays, skew
+and the tree builder below each tap came out 50 ps and more later than the
+tree builder's own tree on the same placement, and was not taken (run r12). The levels, buffers, insertion delays, skew
 and clock power of each release are in the run records.
 
 Units and their boundaries
