@@ -117,8 +117,8 @@ Open for release 1.2:
   arrival, against 44.4 ps, and three repairs of that tree did not pay.
 * The designed clock tree of the request: a tree with a placed trunk and one
   tap for each group of registers that exchange data came out 50 ps and more
-  later than the mean arrival that the top is balanced to, and the release
-  keeps the tree builder's tree. The lane groups therefore share no branch
+  later than the tree builder's tree on the same placement, where the top's
+  balance allows 10 ps, and the release keeps the tree builder's tree. The lane groups therefore share no branch
   by design.
 * The input ports' hold cells rose from 631 to 878 (`gth_rsp_data`), and
   moving their registers a level up made them later. The repair buffers
