@@ -115,8 +115,8 @@ bank trees by script, first level at the quarter centres    534.0     437 to 666
 bank trees by script, first level beside the gate           353.4     318 to 391
 ==========================================================  ========  ===========
 
-Each stays 50 ps or more later than the mean arrival that the top is
-balanced to. The tree builder roots every net it is given with a buffer of
+Each stays 50 ps or more later than the tree builder's tree, against the
+10 ps that the top's balance allows. The tree builder roots every net it is given with a buffer of
 its own and one more level (the bank trees took four levels and 175 ps
 behind the gate), a net of buffers alone has no sinks for it, and the
 placed trunk's star nets cost 40 to 60 ps a level. Over the whole clock the
