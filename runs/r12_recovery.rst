@@ -115,15 +115,15 @@ bank trees by script, first level at the quarter centres    534.0     437 to 666
 bank trees by script, first level beside the gate           353.4     318 to 391
 ==========================================================  ========  ===========
 
-Each stays 50 ps or more later than the tree builder's tree, against the
-10 ps that the top's balance allows. The tree builder roots every net it is given with a buffer of
-its own and one more level (the bank trees took four levels and 175 ps
-behind the gate), a net of buffers alone has no sinks for it, and the
-placed trunk's star nets cost 40 to 60 ps a level. Over the whole clock the
-tree builder puts two levels behind each gate and sizes the gates to
-ICGx8DC. The release therefore keeps the tree builder's tree, with two
-additions: each memory on a buffer of its own that taps the tree early, and
-the chains ordered after the tree.
+Each stays 50 ps or more later than the tree builder's tree, against the 10
+ps that the top's balance allows. The tree builder roots every net it is
+given with a buffer of its own and one more level (the bank trees took four
+levels and 175 ps behind the gate), a net of buffers alone has no sinks for
+it, and the placed trunk's star nets cost 40 to 60 ps a level. Over the
+whole clock the tree builder puts two levels behind each gate and sizes the
+gates to ICGx8DC. The release therefore keeps the tree builder's tree, with
+two additions: each memory on a buffer of its own that taps the tree early,
+and the chains ordered after the tree.
 
 Candidates
 ----------
