@@ -308,8 +308,8 @@ The mean ``clk_core`` arrival moves from 219.4 to 225.1 ps at SS and from
 (median, 10.2 ps on layout A), since the power recovery put port registers
 back on RVT too.
 
-Not run on B
-------------
+Own checks
+----------
 
-The own checks were not run on B in the working build; the clean
-``make signoff`` of the three releases (r13) runs them.
+The own checks ran on B in r13 (``runs/r13_signoff.rst``), where ``make
+signoff`` rebuilt B byte for byte: 5 passed.

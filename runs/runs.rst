@@ -25,6 +25,7 @@ r11   e378ace     16     ECO, rel. 1.1   +14.2     0         +6.4   0         0 
 r12A  7ab9382*    16     rel. 1.2 cand.  +31.3     0         +8.1   0         0     71,850  12,443
 r12B  51769c1     16     rel. 1.2 cand.  +11.4     0         +8.2   0         0     71,850  12,443
 r12C  51769c1+    16     rel. 1.2 cand.  +10.2     0         +8.2   0         0     71,943  12,390
+r13   1589280     16     rel. 1.0-1.2    +11.4     0         +8.2   0         0     71,850  12,443
 ====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -48,7 +49,8 @@ clocks and goals checks: A the flow of 7ab9382 before its power recovery
 after routing was added (``*``), B the flow as committed, C with a leaf slew
 aim of 50 ps on top of B
 (``runs/r12_recovery.rst``). Their cell counts leave out taps, as the
-others do.
+others do. r13 is ``make signoff`` on a clean clone, with all three releases;
+its row gives release 1.2's figures, which are B's (``runs/r13_signoff.rst``).
 
 Placement and clock-tree figures of the same runs:
 
@@ -83,3 +85,4 @@ Records of the runs that decided something:
   releases.
 * :doc:`r12_recovery`: release 1.2's causes of hold padding, the placed-trunk
   tree that was not taken, candidates A to C, and the whole sign-off run of B.
+* :doc:`r13_signoff`: one ``make signoff`` of the three releases.

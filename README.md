@@ -84,11 +84,14 @@ clocks each memory early on a buffer of its own, repairs hold to the 5 ps
 margin after routing, and puts scan flops back on RVT where setup allows.
 Run r12 (`runs/r12_recovery.rst`) has the candidates and what was tried.
 
-Its whole sign-off run (`signoff run signoff/grus_swa_recovery.toml
---record` on layout B, built by the flow of commit 51769c1, run r12) gave `SIGNOFF
-OPEN grus_swa_recovery: 28 passed; open: goals`, with `frozen` (ports,
-pins, pin order, outline against release 1.1's final DEF) applied and
-passing. The open item is the power goal, listed in `signoff/pending`:
+Run r13 (`runs/r13_signoff.rst`), one `make signoff` on a clean clone of
+commit 1589280 (122 minutes), built the three releases and gave `SIGNOFF
+PASS grus_swa: 29 passed`, `SIGNOFF PASS grus_swa_irq_enable: 30 passed`
+and `SIGNOFF OPEN grus_swa_recovery (not signed off): 29 passed; open:
+goals`, with `frozen` (ports, pins, pin order, outline against release
+1.1's final DEF) applied and passing, and the five own checks passed on each
+layout. Release 1.2's figures below are those of its layout B, which r13
+rebuilt byte for byte and on which they were recorded (run r12). The open item is the power goal, listed in `signoff/pending`:
 93.945 mW against at most 93.5 mW after three attempts. Release 1.1
 therefore stays the current release.
 
@@ -103,7 +106,8 @@ therefore stays the current release.
 | clock tree buffers (flow) | 1,114 | 948 |
 | setup at SS, hold at FF (both modes) | +19.7 ps, +4.7 ps | +13.1 ps, +8.1 ps |
 | port registers from the mean arrival, SS and FF | 14.5 ps, 8.6 ps | 34.6 ps, 19.3 ps |
-| SLVT share of cells (flow) | 6.8% | 8.1% |
+| SLVT share of cells (own check vt-share) | 6.8% of 77,287 | 8.1% of 71,888 |
+| `acc_loop` slack and SLVT share of its cone (own check vt-share) | +27.7 ps, 25.5% | +11.4 ps, 26.5% |
 | static IR drop, VDD and VSS (*estimate*) | 0.91%, 1.41% | 0.91%, 1.45% |
 | gcell edges using the routing reserve (flow) | 113 (release 1.0) | 143 |
 | routed wire | 705,594 um | 694,796 um |
@@ -130,14 +134,18 @@ Open for release 1.2:
   after the registers' mean (flow).
 * Clock-to-output arcs are 32 ps later at SS (median) than release 1.1's,
   mostly from port registers put back on RVT; the ports meet their budgets.
-* One clean `make signoff` of the three releases and the release run are
-  still to be run on the final commit. `make handoff` wrote and read back
-  release 1.2's views of layout B and compared them with release 1.1's
+* The release run of release 1.2 is not run, since it can't pass with the
+  goal open. `make handoff` wrote and read back release 1.2's views of
+  layout B and compared them with release 1.1's
   (`doc/integration_figures_1.2.rst`).
+* The `acc_loop` group closes at +11.4 ps in the flow's extraction (release
+  1.1: +27.7 ps), after the scan flops' return to RVT.
 
 ## Status
 
-Release 1.1 is signed off. Run r11 (`runs/r11_eco_buffers.rst`) ran
+Release 1.1 is signed off, and stays the current release. Run r13 (above)
+passed release 1.0 and release 1.1 again from a clean clone, with their
+layouts unchanged. Run r11 (`runs/r11_eco_buffers.rst`) ran
 `make signoff` on a clean clone of commit e378ace, with an empty build
 folder, in 100 minutes. It rebuilt release 1.0 byte for byte as r7 and gave
 `SIGNOFF PASS grus_swa: 29 passed; not applicable: frozen, antenna,
