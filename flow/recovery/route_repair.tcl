@@ -55,11 +55,13 @@ if {![clean]} {
 }
 
 # Power recovery
-# Scan flops of the low threshold voltages draw about three times the power
-# of the regular ones in sign-off's workload. Each that has the slack goes
-# back to its regular twin, which has the same footprint and pins, so no
-# wire changes. Swaps on paths that then fall below the setup margin are
-# taken back until none is left there.
+# Cells of the low threshold voltages draw more internal and leakage power
+# than their regular twins (scan flops about three times as much in sign-off's
+# workload). Each cell outside the clock network that has the slack goes back
+# to its regular twin, which has the same footprint and pins, so no wire
+# changes. Swaps on paths that then fall below the setup margin, and on nets
+# that then miss a slew or capacitance limit, are taken back until none is
+# left there.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set plain_names [dict create]
@@ -81,37 +83,84 @@ proc slack_through {inst} {
   return $worst
 }
 
-set swapped [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(SDFH\w+)_ASAP7_75t_(L|SL)$} $master -> base vt] && [slack_through $inst] >= $vt_swap_slack} {
-    dict set swapped [$inst getName] $master
-  }
-}
-set candidates [dict size $swapped]
-dict for {name master} $swapped {
-  regexp {^(.*)_ASAP7_75t_} $master -> base
-  [$block findInst $name] swapMaster [$db findMaster ${base}_ASAP7_75t_R]
-}
-for {set pass 1} {[sta::worst_slack -max] < $vt_swap_margin && $pass <= 20} {incr pass} {
-  set reverted 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $vt_swap_margin] {
-    foreach point [get_property $path points] {
-      set plain [get_full_name [get_property [get_property $point pin] instance]]
-      if {[dict exists $plain_names $plain] && [dict exists $swapped [dict get $plain_names $plain]]} {
-        set name [dict get $plain_names $plain]
-        [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
-        dict unset swapped $name
-        incr reverted
-      }
+# Cells of the clock network: those that drive a clock net
+proc in_clock_network {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
     }
   }
-  if {!$reverted} {
-    break
-  }
+  return 0
 }
-puts [format "power recovery: %d of %d scan flops with %.0f ps of slack went to the regular threshold voltage, setup %.1f ps, hold %.1f ps" \
-  [dict size $swapped] $candidates $vt_swap_slack [sta::worst_slack -max] [sta::worst_slack -min]]
+
+proc revert {name} {
+  global block db swapped
+  [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
+  dict unset swapped $name
+}
+
+# One round of swaps for the cells that match: sequential (1) or not (0)
+proc recover {sequential} {
+  global block db swapped plain_names vt_swap_slack vt_swap_margin
+  set swapped [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] != $sequential
+        || ![regexp {^(\w+)_ASAP7_75t_(L|SL)$} $master -> base vt] || [$db findMaster ${base}_ASAP7_75t_R] eq "NULL"
+        || [string match ICG* $base] || [in_clock_network $inst]} {
+      continue
+    }
+    if {[slack_through $inst] >= $vt_swap_slack} {
+      dict set swapped [$inst getName] $master
+    }
+  }
+  set candidates [dict size $swapped]
+  dict for {name master} $swapped {
+    regexp {^(.*)_ASAP7_75t_} $master -> base
+    [$block findInst $name] swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+  }
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set reverted 0
+    if {[sta::worst_slack -max] < $vt_swap_margin} {
+      foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $vt_swap_margin] {
+        foreach point [get_property $path points] {
+          set plain [get_full_name [get_property [get_property $point pin] instance]]
+          if {[dict exists $plain_names $plain] && [dict exists $swapped [dict get $plain_names $plain]]} {
+            revert [dict get $plain_names $plain]
+            incr reverted
+          }
+        }
+      }
+    }
+    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+      with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+      foreach line [split $violators \n] {
+        if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          set plain [get_full_name [get_property $driver instance]]
+          if {[dict exists $plain_names $plain] && [dict exists $swapped [dict get $plain_names $plain]]} {
+            revert [dict get $plain_names $plain]
+            incr reverted
+          }
+        }
+      }
+    }
+    if {!$reverted} {
+      break
+    }
+  }
+  puts [format "power recovery: %d of %d %s with %.0f ps of slack went to the regular threshold voltage, setup %.1f ps, hold %.1f ps" \
+    [dict size $swapped] $candidates [expr {$sequential ? "registers" : "other cells"}] $vt_swap_slack \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# Registers first, since a register's swap saves the most
+recover 1
+recover 0
 if {![clean]} {
   error [format "12_route_repair: setup %.1f ps, hold %.1f ps or electrical misses after power recovery" \
     [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -19,6 +19,18 @@ foreach inst [macros] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_options
 
+# Leaves of one size to another of less internal power (settings). The
+# memories' taps are chosen after this, on the resized tree.
+lassign $clock_leaf_resize leaf_from leaf_to
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]] && [[$inst getMaster] getName] eq $leaf_from} {
+    $inst swapMaster [[ord::get_db] findMaster $leaf_to]
+    incr resized
+  }
+}
+puts "tree: $resized leaf buffers from $leaf_from to $leaf_to"
+
 # Each memory gets its own buffer beside its clock pin. Its input taps the
 # tree at the input of a clock buffer within reach, the one whose arrival at
 # SS lies closest to the registers' mean less the memory offset and the
