@@ -116,6 +116,7 @@ proc recover {sequential} {
     }
   }
   set candidates [dict size $swapped]
+  set electrical 0
   dict for {name master} $swapped {
     regexp {^(.*)_ASAP7_75t_} $master -> base
     [$block findInst $name] swapMaster [$db findMaster ${base}_ASAP7_75t_R]
@@ -135,26 +136,32 @@ proc recover {sequential} {
     }
     if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
       with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+      set found 0
       foreach line [split $violators \n] {
         if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
           continue
         }
+        incr found
         set net [get_nets -quiet -of_objects [get_pins $name]]
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-          set plain [get_full_name [get_property $driver instance]]
+        foreach pin [get_pins -quiet -of_objects $net] {
+          set plain [get_full_name [get_property $pin instance]]
           if {[dict exists $plain_names $plain] && [dict exists $swapped [dict get $plain_names $plain]]} {
             revert [dict get $plain_names $plain]
             incr reverted
+            incr electrical
           }
         }
+      }
+      if {!$found} {
+        error "power recovery: slew or capacitance misses, and no pin read from: [string range $violators 0 400]"
       }
     }
     if {!$reverted} {
       break
     }
   }
-  puts [format "power recovery: %d of %d %s with %.0f ps of slack went to the regular threshold voltage, setup %.1f ps, hold %.1f ps" \
-    [dict size $swapped] $candidates [expr {$sequential ? "registers" : "other cells"}] $vt_swap_slack \
+  puts [format "power recovery: %d of %d %s with %.0f ps of slack went to the regular threshold voltage (%d taken back for slew or capacitance), setup %.1f ps, hold %.1f ps" \
+    [dict size $swapped] $candidates [expr {$sequential ? "registers" : "other cells"}] $vt_swap_slack $electrical \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
