@@ -33,17 +33,17 @@ grus_swa_irq_enable,timed_endpoints,83517
 grus_swa_irq_enable,wire_length_um,705594
 grus_swa_recovery,bench_lanes,16
 grus_swa_recovery,bench_workload_cycles,82502
-grus_swa_recovery,cell_area_um2,12444.6
+grus_swa_recovery,cell_area_um2,12371.8
 grus_swa_recovery,core_area_um2,39968.3
 grus_swa_recovery,die_area_um2,40840.3
 grus_swa_recovery,excepted_endpoints,1144
 grus_swa_recovery,exceptions,15
-grus_swa_recovery,hold_slack_ns,0.008065
+grus_swa_recovery,hold_slack_ns,0.007865
 grus_swa_recovery,max_delays_ns,0.8888
 grus_swa_recovery,period_ns,0.8888
-grus_swa_recovery,power_mw,93.9452
-grus_swa_recovery,setup_slack_ns,0.013097
+grus_swa_recovery,power_mw,93.1673
+grus_swa_recovery,setup_slack_ns,0.005975
 grus_swa_recovery,sustained_throughput_pct,99.2946
 grus_swa_recovery,synth_cells,61675
 grus_swa_recovery,timed_endpoints,83514
-grus_swa_recovery,wire_length_um,694796
+grus_swa_recovery,wire_length_um,694101
