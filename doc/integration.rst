@@ -394,25 +394,27 @@ taken the rest of the timers' difference apart.
 Release 1.2
 -----------
 
-Release 1.2, a new layout of release 1.1's function with less power and
-area, is not released: its power goal is still open (``runs/r12_recovery.rst``).
-A top that takes it later must expect the following changes, which ``make
-handoff`` measures against release 1.1 (``doc/integration_figures_1.2.rst``,
-layout B of run r12):
+Release 1.2 is a new layout of release 1.1's function with less power and
+cell area (``runs/r12_recovery.rst``, ``runs/r14_power_goal.rst``). A top
+that moves from release 1.1 to it must take the following changes, which
+``make handoff`` measures against release 1.1
+(``doc/integration_figures_1.2.rst``, layout D of run r14):
 
 * the LEF pins, pin order and outline are release 1.1's;
-* the mean ``clk_core`` arrival at the flip-flops is 5.7 ps later at SS and
-  3.3 ps later at FF, within the 10 ps that keeps a top balanced to release
+* the mean ``clk_core`` arrival at the flip-flops is 5.6 ps later at SS and
+  2.8 ps later at FF, within the 10 ps that keeps a top balanced to release
   1.1;
 * chains 1, 5, 9 and 13 have 1,217 flops, so their pattern comes out
   inverted where release 1.1's came out true, and chain 14 has 1,216;
-* clock-to-output arcs are 32 ps later at SS (median), and 11 ps at FF,
-  mostly because port registers went back to RVT, and ``gth_req_valid``'s
-  early arc moves by 165 ps at SS; every port still meets its budget in
-  sign-off;
-* ``fbus_s_data[215]`` and ``[218]`` are driven by delay cells, with an
-  output transition of about 110 ps at FF against 40 ps (layout A, not
-  measured again on B).
+* clock-to-output arcs are 33.9 ps later at SS (median) and 10.4 ps at FF,
+  input setup arcs 33.4 ps larger at SS (12.5 ps at FF) and input hold arcs
+  22.6 ps smaller (8.5 ps at FF), because the power recovery put the cells
+  of port paths on RVT wherever they had the slack. The block now takes
+  more of each input's budget, most on the north feature bus
+  (``fbus_n_data[286]``: setup -49.7 ps in release 1.1, 145.9 ps in
+  release 1.2, at SS). Every port still meets its budget in sign-off, but a
+  top that used release 1.1's margin beyond the budgets must time again
+  with the new models.
 
 Figures of the hand-off layout
 ------------------------------

@@ -15,26 +15,26 @@ of the sign-off constraints in functional mode.
 ===========================================  ==========  ==========
 figure, in ps                                SS          FF
 ===========================================  ==========  ==========
-``clk_core`` insertion delay                 185 to 285  112 to 171
+``clk_core`` insertion delay                 172 to 276  106 to 164
 ``clk_cfg`` insertion delay                  46 to 56    29 to 36
-``clk_core`` mean arrival at its flip-flops  225.1       137.8
-``clk_cfg`` mean arrival at its flip-flops   50.6        32.5
-clock to ``gth_req_valid``, 5 fF             618.5       320.6
-setup of ``vox_valid``                       155.8       60.3
-hold of ``vox_valid``                        149.5       92.3
-shift: clock to ``scan_out[0]``, 5 fF        475.8       259.2
-shift: setup of ``scan_in[0]``               -33.8       -37.1
-shift: hold of ``scan_in[0]``                126.5       85.1
-shift: clock to ``scan_out[16]``, 5 fF       238.8       119.5
-shift: setup of ``scan_in[16]``              44.4        13.1
-shift: hold of ``scan_in[16]``               6.0         15.0
-``scan_en`` settled at every pin             1823        923
-``test_mode`` settled at every pin           839         444
-``clk_core`` minimum period, internal paths  877.4       522.8
-worst setup slack                            11.4        203.8
-worst hold slack                             30.2        8.0
-worst setup slack at sign-off                13.1        207.7
-worst hold slack at sign-off                 30.4        8.1
+``clk_core`` mean arrival at its flip-flops  225.0       137.3
+``clk_cfg`` mean arrival at its flip-flops   50.5        32.4
+clock to ``gth_req_valid``, 5 fF             600.8       307.4
+setup of ``vox_valid``                       182.2       71.2
+hold of ``vox_valid``                        151.8       92.7
+shift: clock to ``scan_out[0]``, 5 fF        477.7       257.9
+shift: setup of ``scan_in[0]``               55.7        -4.9
+shift: hold of ``scan_in[0]``                48.4        55.9
+shift: clock to ``scan_out[16]``, 5 fF       238.6       119.8
+shift: setup of ``scan_in[16]``              46.6        14.0
+shift: hold of ``scan_in[16]``               4.3         14.2
+``scan_en`` settled at every pin             1876        951
+``test_mode`` settled at every pin           800         420
+``clk_core`` minimum period, internal paths  879.1       539.2
+worst setup slack                            9.7         201.6
+worst hold slack                             23.7        7.9
+worst setup slack at sign-off                6.0         201.9
+worst hold slack at sign-off                 23.7        7.9
 ===========================================  ==========  ==========
 
 The sign-off rows come from ``build/signoff/grus_swa_recovery/report.json``.
@@ -45,15 +45,15 @@ Power and supply drop
 ==================================  ================
 figure                              value
 ==================================  ================
-workload power at 888.8 ps, TT      93.9 mW
-drop on VDD at the block's M9 pins  0.91 % (6.4 mV)
-left for the top on VDD             1.59 % (11.1 mV)
-rise on VSS at the block's M9 pins  1.45 % (10.1 mV)
-left for the top on VSS             1.05 % (7.4 mV)
+workload power at 888.8 ps, TT      93.2 mW
+drop on VDD at the block's M9 pins  1.00 % (7.0 mV)
+left for the top on VDD             1.50 % (10.5 mV)
+rise on VSS at the block's M9 pins  1.56 % (10.9 mV)
+left for the top on VSS             0.94 % (6.6 mV)
 ==================================  ================
 
 From ``build/signoff/grus_swa_recovery/report.json``,
-a sign-off run of this layout (verdict OPEN).
+a sign-off run of this layout (verdict PASS).
 
 Scan chains
 ~~~~~~~~~~~
@@ -93,33 +93,33 @@ release 1.2 less release 1.1, in ps, and the medians are over every
 table of the kind, early and late arcs together. The full lists, sorted
 by the size of the move, stay in the work folder (``release_arcs_*.txt``).
 
-========  ====  ==============  ===============  =====  ====  ========================
-model     arcs  tables moved    clock to output  setup  hold  largest move
-========  ====  ==============  ===============  =====  ====  ========================
-func SS   3564  10441 of 10700  +32.2            -4.1   +7.2  -199.7, ``scan_out[15]``
-func FF   3564  10529 of 10700  +10.9            -1.2   +3.0  -106.6, ``scan_out[15]``
-shift SS  3560  10433 of 10692  +32.2            -4.1   +7.2  -199.7, ``scan_out[15]``
-shift FF  3560  10521 of 10692  +10.9            -1.2   +3.0  -106.6, ``scan_out[15]``
-========  ====  ==============  ===============  =====  ====  ========================
+========  ====  ==============  ===============  =====  =====  ============================
+model     arcs  tables moved    clock to output  setup  hold   largest move
+========  ====  ==============  ===============  =====  =====  ============================
+func SS   3564  10453 of 10700  +33.9            +33.4  -22.6  +195.6, ``fbus_n_data[286]``
+func FF   3564  10531 of 10700  +10.4            +12.5  -8.5   -101.4, ``scan_out[15]``
+shift SS  3560  10445 of 10692  +33.9            +33.5  -22.6  +195.6, ``fbus_n_data[286]``
+shift FF  3560  10523 of 10692  +10.4            +12.6  -8.5   -101.4, ``scan_out[15]``
+========  ====  ==============  ===============  =====  =====  ============================
 
 The pins that moved most, each by its largest table:
 
-========  =================  =======================================  =========  =====  =====  ======
-model     pin                arc                                      table      1.1    1.2    move
-========  =================  =======================================  =========  =====  =====  ======
-func SS   ``scan_out[15]``   clock to output from ``clk_core``        cell_rise  623.3  423.6  -199.7
-func SS   ``gth_req_valid``  clock to output early from ``clk_core``  cell_rise  412.1  576.9  +164.9
-func SS   ``scan_out[13]``   clock to output from ``clk_core``        cell_rise  580.9  416.1  -164.8
-func FF   ``scan_out[15]``   clock to output from ``clk_core``        cell_fall  350.7  244.1  -106.6
-func FF   ``gth_req_valid``  clock to output early from ``clk_core``  cell_rise  244.2  319.1  +74.9
-func FF   ``scan_out[13]``   clock to output from ``clk_core``        cell_rise  319.6  245.7  -74.0
-shift SS  ``scan_out[15]``   clock to output from ``clk_core``        cell_rise  623.3  423.6  -199.7
-shift SS  ``gth_req_valid``  clock to output early from ``clk_core``  cell_rise  412.1  576.9  +164.9
-shift SS  ``scan_out[13]``   clock to output from ``clk_core``        cell_rise  580.9  416.1  -164.8
-shift FF  ``scan_out[15]``   clock to output from ``clk_core``        cell_fall  350.7  244.1  -106.6
-shift FF  ``gth_req_valid``  clock to output early from ``clk_core``  cell_rise  244.2  319.1  +74.9
-shift FF  ``scan_out[13]``   clock to output from ``clk_core``        cell_rise  319.6  245.7  -74.0
-========  =================  =======================================  =========  =====  =====  ======
+========  ====================  =================================  ===============  =====  =====  ======
+model     pin                   arc                                table            1.1    1.2    move
+========  ====================  =================================  ===============  =====  =====  ======
+func SS   ``fbus_n_data[286]``  setup from ``clk_core``            fall_constraint  -49.7  145.9  +195.6
+func SS   ``scan_out[15]``      clock to output from ``clk_core``  cell_rise        623.3  434.8  -188.6
+func SS   ``fbus_n_data[305]``  setup from ``clk_core``            fall_constraint  -33.3  146.0  +179.3
+func FF   ``scan_out[15]``      clock to output from ``clk_core``  cell_fall        350.7  249.3  -101.4
+func FF   ``fbus_n_data[318]``  setup from ``clk_core``            rise_constraint  -34.8  41.0   +75.9
+func FF   ``fbus_n_data[322]``  setup from ``clk_core``            rise_constraint  -21.8  52.0   +73.8
+shift SS  ``fbus_n_data[286]``  setup from ``clk_core``            fall_constraint  -49.7  145.9  +195.6
+shift SS  ``scan_out[15]``      clock to output from ``clk_core``  cell_rise        623.3  434.8  -188.6
+shift SS  ``fbus_n_data[305]``  setup from ``clk_core``            fall_constraint  -33.3  146.0  +179.3
+shift FF  ``scan_out[15]``      clock to output from ``clk_core``  cell_fall        350.7  249.3  -101.4
+shift FF  ``fbus_n_data[318]``  setup from ``clk_core``            rise_constraint  -34.8  41.0   +75.9
+shift FF  ``fbus_n_data[322]``  setup from ``clk_core``            rise_constraint  -21.8  52.0   +73.8
+========  ====================  =================================  ===============  =====  =====  ======
 
 The chains hold the same 19543 flip-flops as in release 1.1,
 11606 of them in another chain than before.
@@ -142,6 +142,6 @@ count, in functional mode:
 ======  =======  =======  ========  ============
 corner  1.1, ps  1.2, ps  move, ps  within 10 ps
 ======  =======  =======  ========  ============
-SS      219.4    225.1    +5.7      yes
-FF      134.5    137.8    +3.3      yes
+SS      219.4    225.0    +5.6      yes
+FF      134.5    137.3    +2.8      yes
 ======  =======  =======  ========  ============

@@ -651,7 +651,14 @@ from release 1.1's final layout, so its outline and pins are release 1.1's.
 tree is built by the tree builder over all registers and clock gates, with
 a skew limit of 35 ps, and its leaves aim at the libraries' 33 ps of clock
 slew at SS. The tree builder puts two levels behind each bank clock gate
-and sizes the gates itself. Three things are added by the flow:
+and sizes the gates itself. Four things are added by the flow:
+
+* Each leaf that the tree builder makes a BUFx8 becomes a BUFx6f. At a
+  leaf's load of about 23 fF, BUFx6f is as fast (27.9 against 31.6 ps at
+  TT in Liberty) for about 27% less internal power, with some 15% more
+  output transition; its larger input (1.25 against 0.88 fF) loads the
+  branch above. The tree builder's BUFx12f leaves are kept: the 325 of
+  them drew 0.39 mW together in sign-off's workload (run r14).
 
 * Each memory has a clock buffer of its own beside its clock pin, fed from
   the tree where the arrival at SS lies nearest 40 ps before the registers'
@@ -663,9 +670,10 @@ and sizes the gates itself. Three things are added by the flow:
   flops of one leaf sees almost no skew and no on-chip variation, so it
   needs no delay cell. The chains keep their flops, so their lengths are
   those of the stitching.
-* After routing, scan flops of LVT and SLVT with at least 20 ps of setup
-  slack go back to RVT, which has the same footprint, unless a path then
-  falls below 10 ps.
+* After routing, cells of LVT and SLVT outside the clock network with at
+  least 20 ps of setup slack go back to RVT, which has the same footprint,
+  registers first and then the other cells, unless a path then falls below
+  10 ps or a net misses a slew or capacitance limit.
 
 The mean ``clk_core`` arrival at the flip-flops must stay within 10 ps of
 release 1.1's, 219.4 ps at SS and 134.5 ps at FF, because the top level is

@@ -8,25 +8,29 @@ global router's count of gcell edges beyond their capacity. DRC is the
 router's violation count after detailed routing. Area is standard-cell area
 after routing, without the 11,092 um2 of macros.
 
-====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
-run   commit      lanes  stage reached   WNS ps    TNS ps    hold   overflow  DRC   cells   area um2
-====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
-r1    7723220+    32     detailed route  +35.1     0         +6.1   0         2779  84,340  14,080
-r2    1d219e0+    16     detailed route  +19.0     0         +4.9   0         0     75,992  12,730
-r3    a3be56b     16     GDS, sign-off   +11.2     0         +3.9   0         0     76,476  12,705
-r4    fa89ac8     16     GDS, sign-off   +22.0     0         +5.2   0         0     77,107  12,805
-r5    841a824     16     ECO, GDS        +22.0     0         +8.2   0         0     79,228  12,928
-r6    8164b61     16     GDS, sign-off   +14.2     0         +6.4   0         0     77,102  12,799
-r7    25a7089     16     release 1.0     +14.2     0         +6.4   0         0     77,102  12,799
-r8    5f60408     16     ECO, rel. 1.1   +14.1     0         +6.4   0         0     77,221  12,809
-r9    218f085     16     stopped         \-        \-        \-     \-        \-    \-      \-
-r10   45617c4     16     stopped         +14.2     0         +6.4   0         0     77,249  12,811
-r11   e378ace     16     ECO, rel. 1.1   +14.2     0         +6.4   0         0     77,249  12,811
-r12A  7ab9382*    16     rel. 1.2 cand.  +31.3     0         +8.1   0         0     71,850  12,443
-r12B  51769c1     16     rel. 1.2 cand.  +11.4     0         +8.2   0         0     71,850  12,443
-r12C  51769c1+    16     rel. 1.2 cand.  +10.2     0         +8.2   0         0     71,943  12,390
-r13   1589280     16     rel. 1.0-1.2    +11.4     0         +8.2   0         0     71,850  12,443
-====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
+=====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
+run    commit      lanes  stage reached   WNS ps    TNS ps    hold   overflow  DRC   cells   area um2
+=====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
+r1     7723220+    32     detailed route  +35.1     0         +6.1   0         2779  84,340  14,080
+r2     1d219e0+    16     detailed route  +19.0     0         +4.9   0         0     75,992  12,730
+r3     a3be56b     16     GDS, sign-off   +11.2     0         +3.9   0         0     76,476  12,705
+r4     fa89ac8     16     GDS, sign-off   +22.0     0         +5.2   0         0     77,107  12,805
+r5     841a824     16     ECO, GDS        +22.0     0         +8.2   0         0     79,228  12,928
+r6     8164b61     16     GDS, sign-off   +14.2     0         +6.4   0         0     77,102  12,799
+r7     25a7089     16     release 1.0     +14.2     0         +6.4   0         0     77,102  12,799
+r8     5f60408     16     ECO, rel. 1.1   +14.1     0         +6.4   0         0     77,221  12,809
+r9     218f085     16     stopped         \-        \-        \-     \-        \-    \-      \-
+r10    45617c4     16     stopped         +14.2     0         +6.4   0         0     77,249  12,811
+r11    e378ace     16     ECO, rel. 1.1   +14.2     0         +6.4   0         0     77,249  12,811
+r12A   7ab9382*    16     rel. 1.2 cand.  +31.3     0         +8.1   0         0     71,850  12,443
+r12B   51769c1     16     rel. 1.2 cand.  +11.4     0         +8.2   0         0     71,850  12,443
+r12C   51769c1+    16     rel. 1.2 cand.  +10.2     0         +8.2   0         0     71,943  12,390
+r13    1589280     16     rel. 1.0-1.2    +11.4     0         +8.2   0         0     71,850  12,443
+r14B1  977eb1a+    16     rel. 1.2 cand.  +10.3     0         +7.9   0         0     71,850  12,443
+r14B2  977eb1a+    16     rel. 1.2 cand.  +10.0     0         +8.2   0         0     71,850  12,443
+r14D1  977eb1a+    16     rel. 1.2 cand.  +9.6      0         +7.9   0         0     71,470  12,370
+r14D   f1b42e8     16     rel. 1.2 cand.  +9.7      0         +7.9   0         0     71,470  12,370
+=====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
 units before they were committed, and r2 with the flow changes that followed
@@ -51,6 +55,12 @@ aim of 50 ps on top of B
 (``runs/r12_recovery.rst``). Their cell counts leave out taps, as the
 others do. r13 is ``make signoff`` on a clean clone, with all three releases;
 its row gives release 1.2's figures, which are B's (``runs/r13_signoff.rst``).
+r14B1 to r14D are the candidates of run r14 (``runs/r14_power_goal.rst``),
+in clones with build folders of their own: B1 and B2 are B with every cell
+put back on RVT where setup allows, in one round or registers first; D1
+and D add BUFx6f clock leaves to B1 and B2. D is the flow as committed, and
+the working trees of the others (``+``) differ from it only in those
+steps.
 
 Placement and clock-tree figures of the same runs:
 
@@ -86,3 +96,6 @@ Records of the runs that decided something:
 * :doc:`r12_recovery`: release 1.2's causes of hold padding, the placed-trunk
   tree that was not taken, candidates A to C, and the whole sign-off run of B.
 * :doc:`r13_signoff`: one ``make signoff`` of the three releases.
+* :doc:`r14_power_goal`: BUFx6f clock leaves and threshold-voltage
+  recovery of every cell, candidates B1 to D, and the whole sign-off run of
+  D, which meets release 1.2's power goal.
