@@ -350,3 +350,11 @@ Three more checks come with the release:
   not add up to the reported slack, or totals that don't tie out with the
   cell kinds. Given a SPEF that does not exist, and a database from before
   hold repair (``9_tree.odb``, no HB cell), it stopped with an error.
+* The route repair stage's power recovery (``flow/recovery/route_repair.tcl``)
+  stops the stage if its swaps leave a setup path under 0 ps, hold under
+  the margin, or a slew, capacitance or fanout miss, and if the violator
+  report it reads to take swaps back gives no pin. Two trials on a copy of
+  layout B (run r14): with every cell swapped and no setup margin the stage
+  stopped at -431.7 ps of setup; with a 25 ps slew limit set before the
+  recovery, the report was read, 13,352 swaps were taken back, and the
+  stage stopped on the misses that remained.

@@ -248,8 +248,8 @@ and what covers each are below. Run r12 is ``runs/r12_recovery.rst``.
      - high
      - The flow's margin stays 5 ps, and release 1.2's route repair stage
        repairs until every end has it after detailed routing.
-     - sign-off hold at FF in both modes: +8.1 ps against release 1.1's
-       +4.7 ps, run r12
+     - sign-off hold at FF in both modes: +7.9 ps against release 1.1's
+       +4.7 ps, run r14 (layout D; +8.1 ps on r12's layout B)
    * - P3
      - Memory inputs and input ports need hold cells whatever the skew, and
        a memory clocked with its pin registers locks that in.
@@ -257,8 +257,9 @@ and what covers each are below. Run r12 is ``runs/r12_recovery.rst``.
      - Each memory is clocked early on a buffer of its own. The input ports
        were tried with their registers a level earlier, which came out
        later, and are left as they are.
-     - hold cells by class before and after (memory inputs 744 to 491,
-       input ports 631 to 878) and the memories' clock offsets, run r12
+     - hold cells by class before and after (memory inputs 744 to 251,
+       input ports 631 to 693 on layout D, run r14) and the memories' clock
+       offsets, run r12
    * - P4
      - A new tree moves the latency that the top balances to, and a chain's
        length can flip its pattern-out polarity.
@@ -282,7 +283,8 @@ and what covers each are below. Run r12 is ``runs/r12_recovery.rst``.
      - medium
      - Release 1.1's sign-off power is recorded first, and every candidate
        is judged by sign-off's power check on its own layout.
-     - run r12, baseline and candidates A to C
+     - run r12, baseline and candidates A to C; run r14, candidates B1 to
+       D
    * - P7
      - The first clean ``make signoff`` fails ``record`` without the new
        configuration's rows.
