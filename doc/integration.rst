@@ -300,10 +300,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes everything the top level takes of ``grus_swa`` into
-``build/handoff``, and the figures of this document into
-``doc/integration_figures.rst``. It starts from the flow's results in
-``build/flow`` (``13_fill.odb`` and ``12_route_repair.spef``, or the
-``14_eco`` pair when ``FINAL_STAGE`` is ``14_eco``), so after ``make gds`` it
+``build/handoff/RELEASE``, for release 1.2 by default and for 1.1 or 1.0
+with ``HANDOFF_RELEASE``, and release 1.2's figures into
+``doc/integration_figures_1.2.rst`` (release 1.1's, below, were written by
+release 1.1's run r11). It starts from each release's final results
+(release 1.2: ``build/recovery/13_fill.odb`` and
+``12_route_repair.spef``; release 1.1: ``build/irq_enable/14_eco.odb`` and
+``14_eco.spef``; release 1.0: ``build/flow``), so after the layout it
 only writes the views, which takes about three minutes on four threads
 (``HANDOFF_THREADS``) and about 1 GB of memory. While another run reads the
 flow's results, ``make handoff-only`` takes them as they stand and does not
@@ -416,7 +419,12 @@ that moves from release 1.1 to it must take the following changes, which
   top that used release 1.1's margin beyond the budgets must time again
   with the new models.
 
-Figures of the hand-off layout
-------------------------------
+Figures of the hand-off layout, release 1.2
+-------------------------------------------
+
+.. include:: integration_figures_1.2.rst
+
+Figures of release 1.1
+----------------------
 
 .. include:: integration_figures.rst

@@ -2,9 +2,8 @@
 # session of these rules loads one corner only, on HANDOFF_THREADS threads.
 # The views are release 1.2's unless HANDOFF_RELEASE asks for 1.1 or 1.0.
 # Release 1.2 writes its figures, with its comparison against release 1.1,
-# beside the integration notes' figures of release 1.1, which stays current
-# until release 1.2 is signed off. The older releases keep theirs in their
-# work folder.
+# beside the integration notes' figures of release 1.1, which its own run
+# wrote. The older releases keep theirs in their work folder.
 HANDOFF_RELEASE ?= 1.2
 ifeq ($(filter 1.0 1.1 1.2,$(HANDOFF_RELEASE)),)
 $(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))
