@@ -3,20 +3,22 @@ Grus-SWA hand-off release
 
 The release of ``grus_swa`` to chip integration is the folder that
 ``make handoff`` writes from a final database and its SPEF. The current
-release is 1.1, the change request ``irq_enable`` on release 1.0, written
-with ``make handoff HANDOFF_RELEASE=1.1`` to ``build/handoff/1.1`` from
-``build/irq_enable``. Release 1.0's views are written with
-``HANDOFF_RELEASE=1.0`` to ``build/handoff/1.0``, from ``build/flow``. The
-default, release 1.2 (``build/recovery``, run r12), is not released, since
-its power goal is open; its views go to ``build/handoff/1.2`` and are
-compared with release 1.1's, and its figures to
-``doc/integration_figures_1.2.rst``. Release 1.0 is the release run r7 at
-commit 25a7089, and release 1.1 the run r11
-(``runs/r11_eco_buffers.rst``), made as r8 (``runs/r8_irq_enable.rst``)
-describes with the ECO stage's read buffers added. The views of all three
-have the same ports, pins and outline; release 1.1's netlist, SPEF, chain
-table and models carry the 174 cells of the change, 4 of them scan flops,
-and release 1.2's are a new layout of release 1.1's function. How the top
+release is 1.2, the power and area recovery of release 1.1: a new layout
+of release 1.1's function in release 1.1's floorplan (``build/recovery``,
+runs r12 and r14), written with ``make handoff`` (the default) to
+``build/handoff/1.2``, compared with release 1.1's views, and with its
+figures in ``doc/integration_figures_1.2.rst``. Release 1.1, the change
+request ``irq_enable`` on release 1.0, is written with
+``HANDOFF_RELEASE=1.1`` to ``build/handoff/1.1`` from ``build/irq_enable``,
+and release 1.0 with ``HANDOFF_RELEASE=1.0`` to ``build/handoff/1.0``, from
+``build/flow``. Release 1.0 is the release run r7 at commit 25a7089,
+release 1.1 the run r11 (``runs/r11_eco_buffers.rst``), made as r8
+(``runs/r8_irq_enable.rst``) describes with the ECO stage's read buffers
+added, and release 1.2 the run r15 (``runs/r15_signoff.rst``) of layout D
+(``runs/r14_power_goal.rst``). The views of all three have the same ports,
+pins and outline; release 1.1's netlist, SPEF, chain table and models
+carry the 174 cells of the change, 4 of them scan flops, and release 1.2's
+are a new layout of release 1.1's function. How the top
 uses the views is in :doc:`integration`. Each view is read back before the
 target passes, and the reports stay in ``build/handoff_work/RELEASE``.
 

@@ -30,6 +30,7 @@ r14B1  977eb1a+    16     rel. 1.2 cand.  +10.3     0         +7.9   0         0
 r14B2  977eb1a+    16     rel. 1.2 cand.  +10.0     0         +8.2   0         0     71,850  12,443
 r14D1  977eb1a+    16     rel. 1.2 cand.  +9.6      0         +7.9   0         0     71,470  12,370
 r14D   f1b42e8     16     rel. 1.2 cand.  +9.7      0         +7.9   0         0     71,470  12,370
+r15    c0af274     16     rel. 1.0-1.2    +9.7      0         +7.9   0         0     71,470  12,370
 =====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -61,6 +62,9 @@ put back on RVT where setup allows, in one round or registers first; D1
 and D add BUFx6f clock leaves to B1 and B2. D is the flow as committed, and
 the working trees of the others (``+``) differ from it only in those
 steps.
+r15 is ``make signoff`` on a clean clone, with all three releases, and
+release 1.2's release run; its row gives release 1.2's figures, which are
+D's (``runs/r15_signoff.rst``).
 
 Placement and clock-tree figures of the same runs:
 
@@ -99,3 +103,5 @@ Records of the runs that decided something:
 * :doc:`r14_power_goal`: BUFx6f clock leaves and threshold-voltage
   recovery of every cell, candidates B1 to D, and the whole sign-off run of
   D, which meets release 1.2's power goal.
+* :doc:`r15_signoff`: one ``make signoff`` that passes the three releases,
+  and release 1.2's release run.
