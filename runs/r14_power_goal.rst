@@ -167,6 +167,23 @@ half of release 1.1's 5,547. The memory inputs fall to a third of release
 1.1's. The input ports stay above release 1.1's (693 against 631), 611 of
 them on ``gth_rsp_data``.
 
+Clock tree of D (``clk_core``; flow figures on the routed database with
+its extraction, registers only, late arrivals at SS and early ones at FF,
+with the derates):
+
+==================================  ==========================================
+levels (tree builder)               6 to 8
+buffers                             948 with ``clk_cfg``'s and the memories'
+leaves                              432 BUFx6f, 325 BUFx12f, 1 BUFx4
+memory buffers                      9
+arrival at SS                       212.6 to 294.1 ps, mean 261.3 ps
+arrival at FF                       112.5 to 149.7 ps, mean 133.0 ps
+mean arrival, hand-off measure      225.0 ps at SS, 137.3 ps at FF
+port registers from the mean        24.6 ps at SS, 15.2 ps at FF (sign-off)
+clock slew at the registers, TT     at most 31.1 ps (sign-off)
+clock network power                 6.646 mW (sign-off)
+==================================  ==========================================
+
 Repair buffers by repair (``make causes``): setup 5,462 (B: 5,449), slew 24
 (26), ports 1,773 (1,773). Global routing leaves no overflow; 148 gcell
 edges use part of the reserve (B: 143), 143 of them at the west memories'
