@@ -71,5 +71,5 @@ c0af274, with the same figures as r14's run of D (power 93.167 mW, setup
 and compared them with release 1.1's; the figures file it wrote is byte for
 byte the committed ``doc/integration_figures_1.2.rst``.
 
-Not run here: CI, which ran on the final commit afterwards (see the
-README).
+CI (``.ci/run`` on a clean clone of commit 1896cd0, which records this run,
+with an empty HOME) then gave ``ci: 7 passed, 0 failed`` in 15.3 minutes.

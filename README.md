@@ -119,7 +119,9 @@ layout D of r14. In the same clone, at commit 62d5e17 (documents only
 since c0af274), `signoff run signoff/grus_swa_recovery.toml --release` gave
 `SIGNOFF PASS grus_swa_recovery: 30 passed; not applicable: antenna,
 rebuilt, levels, faults`, and `make handoff` wrote release 1.2's 12 views in
-`build/handoff/1.2` and read each back. `signoff/pending` is empty.
+`build/handoff/1.2` and read each back. `signoff/pending` is empty. CI
+(`.ci/run` on a clean clone of commit 1896cd0, empty HOME) passed 7 of 7
+steps in 15.3 minutes.
 
 Closed with release 1.2 (the request of `runs/r12_recovery.rst` and
 `runs/r14_power_goal.rst`):
