@@ -50,6 +50,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/eco.mk
 include flow/recovery/recovery.mk
+include flow/grade/grade.mk
 
 export FLOW_HOME FLOW_DIR SDC_FUNC SDC_SHIFT LANES THREADS
 
