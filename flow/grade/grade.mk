@@ -100,3 +100,28 @@ grade-gds: $(GRADE_DIR)/final.gds $(GRADE_DIR)/final.png $(GRADE_DIR)/design.jso
 grade-place: $(GRADE_DIR)/8_place_detail.odb
 grade-cts: $(GRADE_DIR)/9_cts.odb
 grade-route-global: $(GRADE_DIR)/10_route_global.odb
+
+# Hold cells and repair buffers by cause on the grade's routed database, with
+# the grade's constraints, beside release 1.2's (make causes)
+build/causes/1.3/causes.txt: $(GRADE_DIR)/12_route_repair.odb $(GRADE_DIR)/12_route_repair.spef $(CAUSES_SCRIPTS) $(GRADE_SDCS)
+	@mkdir -p $(@D)
+	env FLOW_DIR=build/causes $(GRADE_ENV) CAUSES_DB=$(GRADE_DIR)/12_route_repair.odb CAUSES_SPEF=$(GRADE_DIR)/12_route_repair.spef \
+	  CAUSES_OUT=$(@D) $(CAUSES_RUN) flow/recovery/causes.tcl > $(@D)/causes.log 2>&1 || { tail -20 $(@D)/causes.log; exit 1; }
+
+grade-causes: build/causes/1.2/causes.txt build/causes/1.3/causes.txt
+.PHONY: grade-causes
+
+# The acc_loop cone of release 1.1's synthesis and of the grade's, both timed
+# at the grade's period with ideal clocks and no wires
+define grade_cone
+build/grade_cone/$(1)/cone.txt: $(2) flow/grade/cone.tcl flow/load.tcl flow/settings.tcl $(GRADE_SDCS)
+	@mkdir -p $$(@D)
+	env FLOW_DIR=$$(@D) $(GRADE_ENV) CONE_NETLIST=$(2) CONE_REPORT=$$@ $$(CAUSES_RUN) flow/grade/cone.tcl > $$(@D)/cone.log 2>&1 \
+	  || { tail -20 $$(@D)/cone.log; exit 1; }
+endef
+$(eval $(call grade_cone,1.1,$(ECO_DIR)/synth.v))
+$(eval $(call grade_cone,1.3,$(GRADE_DIR)/synth.v))
+
+grade-cone: build/grade_cone/1.1/cone.txt build/grade_cone/1.3/cone.txt
+	@cat $^
+.PHONY: grade-cone

@@ -100,15 +100,34 @@ proc revert {name} {
   dict unset swapped $name
 }
 
+# Cells on the paths of the ports that vt_swap_keep_ports names keep their
+# threshold voltage: the registers and logic behind those inputs and ahead of
+# those outputs. Release 1.2 names none.
+set kept [dict create]
+if {[info exists vt_swap_keep_ports] && [llength $vt_swap_keep_ports]} {
+  set kept_inputs [get_ports -quiet $vt_swap_keep_ports -filter "direction == input"]
+  set kept_outputs [get_ports -quiet $vt_swap_keep_ports -filter "direction == output"]
+  if {![llength $kept_inputs] || ![llength $kept_outputs]} {
+    error "power recovery: vt_swap_keep_ports $vt_swap_keep_ports names no input or no output"
+  }
+  foreach cell [concat [get_fanout -from $kept_inputs -flat -only_cells] [get_fanin -to $kept_outputs -flat -only_cells]] {
+    if {[get_full_name $cell] ne ""} {
+      dict set kept [get_full_name $cell] 1
+    }
+  }
+  puts "power recovery: [dict size $kept] cells on the paths of [llength $kept_inputs] inputs and [llength $kept_outputs] outputs keep their threshold voltage"
+}
+
 # One round of swaps for the cells that match: sequential (1) or not (0)
 proc recover {sequential} {
-  global block db swapped plain_names vt_swap_slack vt_swap_margin
+  global block db swapped plain_names vt_swap_slack vt_swap_margin kept
   set swapped [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isSequential] != $sequential
         || ![regexp {^(\w+)_ASAP7_75t_(L|SL)$} $master -> base vt] || [$db findMaster ${base}_ASAP7_75t_R] eq "NULL"
-        || [string match ICG* $base] || [in_clock_network $inst]} {
+        || [string match ICG* $base] || [in_clock_network $inst]
+        || [dict exists $kept [string map {\\ ""} [$inst getName]]]} {
       continue
     }
     if {[slack_through $inst] >= $vt_swap_slack} {

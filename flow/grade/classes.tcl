@@ -1,0 +1,557 @@
+# Setup endpoints of a routed database by class, at SS in functional mode
+
+source [file join [file dirname [info script]] .. load.tcl]
+
+proc fail {message} {
+  error "classes: $message"
+}
+
+# Inputs
+foreach name {CLASSES_DB CLASSES_SPEF CLASSES_OUT SDC_FUNC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+foreach name {CLASSES_DB CLASSES_SPEF SDC_FUNC} {
+  if {![file isfile $::env($name)] || ![file readable $::env($name)]} {
+    fail "$name $::env($name) cannot be read"
+  }
+}
+set layout $::env(CLASSES_DB)
+set spef $::env(CLASSES_SPEF)
+set sdc $::env(SDC_FUNC)
+set out_dir $::env(CLASSES_OUT)
+file mkdir $out_dir
+set log [open $out_dir/classes.log w]
+proc note {text} {
+  puts $::log $text
+  puts "classes: $text"
+}
+
+# Design at SS. The SPEF is read again after the constraints, because the
+# mean-arrival search of the port budgets times the design while the SDC is
+# read, and the timer keeps the nets it reduced then until the SPEF is read
+# again. scan_en is held at 0, as at sign-off.
+read_views SS
+read_db $layout
+set ::clock_tree_built 1
+read_spef $spef
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
+note "database $layout"
+note "parasitics $spef"
+note [format "constraints %s, clk_core %.1f ps, corner SS" $sdc [get_property [get_clocks clk_core] period]]
+
+# Parasitics of every driven net. Outputs that drive nothing have none, and
+# are let pass.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_property $pin net] : "NULL"}]
+  if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated]} {
+  fail "$spef leaves [llength $unannotated] driven nets without parasitics, such as [lindex $unannotated 0]"
+}
+
+# Classes, in the order of the table
+set classes {
+  acc_loop      "acc_loop"
+  memory_read   "memory read"
+  memory_input  "memory input setup"
+  bus_in        "feature-bus input"
+  bus_out       "feature-bus output"
+  west_in       "west ports in"
+  west_out      "west ports out"
+  east_in       "east ports in"
+  east_out      "east ports out"
+  softmax       "softmax"
+  gather        "gather engine"
+  scatter       "scatter engine"
+  register_port "register port"
+  scan          "scan"
+  other         "other internal"
+}
+
+# Port families and the units of the endpoints, as regular expressions on
+# the names in the netlist
+set port_classes {
+  {^fbus_n_} bus_in   input
+  {^fbus_s_} bus_out  output
+  {^(gth|sct)_} west_in  input
+  {^(gth|sct)_} west_out output
+  {^(vox|irq)_} east_in  input
+  {^(vox|irq)_} east_out output
+  {^cfg_} register_port input
+  {^cfg_} register_port output
+  {^scan_(in\[|out\[|en$)} scan {}
+}
+set unit_classes {
+  {^u_engine\.u_lane_array\.g_lane\[[0-9]+\]\.u_lane\.acc} acc_loop
+  {^u_engine\.u_softmax\.} softmax
+  {^u_gather\.} gather
+  {^u_scatter\.} scatter
+  {^u_(cfg_port|regs)\.} register_port
+}
+set scan_pins {SI SE}
+
+# Every pattern must match the netlist
+# The database escapes the brackets in names, the timer does not.
+set block [ord::get_db_block]
+set found [dict create]
+foreach bterm [$block getBTerms] {
+  set name [string map {\\ {}} [$bterm getName]]
+  set direction [string tolower [$bterm getIoType]]
+  foreach {pattern class want} $port_classes {
+    if {[regexp $pattern $name] && ($want eq "" || $want eq $direction)} {
+      dict incr found "$pattern $want"
+    }
+  }
+}
+set memories [dict create]
+set scan_cells 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set memories $name [$master getName]
+    continue
+  }
+  foreach {pattern class} $unit_classes {
+    if {[regexp $pattern $name]} {
+      dict incr found $pattern
+    }
+  }
+  if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+    incr scan_cells
+  }
+}
+foreach {pattern class want} $port_classes {
+  if {![dict exists $found "$pattern $want"]} {
+    fail "the $class pattern $pattern matches no [string trim "$want port"] in $layout"
+  }
+}
+foreach {pattern class} $unit_classes {
+  if {![dict exists $found $pattern]} {
+    fail "the $class pattern $pattern matches no instance in $layout"
+  }
+}
+if {![dict size $memories]} {
+  fail "no memory macro in $layout"
+}
+if {!$scan_cells} {
+  fail "no scan flip-flop (SI and SE pins) in $layout"
+}
+foreach master [lsort -unique [dict values $memories]] {
+  if {![string match fakeram* $master]} {
+    fail "macro master $master is not one of the memories"
+  }
+}
+note "netlist: [dict size $memories] memories, $scan_cells scan flip-flops, every class pattern matched"
+
+# Engine units sit one level down, under u_engine.
+proc unit_of {name} {
+  set parts [split $name .]
+  if {[llength $parts] < 2} {
+    return "top-level cells"
+  }
+  if {[lindex $parts 0] eq "u_engine" && [llength $parts] > 2} {
+    return [join [lrange $parts 0 1] .]
+  }
+  return [lindex $parts 0]
+}
+
+proc port_class {name direction} {
+  global port_classes
+  foreach {pattern class want} $port_classes {
+    if {[regexp $pattern $name] && ($want eq "" || $want eq $direction)} {
+      return $class
+    }
+  }
+  return ""
+}
+
+# Class and unit of a path from its start and end pins. Scan comes first,
+# then ports, then memories, then the endpoint's unit.
+proc classify {start end} {
+  global memories unit_classes scan_pins
+  set start_port [get_property $start is_port]
+  set end_port [get_property $end is_port]
+  set start_name [expr {$start_port ? [get_full_name $start] : [get_full_name [get_property $start instance]]}]
+  set end_name [expr {$end_port ? [get_full_name $end] : [get_full_name [get_property $end instance]]}]
+
+  if {($start_port && [port_class $start_name input] eq "scan") ||
+      ($end_port && [port_class $end_name output] eq "scan") ||
+      (!$end_port && [get_property $end lib_pin_name] in $scan_pins)} {
+    return [list scan [expr {$end_port ? "ports" : [unit_of $end_name]}]]
+  }
+  if {$start_port} {
+    set class [port_class $start_name input]
+    if {$class ne ""} {
+      return [list $class ports]
+    }
+    regsub {\[[0-9]+\]$} $start_name {} family
+    return [list other "port $family"]
+  }
+  if {$end_port} {
+    set class [port_class $end_name output]
+    if {$class ne ""} {
+      return [list $class ports]
+    }
+    regsub {\[[0-9]+\]$} $end_name {} family
+    return [list other "port $family"]
+  }
+  if {[dict exists $memories $start_name]} {
+    return [list memory_read [unit_of $start_name]]
+  }
+  if {[dict exists $memories $end_name]} {
+    return [list memory_input [unit_of $end_name]]
+  }
+  foreach {pattern class} $unit_classes {
+    if {[regexp $pattern $end_name]} {
+      return [list $class [unit_of $end_name]]
+    }
+  }
+  return [list other [unit_of $end_name]]
+}
+
+# Worst path of every setup endpoint. An endpoint in several path groups
+# keeps its worst.
+set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint -sort_by_slack]
+if {![llength $ends]} {
+  fail "no setup path in $layout"
+}
+set worst_end [dict create]
+foreach end $ends {
+  set name [get_full_name [$end pin]]
+  if {![dict exists $worst_end $name] || [$end slack] < [[dict get $worst_end $name] slack]} {
+    dict set worst_end $name $end
+  }
+}
+
+set stats [dict create]
+set units [dict create]
+set failing {}
+dict for {name end} $worst_end {
+  set start [$end startpoint]
+  lassign [classify $start [$end pin]] class unit
+  set slack [expr {[$end slack] * 1e12}]
+  foreach {table key} [list stats $class units $unit] {
+    if {$table eq "units" && $class ne "other"} {
+      continue
+    }
+    if {![dict exists [set $table] $key]} {
+      dict set $table $key [dict create count 0 failing 0 tns 0.0 worst 1e30 end ""]
+    }
+    set entry [dict get [set $table] $key]
+    dict incr entry count
+    if {$slack < 0} {
+      dict incr entry failing
+      dict set entry tns [expr {[dict get $entry tns] + $slack}]
+    }
+    if {$slack < [dict get $entry worst]} {
+      dict set entry worst $slack
+      dict set entry end $end
+    }
+    dict set $table $key $entry
+  }
+  if {$slack < 0} {
+    lappend failing [list $class $unit $slack $name [get_full_name $start] [$end path_group_name]]
+  }
+}
+foreach {class label} $classes {
+  if {![dict exists $stats $class]} {
+    fail "class $label has no timed endpoint in $layout"
+  }
+}
+
+set total 0
+set least 1e30
+dict for {class entry} $stats {
+  incr total [dict get $entry count]
+  set least [expr {min($least, [dict get $entry worst])}]
+}
+set wns [sta::worst_slack -max]
+if {abs($least - $wns) > 0.01} {
+  fail [format "worst class slack %.3f ps is not the design's %.3f ps" $least $wns]
+}
+note [format "%d endpoints timed, %d failing, worst %.1f ps" $total [llength $failing] $wns]
+
+# Worst path of a class, taken apart from the full clock report. The parse
+# must give back the reported arrival, required time and slack.
+set number {(-?[0-9.]+)}
+proc vt_column {cell} {
+  global memories
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $cell -> vt]} {
+    return [dict get {R rvt L lvt SL slvt} $vt]
+  }
+  if {$cell in [dict values $memories]} {
+    return macro
+  }
+  return ""
+}
+
+proc path_parts {end} {
+  global number
+  set pin [$end pin]
+  with_output_to_variable text [list report_checks -path_delay max -to $pin -path_group [$end path_group_name] \
+    -format full_clock_expanded -fields {input_pin} -digits 3]
+  set where "the report to [get_full_name $pin]"
+  set parts [dict create rvt 0.0 lvt 0.0 slvt 0.0 macro 0.0 wire 0.0 setup 0.0 uncertainty 0.0 crpr 0.0 \
+    ext_in 0.0 ext_out 0.0 stages 0 start "" end "" report $text]
+  set section launch
+  set launch_edge 0.0
+  set capture_edge 0.0
+  set clock_time ""
+  set launch_latency ""
+  set capture_time ""
+  set data 0
+  set continued ""
+  foreach line [split $text \n] {
+    set line [string trimright $line]
+    if {$continued ne ""} {
+      set continued ""
+      if {[regexp {^\s+\(.*\)$} $line]} {
+        continue
+      }
+    }
+    if {[regexp {^(Startpoint|Endpoint): (\S+)(?: \(.*\))?$} $line -> which name]} {
+      dict set parts [expr {$which eq "Startpoint" ? "start" : "end"}] $name
+      if {![regexp {\(.*\)$} $line]} {
+        set continued $which
+      }
+      continue
+    }
+    if {$line eq "" || [regexp {^(Path Group|Path Type): } $line] || [regexp {^-+$} $line] ||
+        [regexp {^\s+Delay\s+Time\s+Description$} $line]} {
+      continue
+    }
+    if {[regexp "^\\s+$number\\s+data arrival time\$" $line -> time]} {
+      if {$section eq "launch"} {
+        dict set parts arrival $time
+        set section capture
+      }
+      continue
+    }
+    if {[regexp "^\\s+$number\\s+data required time\$" $line -> time]} {
+      if {$section eq "capture"} {
+        dict set parts required $time
+        set section slack
+      }
+      continue
+    }
+    if {[regexp "^\\s+$number\\s+slack \\((MET|VIOLATED)\\)\$" $line -> slack]} {
+      dict set parts slack $slack
+      continue
+    }
+    if {$section eq "slack" || ![regexp "^\\s*$number\\s+$number\\s+(.*)\$" $line -> delay time rest]} {
+      fail "unparsed line in $where: '$line'"
+    }
+
+    # Pins and ports
+    if {[regexp {^[\^v] (\S+) \((\S+)\)$} $rest -> point cell]} {
+      if {$section eq "capture"} {
+        set capture_time $time
+        continue
+      }
+      if {$cell eq "in" && $data} {
+        dict set parts ext_in [expr {[dict get $parts ext_in] + $delay}]
+        continue
+      }
+      if {$cell eq "out"} {
+        dict set parts wire [expr {[dict get $parts wire] + $delay}]
+        continue
+      }
+      if {!$data} {
+        set clock_time $time
+        if {[string first "[dict get $parts start]/" $point] == 0} {
+          set launch_latency [expr {$time - $launch_edge}]
+          set data 1
+        }
+        continue
+      }
+      set direction [get_property [get_pins $point] direction]
+      if {$direction eq "input"} {
+        dict set parts wire [expr {[dict get $parts wire] + $delay}]
+        continue
+      }
+      set column [vt_column $cell]
+      if {$column eq ""} {
+        fail "cell $cell of no known threshold voltage in $where"
+      }
+      dict set parts $column [expr {[dict get $parts $column] + $delay}]
+      if {![string match "[dict get $parts start]/*" $point]} {
+        dict incr parts stages
+      }
+      continue
+    }
+
+    regsub {^[\^v] } $rest {} rest
+    switch -regexp -- $rest {
+      {^clock \S+ \((rise|fall) edge\)$} {
+        if {$section eq "launch"} {
+          set launch_edge $time
+        } else {
+          set capture_edge $time
+        }
+      }
+      {^clock source latency$} {}
+      {^input external delay$} {
+        if {$section ne "launch" || $data} {
+          fail "input delay out of place in $where"
+        }
+        set launch_latency [expr {$clock_time eq "" ? 0.0 : $clock_time - $launch_edge}]
+        dict set parts ext_in [expr {[dict get $parts ext_in] + $delay}]
+        set data 1
+      }
+      {^max_delay$} {
+        set capture_edge $time
+      }
+      {^clock uncertainty$} {
+        dict set parts uncertainty [expr {-$delay}]
+      }
+      {^clock reconvergence pessimism$} {
+        dict set parts crpr $delay
+      }
+      {^(library|clock gating) setup time$} {
+        dict set parts setup [expr {-$delay}]
+      }
+      {^output external delay$} {
+        dict set parts ext_out [expr {-$delay}]
+      }
+      default {
+        fail "unparsed line in $where: '$line'"
+      }
+    }
+  }
+  foreach key {arrival required slack} {
+    if {![dict exists $parts $key]} {
+      fail "no $key in $where:\n$text"
+    }
+  }
+  if {$launch_latency eq ""} {
+    fail "no launch point in $where:\n$text"
+  }
+  if {abs([dict get $parts slack] - [$end slack] * 1e12) > 0.01} {
+    fail "$where gives slack [dict get $parts slack] ps, not the endpoint's [expr {[$end slack] * 1e12}] ps"
+  }
+  set capture_latency [expr {$capture_time eq "" ? 0.0 : $capture_time - $capture_edge}]
+  dict set parts period [expr {$capture_edge - $launch_edge}]
+  dict set parts skew [expr {$capture_latency - $launch_latency}]
+
+  set delays 0.0
+  foreach key {rvt lvt slvt macro wire ext_in} {
+    set delays [expr {$delays + [dict get $parts $key]}]
+  }
+  set arrival [expr {$launch_edge + $launch_latency + $delays}]
+  set required [expr {$capture_edge + $capture_latency - [dict get $parts uncertainty] + [dict get $parts crpr] -
+    [dict get $parts setup] - [dict get $parts ext_out]}]
+  # Each reported step is rounded to 1 fs, so the sums may stray by some tens of fs.
+  if {abs($arrival - [dict get $parts arrival]) > 0.05 || abs($required - [dict get $parts required]) > 0.05 ||
+      abs([dict get $parts required] - [dict get $parts arrival] - [dict get $parts slack]) > 0.05} {
+    fail "parse of $where does not add up to its arrival, required time and slack:\n$text"
+  }
+  dict set parts ext [expr {[dict get $parts ext_in] + [dict get $parts ext_out]}]
+  return $parts
+}
+
+# Worst path of each class
+set worst_paths [dict create]
+set paths_file [open $out_dir/worst_paths.rpt w]
+foreach {class label} $classes {
+  set end [dict get $stats $class end]
+  set parts [path_parts $end]
+  set start [$end startpoint]
+  set start_name [get_full_name [expr {[get_property $start is_port] ? $start : [get_property $start instance]}]]
+  if {[dict get $parts start] ne $start_name} {
+    fail "the worst $label path starts at [dict get $parts start] in its report, not at $start_name"
+  }
+  dict set worst_paths $class $parts
+  puts $paths_file "== $label"
+  puts $paths_file [string trimright [dict get $parts report]]
+  puts $paths_file ""
+}
+close $paths_file
+
+# Table
+set table [open $out_dir/classes.txt w]
+puts $table "Setup at SS in functional mode, worst path of every endpoint by class"
+puts $table ""
+puts $table "database     $layout"
+puts $table "parasitics   $spef"
+puts $table [format "constraints  %s (clk_core %.1f ps)" $sdc [get_property [get_clocks clk_core] period]]
+puts $table [format "endpoints    %d timed, %d failing, worst %.1f ps" $total [llength $failing] $wns]
+puts $table ""
+puts $table "Every endpoint is counted once, in the class of its worst path. Times are in ps."
+puts $table "The columns after the first bar take apart the worst path of each class: cell delay"
+puts $table "by threshold voltage (the launching register's included), memory clock-to-output,"
+puts $table "wire, external delay with the input driver, capture less launch clock latency (for a"
+puts $table "port, that of its reference register), reconvergence credit, setup, uncertainty, the"
+puts $table "period or max_delay bound, and the cells after the launch point. The slack of such a"
+puts $table "path is period + skew + CRPR - setup - unc - (RVT + LVT + SLVT + macro + wire + ext)."
+puts $table ""
+set header [format "%-20s %6s %6s %10s %8s | %6s %6s %6s %6s %6s %6s | %6s %5s %5s %5s | %6s %6s" \
+  class ends fail tns worst RVT LVT SLVT macro wire ext skew CRPR setup unc period stages]
+puts $table $header
+puts $table [string repeat - [string length $header]]
+foreach {class label} $classes {
+  set entry [dict get $stats $class]
+  set parts [dict get $worst_paths $class]
+  puts $table [format "%-20s %6d %6d %10.1f %8.1f | %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f | %6.1f %5.1f %5.1f %5.1f | %6.1f %6d" \
+    $label [dict get $entry count] [dict get $entry failing] [dict get $entry tns] [dict get $entry worst] \
+    [dict get $parts rvt] [dict get $parts lvt] [dict get $parts slvt] [dict get $parts macro] [dict get $parts wire] \
+    [dict get $parts ext] [dict get $parts skew] [dict get $parts crpr] [dict get $parts setup] \
+    [dict get $parts uncertainty] [dict get $parts period] [dict get $parts stages]]
+}
+puts $table ""
+puts $table "Worst path of each class"
+foreach {class label} $classes {
+  set parts [dict get $worst_paths $class]
+  puts $table [format "  %-20s %s to %s" $label [dict get $parts start] [dict get $parts end]]
+}
+puts $table ""
+puts $table "Other internal endpoints by unit"
+set header [format "  %-28s %6s %6s %10s %8s  %s" unit ends fail tns worst "worst endpoint"]
+puts $table $header
+puts $table "  [string repeat - [expr {[string length $header] - 2}]]"
+set rows {}
+dict for {unit entry} $units {
+  lappend rows [list $unit $entry [dict get $entry worst]]
+}
+foreach row [lsort -real -index 2 $rows] {
+  lassign $row unit entry
+  puts $table [format "  %-28s %6d %6d %10.1f %8.1f  %s" $unit [dict get $entry count] [dict get $entry failing] \
+    [dict get $entry tns] [dict get $entry worst] [get_full_name [[dict get $entry end] pin]]]
+}
+close $table
+
+# Failing endpoints, by class and then by slack
+set order [dict create]
+set index 0
+foreach {class label} $classes {
+  dict set order $class [incr index]
+}
+set rows [lmap row $failing {linsert $row 0 [dict get $order [lindex $row 0]]}]
+set list [open $out_dir/failing.tsv w]
+puts $list [join {class unit slack_ps endpoint startpoint path_group} \t]
+foreach row [lsort -integer -index 0 [lsort -real -index 3 $rows]] {
+  lassign $row position class unit slack name start group
+  puts $list [join [list [dict get $classes $class] $unit [format %.3f $slack] $name $start $group] \t]
+}
+close $list
+
+foreach {class label} $classes {
+  set entry [dict get $stats $class]
+  note [format "%-20s %6d failing of %6d, worst %8.1f ps" $label [dict get $entry failing] [dict get $entry count] \
+    [dict get $entry worst]]
+}
+note "written: $out_dir/classes.txt, failing.tsv, worst_paths.rpt"
+close $log
