@@ -17,14 +17,19 @@ RTL := $(sort $(wildcard rtl/*.sv))
 space := $(subst ,, )
 comma := ,
 
-# Layout that the own checks read: release 1.0, the change request's with
-# CHECK_RELEASE=1.1, or release 1.2's, whose chains were reordered after the
-# clock tree
+# Layout that the own checks read, by release: 1.0, the change request's 1.1,
+# 1.2 in its new layout and 1.3, the 1.2 GHz grade in 1.2's outline. Releases
+# 1.2 and 1.3 reorder their chains after the clock tree, and their floorplan
+# is read from the layout before them into 3_pins.odb. The grade's directory
+# and constraints come from flow/grade/grade.mk, included below, so these
+# assignments must stay recursive.
 CHECK_RELEASE ?= 1.0
 ifeq ($(CHECK_RELEASE),1.0)
 CHECK_LAYOUT = $(FLOW_DIR)
 CHECK_SPEF ?= $(FLOW_DIR)/12_route_repair.spef
 CHECK_PLACED_DB ?= $(FLOW_DIR)/8_place_detail.odb
+CHECK_FLOORPLAN_DB ?= $(FLOW_DIR)/1_floorplan.odb
+CHECK_SDC ?= $(SDC_FUNC)
 XCHECK_RTL ?= rtl
 CHECKS_DIR ?= build/checks
 SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
@@ -32,16 +37,31 @@ else ifeq ($(CHECK_RELEASE),1.1)
 CHECK_LAYOUT = $(ECO_DIR)
 CHECK_SPEF ?= $(ECO_DIR)/14_eco.spef
 CHECK_PLACED_DB ?= $(ECO_DIR)/14_eco.odb
+CHECK_FLOORPLAN_DB ?= $(FLOW_DIR)/1_floorplan.odb
+CHECK_SDC ?= $(SDC_FUNC)
 XCHECK_RTL ?= $(ECO_SRC)/rtl
 CHECKS_DIR ?= build/checks_$(CHECK_RELEASE)
 SCAN_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
-else
+else ifeq ($(CHECK_RELEASE),1.2)
 CHECK_LAYOUT = $(RECOVERY_DIR)
 CHECK_SPEF ?= $(RECOVERY_DIR)/12_route_repair.spef
 CHECK_PLACED_DB ?= $(RECOVERY_DIR)/13_fill.odb
+CHECK_FLOORPLAN_DB ?= $(RECOVERY_DIR)/3_pins.odb
+CHECK_SDC ?= $(SDC_FUNC)
 XCHECK_RTL ?= $(ECO_SRC)/rtl
 CHECKS_DIR ?= build/checks_$(CHECK_RELEASE)
 SCAN_CHAINS ?= $(RECOVERY_DIR)/scan_chains_ordered.txt
+else ifeq ($(CHECK_RELEASE),1.3)
+CHECK_LAYOUT = $(GRADE_DIR)
+CHECK_SPEF ?= $(GRADE_DIR)/12_route_repair.spef
+CHECK_PLACED_DB ?= $(GRADE_DIR)/13_fill.odb
+CHECK_FLOORPLAN_DB ?= $(GRADE_DIR)/3_pins.odb
+CHECK_SDC ?= $(GRADE_SDC_FUNC)
+XCHECK_RTL ?= $(ECO_SRC)/rtl
+CHECKS_DIR ?= build/checks_$(CHECK_RELEASE)
+SCAN_CHAINS ?= $(GRADE_DIR)/scan_chains_ordered.txt
+else
+$(error CHECK_RELEASE must be 1.0, 1.1, 1.2 or 1.3, not '$(CHECK_RELEASE)')
 endif
 SCAN_NETLIST ?= $(CHECK_LAYOUT)/final.v
 CHECK_DB ?= $(CHECK_LAYOUT)/final.def
@@ -150,8 +170,7 @@ picture: $(FLOW_DIR)/8_place_detail.png
 
 # Floorplan and scan targets, on the floorplan and the placed design (the
 # change request's final database, which holds its new scan flops)
-CHECK_FLOORPLAN_DB ?= $(FLOW_DIR)/1_floorplan.odb
-check: $(CHECK_FLOORPLAN_DB) $(CHECK_PLACED_DB)
+check: $(CHECK_PLACED_DB) $(CHECK_FLOORPLAN_DB)
 	env CHECK_MODE=floorplan CHECK_DB=$(CHECK_FLOORPLAN_DB) $(PNR_RUN) scripts/check_floorplan.tcl | grep "^check:"
 	env CHECK_MODE=placed CHECK_DB=$(CHECK_PLACED_DB) $(PNR_RUN) scripts/check_floorplan.tcl | grep "^check:"
 

@@ -1,12 +1,14 @@
 # Hand-off views for chip integration, from the flow's results. Every layout
 # session of these rules loads one corner only, on HANDOFF_THREADS threads.
-# The views are release 1.2's unless HANDOFF_RELEASE asks for 1.1 or 1.0.
-# Release 1.2 writes its figures, with its comparison against release 1.1,
-# beside the integration notes' figures of release 1.1, which its own run
-# wrote. The older releases keep theirs in their work folder.
+# The views are release 1.2's unless HANDOFF_RELEASE asks for 1.3, 1.1 or
+# 1.0. Releases 1.2 and 1.3 write their figures, with the comparison against
+# the release before, beside the integration notes' figures of release 1.1,
+# which its own run wrote. The older releases keep theirs in their work
+# folder.
 HANDOFF_RELEASE ?= 1.2
-ifeq ($(filter 1.0 1.1 1.2,$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))
+HANDOFF_RELEASES := 1.0 1.1 1.2 1.3
+ifneq ($(words $(HANDOFF_RELEASE))$(filter-out $(HANDOFF_RELEASES),$(HANDOFF_RELEASE)),1)
+$(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES), not '$(HANDOFF_RELEASE)')
 endif
 
 # Final results of each release
@@ -15,12 +17,16 @@ HANDOFF_DB_1.0 = $(FLOW_DIR)/13_fill.odb
 HANDOFF_SPEF_1.0 = $(FLOW_DIR)/12_route_repair.spef
 HANDOFF_CHAINS_1.0 = $(FLOW_DIR)/scan_chains.txt
 HANDOFF_SIGNOFF_1.0 = build/signoff/grus_swa/report.json
+HANDOFF_SDC_FUNC_1.0 = $(SDC_FUNC)
+HANDOFF_SDC_SHIFT_1.0 = $(SDC_SHIFT)
 
 HANDOFF_LAYOUT_1.1 = $(ECO_DIR)
 HANDOFF_DB_1.1 = $(ECO_DIR)/14_eco.odb
 HANDOFF_SPEF_1.1 = $(ECO_DIR)/14_eco.spef
 HANDOFF_CHAINS_1.1 = $(ECO_DIR)/scan_chains.txt
 HANDOFF_SIGNOFF_1.1 = build/signoff/grus_swa_irq_enable/report.json
+HANDOFF_SDC_FUNC_1.1 = $(SDC_FUNC)
+HANDOFF_SDC_SHIFT_1.1 = $(SDC_SHIFT)
 
 # Release 1.2's chains are reordered after its clock tree, and the table
 # written at stitching no longer holds.
@@ -29,7 +35,23 @@ HANDOFF_DB_1.2 = $(RECOVERY_DIR)/13_fill.odb
 HANDOFF_SPEF_1.2 = $(RECOVERY_DIR)/12_route_repair.spef
 HANDOFF_CHAINS_1.2 = $(RECOVERY_DIR)/scan_chains_ordered.txt
 HANDOFF_SIGNOFF_1.2 = build/signoff/grus_swa_recovery/report.json
+HANDOFF_SDC_FUNC_1.2 = $(SDC_FUNC)
+HANDOFF_SDC_SHIFT_1.2 = $(SDC_SHIFT)
 HANDOFF_PREVIOUS_1.2 = 1.1
+HANDOFF_FIGURES_1.2 = doc/integration_figures_1.2.rst
+
+# Release 1.3, the 1.2 GHz grade, in release 1.2's outline and pins. Its
+# constraints source the grade's budgets, which the hand-off writes in.
+HANDOFF_LAYOUT_1.3 = $(GRADE_DIR)
+HANDOFF_DB_1.3 = $(GRADE_DIR)/13_fill.odb
+HANDOFF_SPEF_1.3 = $(GRADE_DIR)/12_route_repair.spef
+HANDOFF_CHAINS_1.3 = $(GRADE_DIR)/scan_chains_ordered.txt
+HANDOFF_SIGNOFF_1.3 = build/signoff/grus_swa_1200/report.json
+HANDOFF_SDC_FUNC_1.3 = $(GRADE_SDC_FUNC)
+HANDOFF_SDC_SHIFT_1.3 = $(GRADE_SDC_SHIFT)
+HANDOFF_SDC_INLINE_1.3 = $(GRADE_BUDGETS)
+HANDOFF_PREVIOUS_1.3 = 1.2
+HANDOFF_FIGURES_1.3 = doc/integration_figures_1.3.rst
 
 # $(1) release
 handoff_flow_files = $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_DB_$(1)) \
@@ -43,11 +65,7 @@ HANDOFF_SIGNOFF_REPORTS ?= $(HANDOFF_SIGNOFF_$(HANDOFF_RELEASE))
 HANDOFF_PREVIOUS := $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
 HANDOFF_DIR := build/handoff/$(HANDOFF_RELEASE)
 HANDOFF_WORK := build/handoff_work/$(HANDOFF_RELEASE)
-ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_FIGURES ?= doc/integration_figures_1.2.rst
-else
-HANDOFF_FIGURES ?= $(HANDOFF_WORK)/integration_figures.rst
-endif
+HANDOFF_FIGURES ?= $(or $(HANDOFF_FIGURES_$(HANDOFF_RELEASE)),$(HANDOFF_WORK)/integration_figures.rst)
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func shift
@@ -81,6 +99,7 @@ endef
 $(FLOW_DIR)/12_route_repair.spef: $(FLOW_DIR)/12_route_repair.odb
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/7_scan_stitch.odb
 $(RECOVERY_DIR)/scan_chains_ordered.txt: $(RECOVERY_DIR)/9_scan_order.odb
+$(GRADE_DIR)/scan_chains_ordered.txt: $(GRADE_DIR)/9_scan_order.odb
 
 # Copies
 $(HANDOFF_DIR)/grus_swa.gds: $(HANDOFF_LAYOUT)/final.gds
@@ -101,18 +120,18 @@ $(HANDOFF_DIR)/grus_swa_chains.txt: $(HANDOFF_CHAINS)
 
 # Constraints that stand alone: the sign-off SDC with the project's own
 # mean-arrival procedure in place of the line that sources the sign-off
-# installation's. The models are written without set_driving_cell, which
-# the model would count into every arc, the clock's included.
-HANDOFF_SDC_func = $(SDC_FUNC)
-HANDOFF_SDC_shift = $(SDC_SHIFT)
+# installation's, and every other file it sources written in. The models are
+# written without set_driving_cell, which the model would count into every
+# arc, the clock's included.
+HANDOFF_SDC_func = $(HANDOFF_SDC_FUNC_$(HANDOFF_RELEASE))
+HANDOFF_SDC_shift = $(HANDOFF_SDC_SHIFT_$(HANDOFF_RELEASE))
+HANDOFF_SDC_INLINE = $(HANDOFF_SDC_INLINE_$(HANDOFF_RELEASE))
 
 define handoff_constraints
-$(HANDOFF_DIR)/grus_swa_$(1).sdc: $(HANDOFF_SDC_$(1)) flow/handoff_arrival.tcl
+$(HANDOFF_DIR)/grus_swa_$(1).sdc: $(HANDOFF_SDC_$(1)) flow/handoff_arrival.tcl $(HANDOFF_SDC_INLINE) flow/handoff_sdc.py
 	@mkdir -p $$(@D)
-	awk -v helper=flow/handoff_arrival.tcl '$$$$0 == "source /opt/signoff/sdc.tcl" { \
-	  while ((getline line < helper) > 0) print line; found = 1; next } { print } \
-	  END { if (!found) { print "handoff: no source line of the sign-off helper in " FILENAME > "/dev/stderr"; exit 1 } }' \
-	  $$< > $$@
+	python3 flow/handoff_sdc.py --sdc $$< --replace /opt/signoff/sdc.tcl flow/handoff_arrival.tcl \
+	  $(addprefix --inline ,$(HANDOFF_SDC_INLINE)) --out $$@
 
 $(HANDOFF_WORK)/view_$(1).sdc: $(HANDOFF_DIR)/grus_swa_$(1).sdc
 	@mkdir -p $$(@D)
@@ -239,6 +258,8 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_FIGURES)
 	@grep -q '^\*DESIGN "grus_swa"' $(HANDOFF_DIR)/grus_swa.spef || { echo "handoff: the SPEF is not of grus_swa"; exit 1; }
 	@! grep -l '/opt/signoff' $(HANDOFF_MODES:%=$(HANDOFF_DIR)/grus_swa_%.sdc) || \
 	  { echo "handoff: the constraints above still name the sign-off installation"; exit 1; }
+	@! grep -H '^[[:space:]]*source[[:space:]]' $(HANDOFF_MODES:%=$(HANDOFF_DIR)/grus_swa_%.sdc) || \
+	  { echo "handoff: the constraints above still source another file"; exit 1; }
 	@grep -h -e '^handoff-check:' -e '^handoff-compare:' -e '^handoff-netlist:' -e '^handoff-release:' $(HANDOFF_CHECKS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), figures in $(HANDOFF_FIGURES)"
 

@@ -122,6 +122,11 @@ def comparison(results):
     heading = f"Release {new} against release {old}"
     lines = [heading, "~" * len(heading), ""]
 
+    arrival = results.get("arrival")
+    if arrival and arrival["periods"]["before"] != arrival["periods"]["after"]:
+        lines += [f"Release {new} runs ``clk_core`` at {arrival['periods']['after']:.1f} ps, and release {old} at "
+                  f"{arrival['periods']['before']:.1f} ps.", ""]
+
     lef = results.get("lef")
     if lef:
         if lef["verdict"] == "PASS":
@@ -181,7 +186,6 @@ def comparison(results):
                              polarity(row["after"])] for row in rows])
             lines.append("")
 
-    arrival = results.get("arrival")
     if arrival:
         lines += ["The mean ``clk_core`` arrival at the flip-flops, from which the port budgets",
                   "count, in functional mode:", ""]
@@ -210,6 +214,12 @@ def main():
     slack = {corner: read_slack(os.path.join(args.work, f"slack_signoff_func_{corner}.txt")) for corner in CORNERS}
     chains = read_chains(args.chains)
     reports = read_reports(args.reports, digest(args.layout))
+
+    periods = {flat[("func", corner)].get(("clock", "clk_core")) for corner in CORNERS}
+    if len(periods) != 1 or None in periods:
+        sys.exit(f"handoff-figures: the functional timing figures in {args.work} lack the clk_core period "
+                 f"or disagree on it: {sorted(periods, key=str)}")
+    period_ps = periods.pop()
 
     def figure(mode, kind, name, digits=1):
         return [f"{flat[(mode, corner)][(kind, name)]:.{digits}f}" for corner in CORNERS]
@@ -286,12 +296,15 @@ def main():
         lines += ["No sign-off report holds power and drop figures yet. Each value below is",
                   "**from the sign-off run** and must be filled in from the final one.", ""]
         rows = [[label, "from the sign-off run"] for label in
-                ("workload power at 888.8 ps, TT", "drop on VDD at the block's M9 pins",
+                (f"workload power at {period_ps:.1f} ps, TT", "drop on VDD at the block's M9 pins",
                  "rise on VSS at the block's M9 pins", "left for the top on VDD", "left for the top on VSS")]
         lines += table(["figure", "value"], rows)
     else:
         report = power_source["report"]
-        rows = [["workload power at 888.8 ps, TT", f"{report['figures']['power_mw']:.1f} mW"]]
+        if "period_clk_core_ns" not in report["figures"]:
+            sys.exit(f"handoff-figures: {power_source['path']} gives power but not the clk_core period it ran at")
+        power_period_ps = report["figures"]["period_clk_core_ns"] * 1000
+        rows = [[f"workload power at {power_period_ps:.1f} ps, TT", f"{report['figures']['power_mw']:.1f} mW"]]
         for rail, label in (("VDD", "drop on VDD"), ("VSS", "rise on VSS")):
             text = item(report, "ir", f"drop/{rail}") or ""
             match = re.match(r"([0-9.]+) % .*?, ([0-9.]+) mV", text)

@@ -477,25 +477,39 @@ def compare_chains(args):
 
 # Clock arrival
 
-def mean_arrival(folder, corner):
+def flat_figure(folder, corner, kind):
+    """A clk_core figure of the functional timing session at one corner."""
     path = os.path.join(folder, f"flat_func_{corner}.txt")
     with open(path) as lines:
         for line in lines:
             words = line.split()
-            if words[:2] == ["mean", "clk_core"] and len(words) == 3:
-                return float(words[2])
-    raise ViewError(f"{path}: no mean arrival of clk_core")
+            if words[:2] == [kind, "clk_core"] and len(words) == 3:
+                try:
+                    return float(words[2])
+                except ValueError:
+                    raise ViewError(f"{path}: cannot read '{line.strip()}'") from None
+    raise ViewError(f"{path}: no '{kind} clk_core' line")
+
+
+def clock_period(folder):
+    """The clk_core period of a release's hand-off constraints, the same at every corner."""
+    periods = {corner: flat_figure(folder, corner, "clock") for corner in CORNERS}
+    if len(set(periods.values())) != 1:
+        raise ViewError(f"{folder}: clk_core periods differ between corners: {periods}")
+    return periods[CORNERS[0]]
 
 
 def compare_arrival(args):
     old, new = args.releases
+    periods = {"before": clock_period(args.views[0]), "after": clock_period(args.views[1])}
     rows = []
     for corner in CORNERS:
-        before, after = (mean_arrival(folder, corner) for folder in args.views)
+        before, after = (flat_figure(folder, corner, "mean") for folder in args.views)
         rows.append({"corner": corner.upper(), "before": before, "after": after, "difference": after - before,
                      "within": abs(after - before) <= ARRIVAL_LIMIT_PS})
     lines = [f"Mean clk_core arrival at the flip-flops, functional mode, {new} ({args.views[1]}) "
              f"against {old} ({args.views[0]})",
+             f"  clk_core period {periods['before']:.1f} ps in {old}, {periods['after']:.1f} ps in {new}",
              f"  {'corner':<6} {old:>8} {new:>8} {'difference':>10}  within {ARRIVAL_LIMIT_PS:g} ps"]
     for row in rows:
         lines.append(f"  {row['corner']:<6} {row['before']:>8.1f} {row['after']:>8.1f} {row['difference']:>+10.1f}  "
@@ -505,7 +519,7 @@ def compare_arrival(args):
                  + (f"outside {ARRIVAL_LIMIT_PS:g} ps at {' and '.join(outside)}" if outside
                     else f"within {ARRIVAL_LIMIT_PS:g} ps at {' and '.join(row['corner'] for row in rows)}"))
     result = {"kind": "arrival", "releases": args.releases, "verdict": "REPORT", "limit": ARRIVAL_LIMIT_PS,
-              "rows": rows}
+              "periods": periods, "rows": rows}
     return lines, result
 
 

@@ -7,7 +7,6 @@ set spef $::env(CHECK_SPEF)
 set sdc $::env(CHECK_SDC)
 set corner $::env(CHECK_CORNER)
 set report_file $::env(CHECK_REPORT)
-set limit 44.0 ;# 5% of the clk_core period, in ps
 set port_patterns {gth_* sct_* vox_* irq_done fbus_*}
 
 foreach input [list $layout $spef $sdc] {
@@ -33,6 +32,17 @@ if {[catch {read_sdc $sdc} message]} {
 }
 read_spef $spef
 set_propagated_clock [all_clocks]
+
+# Port register limit, 5% of the clk_core period
+set core_clock [get_clocks -quiet clk_core]
+if {![llength $core_clock]} {
+  error "clock-report: $sdc defines no clock clk_core"
+}
+set period [get_property $core_clock period]
+if {![string is double -strict $period] || $period <= 0} {
+  error "clock-report: cannot read the period of clk_core from $sdc, got '$period'"
+}
+set limit [expr {$period * 0.05}]
 
 # Parasitics of every driven net. Outputs that drive nothing have none, and
 # are let pass.
@@ -165,12 +175,13 @@ foreach entry $ranked {
 }
 set worst [lindex $ranked 0]
 
-lappend lines [format "port registers farthest from the mean (limit %.0f ps)" $limit]
+lappend lines [format "port registers farthest from the mean (limit %.2f ps, 5%% of the %.1f ps clk_core period)" \
+  $limit $period]
 foreach entry [lrange $ranked 0 9] {
   lappend lines [format "  %-60s %-9s %+7.1f" {*}[lrange $entry 0 2]]
 }
 set verdict [expr {$over ? "FAIL" : "PASS"}]
-lappend lines [format "clock-report: %s at %s, %d port registers, farthest %+.1f ps (%s), %d beyond %.0f ps" \
+lappend lines [format "clock-report: %s at %s, %d port registers, farthest %+.1f ps (%s), %d beyond %.2f ps" \
   $verdict $corner [dict size $port_registers] [lindex $worst 2] [lindex $worst 0] $over $limit]
 
 file mkdir [file dirname $report_file]

@@ -48,6 +48,9 @@ $(GRADE_DIR)/macros.txt:
 
 $(GRADE_DIR)/stamps/floorplan_def.hash: $(RECOVERY_DIR)/final.def
 $(GRADE_DIR)/stamps/floorplan_def.hash: HASH_INPUTS = $(RECOVERY_DIR)/final.def flow/recovery/floorplan_def.py
+# Stated here, since a stamp reached through another target would take that
+# target's values and redo the layout
+$(GRADE_DIR)/stamps/floorplan_def.hash: HASH_VALUES = THREADS=$(THREADS) $(TOOL_VERSIONS)
 $(GRADE_DIR)/floorplan.def: $(GRADE_DIR)/stamps/floorplan_def.hash $(GRADE_DIR)/macros.txt
 	python3 flow/recovery/floorplan_def.py --def $(RECOVERY_DIR)/final.def --macros $(GRADE_DIR)/macros.txt --out $@
 

@@ -17,6 +17,9 @@ $(RECOVERY_DIR)/macros.txt:
 
 $(RECOVERY_DIR)/stamps/floorplan_def.hash: $(ECO_DIR)/final.def
 $(RECOVERY_DIR)/stamps/floorplan_def.hash: HASH_INPUTS = $(ECO_DIR)/final.def flow/recovery/floorplan_def.py
+# Stated here, since a stamp reached through another target would take that
+# target's values and redo the layout
+$(RECOVERY_DIR)/stamps/floorplan_def.hash: HASH_VALUES = THREADS=$(THREADS) $(TOOL_VERSIONS)
 $(RECOVERY_DIR)/floorplan.def: $(RECOVERY_DIR)/stamps/floorplan_def.hash $(RECOVERY_DIR)/macros.txt
 	python3 flow/recovery/floorplan_def.py --def $(ECO_DIR)/final.def --macros $(RECOVERY_DIR)/macros.txt --out $@
 
