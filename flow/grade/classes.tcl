@@ -302,7 +302,11 @@ proc vt_column {cell} {
 proc path_parts {end} {
   global number
   set pin [$end pin]
-  with_output_to_variable text [list report_checks -path_delay max -to $pin -path_group [$end path_group_name] \
+  # A group named with a space, such as that of a max_delay bound, cannot be
+  # named to the report, so its path is picked by its startpoint instead.
+  set group [$end path_group_name]
+  set pick [expr {[string match "* *" $group] ? [list -from [$end startpoint]] : [list -path_group $group]}]
+  with_output_to_variable text [list report_checks -path_delay max -to $pin {*}$pick \
     -format full_clock_expanded -fields {input_pin} -digits 3]
   set where "the report to [get_full_name $pin]"
   set parts [dict create rvt 0.0 lvt 0.0 slvt 0.0 macro 0.0 wire 0.0 setup 0.0 uncertainty 0.0 crpr 0.0 \
