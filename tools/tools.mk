@@ -20,12 +20,15 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 
-# Equivalence of a netlist (EQUIV_NETLIST) against the RTL
+# Equivalence of a netlist (EQUIV_NETLIST) against the RTL (EQUIV_RTL), with
+# the stages of its synthesis as hints. The defaults are release 1.0's.
 # The reference is the RTL as word-level cells, without scan_out, and the
 # netlist copy is written without scan_out too. scan_en is held at 0. The
 # checker refuses symbolic links and inputs beside the job, so it runs in the
 # real folder with its inputs one level down.
-EQUIV_DIR := $(FLOW_DIR)/equiv
+EQUIV_RTL = $(RTL)
+EQUIV_STAGES = $(FLOW_DIR)/synth_stages
+EQUIV_DIR = $(FLOW_DIR)/equiv
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group))) \
   $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_64x256,$(EQUIV_LIB_DIR)/$(macro).lib)
@@ -33,10 +36,10 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
 define equiv_run
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	$(SYNTH) ref --top grus_swa -G LANES=$(LANES) --remove-port scan_out $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  --findings $(EQUIV_DIR)/inputs/ref.findings -o $(EQUIV_DIR)/inputs/ref.v $(RTL) \
+	  --findings $(EQUIV_DIR)/inputs/ref.findings -o $(EQUIV_DIR)/inputs/ref.v $(EQUIV_RTL) \
 	  > $(EQUIV_DIR)/ref.log 2>&1
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/net.v
-	cp -r $(FLOW_DIR)/synth_stages $(EQUIV_DIR)/inputs/stages
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/inputs/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
 	  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"; \
