@@ -71,6 +71,8 @@ include tools/checks.mk
 include flow/eco.mk
 include flow/recovery/recovery.mk
 include flow/grade/grade.mk
+include flow/grade/classes.mk
+include flow/grade/ci.mk
 
 export FLOW_HOME FLOW_DIR SDC_FUNC SDC_SHIFT LANES THREADS
 
@@ -198,11 +200,11 @@ ci-flow: $(FLOW_DIR)/8_place_detail.odb
 clean:
 	rm -rf $(FLOW_DIR)
 
-# Sign-off: release 1.0 from synthesis to GDS, the change request on it and
-# release 1.2 in its floorplan, then for each the sign-off command in every
-# group and the own checks. One sign-off runs at a time: two side by side
-# ran out of memory.
-signoff: gds eco-gds recovery-gds
+# Sign-off: release 1.0 from synthesis to GDS, the change request on it,
+# release 1.2 in its floorplan and the 1.2 GHz grade in release 1.2's, then
+# for each the sign-off command in every group and the own checks. One
+# sign-off runs at a time: two side by side ran out of memory.
+signoff: gds eco-gds recovery-gds grade-gds
 	status=0; \
 	signoff run signoff/grus_swa.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -210,6 +212,8 @@ signoff: gds eco-gds recovery-gds
 	$(MAKE) own-checks CHECK_RELEASE=1.1 || status=1; \
 	signoff run signoff/grus_swa_recovery.toml || status=1; \
 	$(MAKE) own-checks CHECK_RELEASE=1.2 || status=1; \
+	signoff run signoff/grus_swa_1200.toml || status=1; \
+	$(MAKE) own-checks CHECK_RELEASE=1.3 || status=1; \
 	exit $$status
 
 # Function alone: lock, design, bench and mutants on the RTL

@@ -23,6 +23,7 @@ GRADE_COMMON = $(filter-out $(SDC_FUNC) $(SDC_SHIFT),$(FLOW_COMMON)) $(GRADE_SDC
 # and the power check
 $(GRADE_DIR)/stamps/design.hash: $(ECO_DIR)/design.json
 $(GRADE_DIR)/stamps/design.hash: HASH_INPUTS = $(ECO_DIR)/design.json $(GRADE_BUDGETS) flow/grade/design.py
+$(GRADE_DIR)/stamps/design.hash: HASH_VALUES =
 $(GRADE_DIR)/design.json: $(GRADE_DIR)/stamps/design.hash
 	python3 flow/grade/design.py $(ECO_DIR)/design.json $(GRADE_BUDGETS) $(GRADE_SDC_FUNC) > $@
 
