@@ -15,6 +15,22 @@ grus_swa,sustained_throughput_pct,99.2946
 grus_swa,synth_cells,61836
 grus_swa,timed_endpoints,83498
 grus_swa,wire_length_um,703775
+grus_swa_1200,bench_lanes,16
+grus_swa_1200,bench_workload_cycles,82502
+grus_swa_1200,cell_area_um2,12473.6
+grus_swa_1200,core_area_um2,39968.3
+grus_swa_1200,die_area_um2,40840.3
+grus_swa_1200,excepted_endpoints,1144
+grus_swa_1200,exceptions,15
+grus_swa_1200,hold_slack_ns,0.006353
+grus_swa_1200,max_delays_ns,0.8333
+grus_swa_1200,period_ns,0.8333
+grus_swa_1200,power_mw,98.3549
+grus_swa_1200,setup_slack_ns,0.011841
+grus_swa_1200,sustained_throughput_pct,99.2946
+grus_swa_1200,synth_cells,62254
+grus_swa_1200,timed_endpoints,83514
+grus_swa_1200,wire_length_um,696910
 grus_swa_irq_enable,bench_lanes,16
 grus_swa_irq_enable,bench_workload_cycles,82502
 grus_swa_irq_enable,cell_area_um2,12812.9
