@@ -31,6 +31,8 @@ r14B2  977eb1a+    16     rel. 1.2 cand.  +10.0     0         +8.2   0         0
 r14D1  977eb1a+    16     rel. 1.2 cand.  +9.6      0         +7.9   0         0     71,470  12,370
 r14D   f1b42e8     16     rel. 1.2 cand.  +9.7      0         +7.9   0         0     71,470  12,370
 r15    c0af274     16     rel. 1.0-1.2    +9.7      0         +7.9   0         0     71,470  12,370
+r16A   2a9d21f     16     rel. 1.3 cand.  +5.8      0         +6.9   0         0     72,038  12,472
+r16B   1667447     16     rel. 1.3 cand.  +5.8      0         +6.9   0         0     72,038  12,472
 =====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -65,6 +67,11 @@ steps.
 r15 is ``make signoff`` on a clean clone, with all three releases, and
 release 1.2's release run; its row gives release 1.2's figures, which are
 D's (``runs/r15_signoff.rst``).
+r16A and r16B are release 1.3 (``make grade-gds``, the grade's synthesis and
+constraints, 833.3 ps), A with release 1.2's power recovery over every cell
+and B with the port paths kept on their threshold voltage
+(``runs/r16_grade_period.rst``). The flow reads the same worst slack on
+both; sign-off failed A's feature-bus input by 7.9 ps and passed B.
 
 Placement and clock-tree figures of the same runs:
 
@@ -77,7 +84,12 @@ r3    -34.0           -62.4            +20.5                34.0 / 17.7 ps
 r4    -38.9           -51.4            +22.0                33.2 / 17.1 ps
 r6    -38.9           -51.4            +27.7                33.7 / 17.3 ps
 r7    -38.9           -51.4            +27.7                33.7 / 17.3 ps
+r16B  -22.3           -51.7            +11.5                45.0 / 17.6 ps
 ====  ==============  ===============  ===================  =====================
+
+r16B's placement and tree figures are at 833.3 ps, and its port-register
+figure is the flow's, which counts early and late arrivals apart (sign-off:
+24.5 ps at SS).
 
 Records of the runs that decided something:
 
@@ -105,3 +117,6 @@ Records of the runs that decided something:
   D, which meets release 1.2's power goal.
 * :doc:`r15_signoff`: one ``make signoff`` that passes the three releases,
   and release 1.2's release run.
+* :doc:`r16_grade_period`: release 1.1 and 1.2 timed at 833.3 ps by class,
+  the grade's synthesis, and layouts A and B of release 1.3, with B's whole
+  sign-off run.
