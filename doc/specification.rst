@@ -684,6 +684,59 @@ and the tree builder below each tap came out 50 ps and more later than the
 tree builder's own tree on the same placement, and was not taken (run r12). The levels, buffers, insertion delays, skew
 and clock power of each release are in the run records.
 
+Speed grade
+-----------
+
+Release 1.3 runs the same function at 1.2 GHz for the NPU's faster product,
+in the same block slot: release 1.1's RTL, release 1.2's outline, ports,
+pins and pin order, and a layout of its own. Release 1.2 stays the
+1.125 GHz product, and both build from one checkout. The grade's targets
+are the specification's, with the compute clock and the port budgets that
+count in its cycles scaled:
+
+==========================================  ===========  ===========
+item                                        release 1.2  release 1.3
+==========================================  ===========  ===========
+``clk_core`` period at SS, 5% OCV           888.8 ps     833.3 ps
+uncertainty, setup and hold                 27 ps, 8 ps  27 ps, 8 ps
+west edge (``gth_*``, ``sct_*``)            400 ps       375 ps
+east edge (``vox_*``, ``irq_*``)            355 ps       333 ps
+feature bus, each way                       445 ps       417.2 ps
+register port on ``clk_cfg`` at 200 MHz     2.0 ns       2.0 ns
+port registers from the mean arrival        44.4 ps      41.7 ps
+least hold slack at FF, both modes          4.7 ps       4.7 ps
+==========================================  ===========  ===========
+
+Each interface keeps the share of the cycle that the top gives it at
+1.125 GHz. The grade's constraints derive every budget and bound from one
+period (``constraints/grus_swa_1200_budgets.tcl``): the shares are 45.01%,
+39.95% and 50.07%, rounded up to 0.1 ps, which gives 375.1, 333.0 and
+417.3 ps, and the reset and crossing bounds are one period. Hold at FF must
+stay at or above release 1.2's +4.7 ps, because the top times two instances
+flat. There is no power or area goal; both are reported against release
+1.2. The grade's design file carries ``clk_core`` at 0.8333 ns, so that the
+bench, the workload and the power check run at the grade's clock.
+
+The netlist is synthesized again from the same sources at 833.3 ps. The
+accumulator loop keeps its depth (33 cells on the deepest register's worst
+path) and gets faster cells: 2,571 cells in its cone against 2,444, and
+20.2% of the cone's cells on SLVT after layout (16.2% in release 1.2). The
+lanes are placed as in release 1.2, with no fence; the loop closes without
+exception at SS, and its launch and capture registers of one lane can
+still hang on different leaves of the tree (43 ps apart on the worst
+path).
+
+The feature-bus band stays along the south edge, seven rows from
+y = 1.08 to 2.97 um across the core. A band with equal legs would stand
+near y = 110 um, inside the memory field, and a full-width band can rise
+no higher than about 67 um, where the west and middle columns reach down to
+69.1 um with their halos. The input leg is limited by its cells, not its
+wire: its worst path is three cells and 42 to 67 ps of wire. The power
+recovery after routing therefore leaves every west, east and feature-bus
+port path on the threshold voltage that repair gave it
+(``vt_swap_keep_ports`` in ``flow/grade/settings.tcl``), and returns only
+the other cells with 20 ps of slack to RVT.
+
 Units and their boundaries
 --------------------------
 

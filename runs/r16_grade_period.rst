@@ -20,19 +20,19 @@ worst path of each class into cell delay by threshold voltage, wire, the
 external delay, the capture clock's latency less the launch clock's (skew),
 setup and the 27 ps of uncertainty. Release 1.2's layout at 833.3 ps:
 
-==================  ====  ======  ======  =====  =====  =====  ====  =====  =====  ======
+==================  ====  =======  ======  =====  =====  =====  ====  =====  =====  ======
 class               ends  failing  worst   RVT    LVT    SLVT   wire  ext.   skew   stages
-==================  ====  ======  ======  =====  =====  =====  ====  =====  =====  ======
-acc_loop            384   85      -45.8   0.0    554.0  254.9  2.6   0.0    -44.0  23
-memory input setup  1765  10      -9.6    445.6  0.0    216.7  51.5  0.0    -62.6  8
-feature-bus input   528   37      -14.4   258.4  0.0    0.0    44.5  422.5  -45.0  5
-west ports in       530   6       -11.1   207.5  0.0    114.7  31.6  386.8  -46.1  11
-west ports out      313   1       -7.2    371.0  0.0    0.0    36.9  375.1  -40.9  3
-softmax             2609  156     -45.4   348.8  307.3  145.9  3.1   0.0    -36.2  20
-gather engine       2017  138     -45.5   768.3  0.0    20.2   19.8  0.0    -36.7  10
-scatter engine      798   20      -45.1   291.3  453.2  48.0   5.0   0.0    -41.7  16
-other internal      4097  373     -45.2   391.0  366.5  45.3   3.1   0.0    -28.6  17
-==================  ====  ======  ======  =====  =====  =====  ====  =====  =====  ======
+==================  ====  =======  ======  =====  =====  =====  ====  =====  =====  ======
+acc_loop            384   85       -45.8   0.0    554.0  254.9  2.6   0.0    -44.0  23
+memory input setup  1765  10       -9.6    445.6  0.0    216.7  51.5  0.0    -62.6  8
+feature-bus input   528   37       -14.4   258.4  0.0    0.0    44.5  422.5  -45.0  5
+west ports in       530   6        -11.1   207.5  0.0    114.7  31.6  386.8  -46.1  11
+west ports out      313   1        -7.2    371.0  0.0    0.0    36.9  375.1  -40.9  3
+softmax             2609  156      -45.4   348.8  307.3  145.9  3.1   0.0    -36.2  20
+gather engine       2017  138      -45.5   768.3  0.0    20.2   19.8  0.0    -36.7  10
+scatter engine      798   20       -45.1   291.3  453.2  48.0   5.0   0.0    -41.7  16
+other internal      4097  373      -45.2   391.0  366.5  45.3   3.1   0.0    -28.6  17
+==================  ====  =======  ======  =====  =====  =====  ====  =====  =====  ======
 
 Memory reads (+204.9), the feature-bus output (+180.2), the east ports
 (+1.9 in, +69.2 out), the register port (+16.9) and scan (+75.4) meet. Of
@@ -137,25 +137,25 @@ rows along the south edge (y = 1.08 to 2.97 um, the full core width). Its
 input leg is at +83.4 and its output leg at +172.1 (flow). Each class of B
 on the flow's extraction, with the worst path of each:
 
-==================  ====  ======  ============================================
-class               ends  worst   worst path
-==================  ====  ======  ============================================
-acc_loop            384   +11.5   ``g_lane[11].acc[0]`` to ``acc[21]``
-memory read         8192  +265.5  ``u_key`` to a bank register
-memory input setup  1765  +11.2   ``u_gather.land_read[1]`` to ``u_query``
-feature-bus input   528   +83.4   ``fbus_n_data[96]``
-feature-bus output  528   +172.1  ``fbus_s_data[306]``
-west ports in       944   +32.2   ``gth_req_ready``
-west ports out      313   +104.9
-east ports in       62    +41.1
-east ports out      2     +139.8
-softmax             2609  +11.7
-gather engine       1330  +12.3
-scatter engine      1071  +11.8
-register port       363   +61.0   a ``clk_cfg`` crossing (bound 833.3)
-scan                19560 +113.7
-other internal      4110  +5.8    lane array
-==================  ====  ======  ============================================
+==================  =====  ======  ============================================
+class               ends   worst   worst path
+==================  =====  ======  ============================================
+acc_loop            384    +11.5   ``g_lane[11].acc[0]`` to ``acc[21]``
+memory read         8192   +265.5  ``u_key`` to a bank register
+memory input setup  1765   +11.2   ``u_gather.land_read[1]`` to ``u_query``
+feature-bus input   528    +83.4   ``fbus_n_data[96]``
+feature-bus output  528    +172.1  ``fbus_s_data[306]``
+west ports in       944    +32.2   ``gth_req_ready``
+west ports out      313    +104.9
+east ports in       62     +41.1
+east ports out      2      +139.8
+softmax             2609   +11.7
+gather engine       1330   +12.3
+scatter engine      1071   +11.8
+register port       363    +61.0   a ``clk_cfg`` crossing (bound 833.3)
+scan                19560  +113.7
+other internal      4110   +5.8    lane array
+==================  =====  ======  ============================================
 
 The port registers sit in the band and beside their pins as in release
 1.2. The slack of each port class is what is left of the top's share of
