@@ -8,9 +8,9 @@ the top provides it twice: two pairs of clocks and resets, 34 scan chains and
 twice the power. The ports and registers are in :doc:`interface`, and the
 views with their checks in :doc:`release`. Figures that follow the layout
 (insertion delays, mean arrivals, chain lengths, power and drop) stand in the
-generated section at the end, `Figures of the hand-off layout`_. They are
-those of release 1.1, run r11 at commit e378ace, as the layout runs record
-them. Release 1.1 is release 1.0's layout (run r7) with the 174 cells of one
+generated sections at the end. `Figures of release 1.1`_ are those of
+release 1.1, run r11 at commit e378ace, as the layout runs record them, and
+the sections before it hold release 1.2's and release 1.3's. Release 1.1 is release 1.0's layout (run r7) with the 174 cells of one
 change request (4 of them scan flops), and its figures are release 1.0's
 within a few tenths of a picosecond. The examples below that name r7 hold for both.
 
@@ -300,11 +300,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes everything the top level takes of ``grus_swa`` into
-``build/handoff/RELEASE``, for release 1.2 by default and for 1.1 or 1.0
-with ``HANDOFF_RELEASE``, and release 1.2's figures into
-``doc/integration_figures_1.2.rst`` (release 1.1's, below, were written by
-release 1.1's run r11). It starts from each release's final results
-(release 1.2: ``build/recovery/13_fill.odb`` and
+``build/handoff/RELEASE``, for release 1.2 by default and for 1.3, 1.1 or
+1.0 with ``HANDOFF_RELEASE``, and release 1.2's and 1.3's figures into
+``doc/integration_figures_1.2.rst`` and ``doc/integration_figures_1.3.rst``
+(release 1.1's, below, were written by release 1.1's run r11). Any other
+release value stops it with an error. It starts from each release's final results
+(release 1.3: ``build/grade/13_fill.odb`` and ``12_route_repair.spef``;
+release 1.2: ``build/recovery/13_fill.odb`` and
 ``12_route_repair.spef``; release 1.1: ``build/irq_enable/14_eco.odb`` and
 ``14_eco.spef``; release 1.0: ``build/flow``), so after the layout it
 only writes the views, which takes about three minutes on four threads
@@ -418,6 +420,59 @@ that moves from release 1.1 to it must take the following changes, which
   release 1.2, at SS). Every port still meets its budget in sign-off, but a
   top that used release 1.1's margin beyond the budgets must time again
   with the new models.
+
+Release 1.3, the 1.2 GHz grade
+------------------------------
+
+Release 1.3 is release 1.1's function at ``clk_core`` = 833.3 ps in release
+1.2's outline, pins and pin order (``runs/r16_grade_period.rst``). Its
+views come from ``make handoff HANDOFF_RELEASE=1.3``, which writes them
+into ``build/handoff/1.3`` from the grade's own constraints, with the
+budgets written into the stand-alone SDC, and compares them with release
+1.2's (``doc/integration_figures_1.3.rst``, layout B of run r16). The
+grade's figures beside release 1.2's, at SS and FF:
+
+============================================  ================  ================
+figure, in ps                                 release 1.2       release 1.3
+============================================  ================  ================
+``clk_core`` period                           888.8             833.3
+``clk_core`` insertion delay, SS              172 to 276        160 to 270
+``clk_core`` insertion delay, FF              106 to 164        100 to 169
+mean arrival at the flip-flops, SS and FF     225.0, 137.3      225.0, 138.0
+minimum period, internal paths, SS (flow)     879.1             827.5
+setup slack at sign-off, SS                   +6.0              +11.8
+hold slack at sign-off, FF                    +7.9              +6.4
+workload power at TT                          93.2 mW           98.4 mW
+============================================  ================  ================
+
+A top built for release 1.2 that takes the grade must change the
+following:
+
+* the clock and the budgets: ``clk_core`` at 833.3 ps, and 375, 333 and
+  417.2 ps for the west edge, the east edge and the feature bus, each way;
+  the register port keeps its 2.0 ns on ``clk_cfg``;
+* the timing models, because every arc moved: at SS the median
+  clock-to-output arc is 24.2 ps earlier, the median input setup arc
+  46.8 ps smaller and the median input hold arc 37.2 ps larger (at FF
+  6.1 ps, 18.5 ps and 14.5 ps). The port paths keep the faster cells that
+  repair gave them, which gives the top back most of what release 1.2 took
+  on its inputs (``fbus_n_data[286]`` setup: 145.9 ps in release 1.2,
+  -89.5 ps in release 1.3). The larger hold arcs need the top's own hold
+  margin on the block's inputs checked again;
+* the scan patterns: the 17 chains keep their lengths and pattern-out
+  polarities, but 12,175 of the 19,543 flops sit in another chain than in
+  release 1.2, because the chains are ordered by the grade's own clock
+  tree, so the chain table of the grade must be used;
+* the supply: 5.2 mW more in the same block slot; the drop at the block's
+  M9 pins is 0.94% on VDD and 1.51% on VSS (release 1.2: 1.00% and 1.56%).
+
+The pins, pin order, outline and mean clock arrival are release 1.2's, so
+the floorplan and the top's clock tree need no change.
+
+Figures of the hand-off layout, release 1.3
+-------------------------------------------
+
+.. include:: integration_figures_1.3.rst
 
 Figures of the hand-off layout, release 1.2
 -------------------------------------------
