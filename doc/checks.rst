@@ -170,8 +170,10 @@ alone, or that such an input reaches. The routed design at 16 lanes has
 budgets count from the mean arrival, so each port register's distance from
 the mean of all registers of its clock is listed, farthest first, in
 ``build/checks/clock_report/SS.txt`` and ``FF.txt``. The check passes when
-every port register lies within 44 ps (5% of 888.8 ps) of the mean at both
-corners.
+every port register lies within 5% of the ``clk_core`` period of the mean at
+both corners. The period is read from the constraints the check loads:
+44.44 ps for releases 1.0 to 1.2 at 888.8 ps, 41.67 ps for release 1.3 at
+833.3 ps. Constraints without ``clk_core`` stop the check.
 
 Both layout reports also fail when the parasitics leave a driven net without
 values, as happens when the SPEF is older than the layout. A copy of the SPEF
@@ -358,3 +360,42 @@ Three more checks come with the release:
   stopped at -431.7 ps of setup; with a 25 ps slew limit set before the
   recovery, the report was read, 13,352 swaps were taken back, and the
   stage stopped on the misses that remained.
+
+Release 1.3
+-----------
+
+The speed grade's layout is in ``build/grade``, and the five checks run on
+it with ``make own-checks CHECK_RELEASE=1.3`` (writing to
+``build/checks_1.3``), which ``make signoff`` calls last. They time it with
+the grade's functional constraints, so the SLVT report's ``acc_loop`` slack
+and the clock report's limit are those of 833.3 ps, and the floorplan target
+reads the grade's own floorplan database (``build/grade/3_pins.odb``, 53.4%
+utilization against the 53% +- 0.5 target). ``CHECK_RELEASE`` and
+``HANDOFF_RELEASE`` take 1.0, 1.1, 1.2 or 1.3; any other value stops make
+with an error (tried with 2.0 and 1.4).
+
+The grade adds these reports and guards, each seen to fail:
+
+* The class table (``make grade-classes``, ``flow/grade/classes.tcl``)
+  fails on an unreadable input, a class pattern that matches no instance,
+  an unparsed report line, a path whose parts do not add up to its reported
+  arrival, required time and slack, or a cell of no known threshold
+  voltage. A SPEF path that does not exist and a softmax pattern that
+  matches nothing both stopped it, and so did a crossing path whose group
+  name could not be passed to the report, until the script picked such a
+  path by its startpoint.
+* The cone report (``make grade-cone``, ``flow/grade/cone.tcl``) fails on
+  an unreadable netlist, with no accumulator register, or with no
+  ``acc_loop`` path. A netlist path that does not exist stopped it, and a
+  copy of the grade's netlist with the accumulators renamed stopped it in
+  the constraints' ``acc_loop`` group, before its own test.
+* The hand-off's stand-alone constraints (``flow/handoff_sdc.py``) write in
+  the sign-off helper's replacement and the grade's budgets file, and fail
+  on any other sourced file. A copy of the grade's functional constraints
+  with one more ``source`` line stopped it: ``sources
+  constraints/other.tcl, which is neither replaced nor inlined``.
+* The power recovery stops its stage if ``vt_swap_keep_ports`` names no
+  input or no output, so that a misspelt list cannot quietly keep nothing.
+  Run on a copy of the grade's detailed-routed database with the list
+  ``gth_nomatch_*``, the stage stopped: ``power recovery:
+  vt_swap_keep_ports gth_nomatch_* names no input or no output``.
