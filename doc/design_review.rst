@@ -292,3 +292,78 @@ and what covers each are below. Run r12 is ``runs/r12_recovery.rst``.
      - The chosen layout's figures are written with ``--record`` and
        committed before the clean run.
      - ``runs/signoff.csv``, rows of ``grus_swa_recovery``
+
+Release 1.3, 1.2 GHz speed grade
+--------------------------------
+
+The speed grade's request was worked through against the requirements and
+release 1.2's sign-off configuration, constraints, make rules and CI before
+it was made. Its five findings and what covers each are below. Run r16 is
+``runs/r16_grade_period.rst`` and run r17 is ``runs/r17_grade_signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The patched design file carries ``clk_core`` at 0.8888 ns, so the
+       grade's bench and workload would run at 888.8 ps, and sign-off's
+       power check would fail on a period 6.7% off the SDC's, with IR drop
+       judged at the old activity.
+     - high
+     - The grade has a design file of its own, ``build/grade/design.json``,
+       written by ``flow/grade/design.py`` with ``clk_core`` at the period
+       read from ``constraints/grus_swa_1200_budgets.tcl``.
+     - sign-off ``power`` and ``ir`` of ``grus_swa_1200``, run r17
+   * - G2
+     - One exported SDC variable fed every stage, synthesis stamp and check,
+       so the grade would either rebuild releases 1.0 and 1.1 at 833.3 ps or
+       time its own checks at 888.8 ps, where a loop at -20 ps would read
+       +35 ps. An unknown release value fell through to release 1.2, and the
+       clock report's 44 ps limit was typed in.
+     - high
+     - The grade's SDCs reach only its own recipes and stamps
+       (``flow/grade/grade.mk``). ``Makefile`` and ``flow/handoff.mk`` branch
+       on each release and stop with an error on any other value. The clock
+       report's limit is 5% of the ``clk_core`` period in the SDC it reads.
+     - releases 1.0 to 1.2 rebuilt byte for byte in the clean ``make
+       signoff``, and the grade's own checks with its SDC and a 41.7 ps
+       limit, run r17
+   * - G3
+     - The feature-bus band's balance point, where both legs are equal, lies
+       near y = 110 um, inside the memory field (memories down to 69.1 um
+       on the west and in the middle, 82.1 um on the east). Release 1.2 lost
+       its feature-bus slack in the return to RVT after routing, not in the
+       band.
+     - medium
+     - The worst feature-bus input is split first into wire and cell delay
+       by threshold voltage. The port paths are kept out of the return to
+       RVT (``vt_swap_keep_ports`` in ``flow/grade/settings.tcl``), and the
+       band moves only if the split calls for it.
+     - the class table and the split, with the band's place and the slack
+       of both legs, run r16
+   * - G4
+     - Release 1.2's configuration adds shift-mode budgets of 400, 355 and
+       445 ps for the functional ports and 400 ps for ``scan_in*`` in
+       functional mode, and the shift SDC holds two 888.8 ps crossing
+       bounds. An SDC derived from the grade's period fails sign-off's
+       ``sdc`` check against them.
+     - medium
+     - ``signoff/grus_swa_1200.toml`` states the grade's values (0.375, 0.333
+       and 0.4172 ns), and both of the grade's SDCs derive every budget and
+       bound from one period.
+     - sign-off ``sdc`` in both modes of ``grus_swa_1200``, run r17
+   * - G5
+     - Taking the grade through placement in CI needed two routed layouts
+       first, and CI's equivalence read release 1.0's RTL.
+     - medium
+     - CI builds no routed layout. It synthesizes the grade, places it on
+       release 1.0's floorplan database, which has the same die, rows, pins,
+       macros and grid, checks equivalence against the patched RTL and runs
+       sign-off's early check on that placement.
+     - CI's steps and time, run r17
