@@ -1,4 +1,5 @@
-# Setup endpoints of a routed database by class, at SS in functional mode
+# Endpoints of a routed database by class: setup at SS in functional mode, or
+# hold at FF in functional and shift mode
 
 source [file join [file dirname [info script]] .. load.tcl]
 
@@ -7,12 +8,23 @@ proc fail {message} {
 }
 
 # Inputs
-foreach name {CLASSES_DB CLASSES_SPEF CLASSES_OUT SDC_FUNC} {
+set check setup
+if {[info exists ::env(CLASSES_CHECK)] && $::env(CLASSES_CHECK) ne ""} {
+  set check $::env(CLASSES_CHECK)
+}
+if {$check ni {setup hold}} {
+  fail "CLASSES_CHECK is '$check', not setup or hold"
+}
+set files {CLASSES_DB CLASSES_SPEF SDC_FUNC}
+if {$check eq "hold"} {
+  lappend files SDC_SHIFT
+}
+foreach name [linsert $files end CLASSES_OUT] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach name {CLASSES_DB CLASSES_SPEF SDC_FUNC} {
+foreach name $files {
   if {![file isfile $::env($name)] || ![file readable $::env($name)]} {
     fail "$name $::env($name) cannot be read"
   }
@@ -28,20 +40,56 @@ proc note {text} {
   puts "classes: $text"
 }
 
-# Design at SS. The SPEF is read again after the constraints, because the
-# mean-arrival search of the port budgets times the design while the SDC is
-# read, and the timer keeps the nets it reduced then until the SPEF is read
-# again. scan_en is held at 0, as at sign-off.
-read_views SS
-read_db $layout
-set ::clock_tree_built 1
-read_spef $spef
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
-note "database $layout"
-note "parasitics $spef"
-note [format "constraints %s, clk_core %.1f ps, corner SS" $sdc [get_property [get_clocks clk_core] period]]
+# Design at SS for setup, at FF for hold. The SPEF is read again after the
+# constraints, because the mean-arrival search of the port budgets times the
+# design while the SDC is read, and the timer keeps the nets it reduced then
+# until the SPEF is read again. scan_en is held at 0 in functional mode, as
+# at sign-off.
+if {$check eq "setup"} {
+  read_views SS
+  read_db $layout
+  set ::clock_tree_built 1
+  read_spef $spef
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  set modes {func ""}
+  note "database $layout"
+  note "parasitics $spef"
+  note [format "constraints %s, clk_core %.1f ps, corner SS" $sdc [get_property [get_clocks clk_core] period]]
+} else {
+  # add_shift_mode also makes an SS scene, which wants the SS views, so each
+  # mode gets its FF scene here. With one corner read, the first scene
+  # defined takes the place of the default one, and the functional mode would
+  # be left untimed if the shift scene came first. The shift SDC is read
+  # before its scene is made, as in add_shift_mode, so the timer warns once
+  # that shift mode is not timed yet.
+  set shift_sdc $::env(SDC_SHIFT)
+  read_views FF
+  read_db $layout
+  set ::clock_tree_built 1
+  read_spef $spef
+  set_mode func
+  read_sdc $sdc
+  define_scene ff -mode func -liberty [corner_libraries FF]
+  set_propagated_clock [all_clocks]
+  read_sdc -mode shift $shift_sdc
+  define_scene shift_ff -mode shift -liberty [corner_libraries FF]
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set shift_period [get_property [get_clocks clk_core] period]
+  set_mode func
+  read_spef $spef
+  set modes {func ff shift shift_ff}
+  set periods [dict create func [get_property [get_clocks clk_core] period] shift $shift_period]
+  set mode_sdcs [dict create func $sdc shift $shift_sdc]
+  note "database $layout"
+  note "parasitics $spef"
+  foreach {mode scene} $modes {
+    note [format "constraints of %s %s, clk_core %.1f ps, corner FF" $mode [dict get $mode_sdcs $mode] \
+      [dict get $periods $mode]]
+  }
+}
 
 # Parasitics of every driven net. Outputs that drive nothing have none, and
 # are let pass.
@@ -78,6 +126,9 @@ set classes {
   register_port "register port"
   scan          "scan"
   other         "other internal"
+}
+if {$check eq "hold"} {
+  dict set classes memory_input "memory input"
 }
 
 # Port families and the units of the endpoints, as regular expressions on
@@ -222,68 +273,112 @@ proc classify {start end} {
   return [list other [unit_of $end_name]]
 }
 
-# Worst path of every setup endpoint. An endpoint in several path groups
+# Worst path of every endpoint, by mode. An endpoint in several path groups
 # keeps its worst.
-set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
-  -unique_paths_to_endpoint -sort_by_slack]
-if {![llength $ends]} {
-  fail "no setup path in $layout"
-}
-set worst_end [dict create]
-foreach end $ends {
-  set name [get_full_name [$end pin]]
-  if {![dict exists $worst_end $name] || [$end slack] < [[dict get $worst_end $name] slack]} {
-    dict set worst_end $name $end
+set path_delay [expr {$check eq "setup" ? "max" : "min"}]
+set results [dict create]
+foreach {mode scene} $modes {
+  set where [expr {$scene eq "" ? $layout : "mode $mode of $layout"}]
+  set prefix [expr {$scene eq "" ? "" : "$mode: "}]
+  set scenes [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+  set ends [find_timing_paths -path_delay $path_delay {*}$scenes -group_path_count 10000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -sort_by_slack]
+  if {![llength $ends]} {
+    fail "no $check path in $where"
   }
+  set worst_end [dict create]
+  foreach end $ends {
+    set name [get_full_name [$end pin]]
+    if {![dict exists $worst_end $name] || [$end slack] < [[dict get $worst_end $name] slack]} {
+      dict set worst_end $name $end
+    }
+  }
+
+  set stats [dict create]
+  set units [dict create]
+  set failing {}
+  set slacks [dict create]
+  dict for {name end} $worst_end {
+    set start [$end startpoint]
+    lassign [classify $start [$end pin]] class unit
+    set slack [expr {[$end slack] * 1e12}]
+    dict set slacks $name $slack
+    foreach {table key} [list stats $class units $unit] {
+      if {$table eq "units" && $class ne "other"} {
+        continue
+      }
+      if {![dict exists [set $table] $key]} {
+        dict set $table $key [dict create count 0 failing 0 tns 0.0 worst 1e30 end ""]
+      }
+      set entry [dict get [set $table] $key]
+      dict incr entry count
+      if {$slack < 0} {
+        dict incr entry failing
+        dict set entry tns [expr {[dict get $entry tns] + $slack}]
+      }
+      if {$slack < [dict get $entry worst]} {
+        dict set entry worst $slack
+        dict set entry end $end
+      }
+      dict set $table $key $entry
+    }
+    if {$slack < 0} {
+      lappend failing [list $class $unit $slack $name [get_full_name $start] [$end path_group_name]]
+    }
+  }
+  foreach {class label} $classes {
+    if {![dict exists $stats $class]} {
+      fail "class $label has no timed endpoint in $where"
+    }
+  }
+
+  set total 0
+  set least 1e30
+  dict for {class entry} $stats {
+    incr total [dict get $entry count]
+    set least [expr {min($least, [dict get $entry worst])}]
+  }
+  if {$scene eq ""} {
+    set wns [sta::worst_slack -max]
+  } else {
+    set wns [expr {[sta::worst_slack_scene [get_scenes $scene] min] * 1e12}]
+  }
+  if {abs($least - $wns) > 0.01} {
+    fail [format "worst class slack %.3f ps is not the %s %.3f ps" $least \
+      [expr {$scene eq "" ? "design's" : "$mode mode's"}] $wns]
+  }
+  note [format "%s%d endpoints timed, %d failing, worst %.1f ps" $prefix $total [llength $failing] $wns]
+  dict set results $mode [dict create scene $scene stats $stats units $units failing $failing total $total wns $wns \
+    slacks $slacks]
 }
 
-set stats [dict create]
-set units [dict create]
-set failing {}
-dict for {name end} $worst_end {
-  set start [$end startpoint]
-  lassign [classify $start [$end pin]] class unit
-  set slack [expr {[$end slack] * 1e12}]
-  foreach {table key} [list stats $class units $unit] {
-    if {$table eq "units" && $class ne "other"} {
+# Endpoints whose slack differs between the modes. The class tables of the
+# two modes can agree, and this count shows that each mode was timed.
+if {$check eq "hold"} {
+  set least [tcl::mathfunc::min {*}[lmap {mode entry} $results {dict get $entry wns}]]
+  if {abs($least - [sta::worst_slack -min]) > 0.01} {
+    fail [format "worst hold slack of the modes %.3f ps is not the design's %.3f ps" $least [sta::worst_slack -min]]
+  }
+  set func_slacks [dict get $results func slacks]
+  set shift_slacks [dict get $results shift slacks]
+  set differing 0
+  set largest 0.0
+  set single 0
+  foreach name [lsort -unique [concat [dict keys $func_slacks] [dict keys $shift_slacks]]] {
+    if {![dict exists $func_slacks $name] || ![dict exists $shift_slacks $name]} {
+      incr single
       continue
     }
-    if {![dict exists [set $table] $key]} {
-      dict set $table $key [dict create count 0 failing 0 tns 0.0 worst 1e30 end ""]
+    set gap [expr {abs([dict get $shift_slacks $name] - [dict get $func_slacks $name])}]
+    if {$gap > 0.001} {
+      incr differing
+      set largest [expr {max($largest, $gap)}]
     }
-    set entry [dict get [set $table] $key]
-    dict incr entry count
-    if {$slack < 0} {
-      dict incr entry failing
-      dict set entry tns [expr {[dict get $entry tns] + $slack}]
-    }
-    if {$slack < [dict get $entry worst]} {
-      dict set entry worst $slack
-      dict set entry end $end
-    }
-    dict set $table $key $entry
   }
-  if {$slack < 0} {
-    lappend failing [list $class $unit $slack $name [get_full_name $start] [$end path_group_name]]
-  }
+  set mode_difference [format "%d endpoints differ in slack from functional mode, by up to %.1f ps, and %d %s" \
+    $differing $largest $single "are timed in one mode only"]
+  note "shift: $mode_difference"
 }
-foreach {class label} $classes {
-  if {![dict exists $stats $class]} {
-    fail "class $label has no timed endpoint in $layout"
-  }
-}
-
-set total 0
-set least 1e30
-dict for {class entry} $stats {
-  incr total [dict get $entry count]
-  set least [expr {min($least, [dict get $entry worst])}]
-}
-set wns [sta::worst_slack -max]
-if {abs($least - $wns) > 0.01} {
-  fail [format "worst class slack %.3f ps is not the design's %.3f ps" $least $wns]
-}
-note [format "%d endpoints timed, %d failing, worst %.1f ps" $total [llength $failing] $wns]
 
 # Worst path of a class, taken apart from the full clock report. The parse
 # must give back the reported arrival, required time and slack.
@@ -299,18 +394,25 @@ proc vt_column {cell} {
   return ""
 }
 
-proc path_parts {end} {
-  global number
+proc path_parts {end scene} {
+  global number check path_delay
   set pin [$end pin]
   # A group named with a space, such as that of a max_delay bound, cannot be
   # named to the report, so its path is picked by its startpoint instead.
   set group [$end path_group_name]
   set pick [expr {[string match "* *" $group] ? [list -from [$end startpoint]] : [list -path_group $group]}]
-  with_output_to_variable text [list report_checks -path_delay max -to $pin {*}$pick \
+  if {$scene ne ""} {
+    lappend pick -scenes $scene
+  }
+  with_output_to_variable text [list report_checks -path_delay $path_delay -to $pin {*}$pick \
     -format full_clock_expanded -fields {input_pin} -digits 3]
   set where "the report to [get_full_name $pin]"
-  set parts [dict create rvt 0.0 lvt 0.0 slvt 0.0 macro 0.0 wire 0.0 setup 0.0 uncertainty 0.0 crpr 0.0 \
+  if {$scene ne ""} {
+    append where " in scene $scene"
+  }
+  set parts [dict create rvt 0.0 lvt 0.0 slvt 0.0 macro 0.0 wire 0.0 $check 0.0 uncertainty 0.0 crpr 0.0 \
     ext_in 0.0 ext_out 0.0 stages 0 start "" end "" report $text]
+  set bound [expr {$check eq "setup" ? "max_delay" : "min_delay"}]
   set section launch
   set launch_edge 0.0
   set capture_edge 0.0
@@ -336,6 +438,15 @@ proc path_parts {end} {
     }
     if {$line eq "" || [regexp {^(Path Group|Path Type): } $line] || [regexp {^-+$} $line] ||
         [regexp {^\s+Delay\s+Time\s+Description$} $line]} {
+      continue
+    }
+    # With several scenes the report names its mode and corner.
+    if {$scene ne "" && [regexp {^(Mode|Corner): (\S+)$} $line -> which name]} {
+      set want [expr {$which eq "Corner" ? $scene : [sta::scene_mode_name [get_scenes $scene]]}]
+      if {$name ne $want} {
+        fail "$where is of [string tolower $which] $name, not $want"
+      }
+      dict set parts [string tolower $which] $name
       continue
     }
     if {[regexp "^\\s+$number\\s+data arrival time\$" $line -> time]} {
@@ -398,6 +509,9 @@ proc path_parts {end} {
       continue
     }
 
+    # Clock edges and the terms of the check. In a hold report uncertainty
+    # and hold time add to the required time and the reconvergence credit is
+    # taken off it, the other way round from setup.
     regsub {^[\^v] } $rest {} rest
     switch -regexp -- $rest {
       {^clock \S+ \((rise|fall) edge\)$} {
@@ -416,17 +530,23 @@ proc path_parts {end} {
         dict set parts ext_in [expr {[dict get $parts ext_in] + $delay}]
         set data 1
       }
-      {^max_delay$} {
+      {^(max|min)_delay$} {
+        if {$rest ne $bound} {
+          fail "unparsed line in $where: '$line'"
+        }
         set capture_edge $time
       }
       {^clock uncertainty$} {
-        dict set parts uncertainty [expr {-$delay}]
+        dict set parts uncertainty [expr {$check eq "setup" ? -$delay : $delay}]
       }
       {^clock reconvergence pessimism$} {
-        dict set parts crpr $delay
+        dict set parts crpr [expr {$check eq "setup" ? $delay : 0.0 - $delay}]
       }
-      {^(library|clock gating) setup time$} {
-        dict set parts setup [expr {-$delay}]
+      {^(library|clock gating) (setup|hold) time$} {
+        if {![string match "* $check time" $rest]} {
+          fail "unparsed line in $where: '$line'"
+        }
+        dict set parts $check [expr {$check eq "setup" ? -$delay : $delay}]
       }
       {^output external delay$} {
         dict set parts ext_out [expr {-$delay}]
@@ -440,6 +560,9 @@ proc path_parts {end} {
     if {![dict exists $parts $key]} {
       fail "no $key in $where:\n$text"
     }
+  }
+  if {$scene ne "" && (![dict exists $parts mode] || ![dict exists $parts corner])} {
+    fail "no mode or corner in $where:\n$text"
   }
   if {$launch_latency eq ""} {
     fail "no launch point in $where:\n$text"
@@ -456,106 +579,179 @@ proc path_parts {end} {
     set delays [expr {$delays + [dict get $parts $key]}]
   }
   set arrival [expr {$launch_edge + $launch_latency + $delays}]
-  set required [expr {$capture_edge + $capture_latency - [dict get $parts uncertainty] + [dict get $parts crpr] -
-    [dict get $parts setup] - [dict get $parts ext_out]}]
+  if {$check eq "setup"} {
+    set required [expr {$capture_edge + $capture_latency - [dict get $parts uncertainty] + [dict get $parts crpr] -
+      [dict get $parts setup] - [dict get $parts ext_out]}]
+    set slack [expr {[dict get $parts required] - [dict get $parts arrival]}]
+  } else {
+    set required [expr {$capture_edge + $capture_latency + [dict get $parts uncertainty] - [dict get $parts crpr] +
+      [dict get $parts hold] - [dict get $parts ext_out]}]
+    set slack [expr {[dict get $parts arrival] - [dict get $parts required]}]
+  }
   # Each reported step is rounded to 1 fs, so the sums may stray by some tens of fs.
   if {abs($arrival - [dict get $parts arrival]) > 0.05 || abs($required - [dict get $parts required]) > 0.05 ||
-      abs([dict get $parts required] - [dict get $parts arrival] - [dict get $parts slack]) > 0.05} {
+      abs($slack - [dict get $parts slack]) > 0.05} {
     fail "parse of $where does not add up to its arrival, required time and slack:\n$text"
+  }
+  # The hold table has no column for an edge or bound between launch and
+  # capture, so a path that has one stops the run.
+  if {$check eq "hold" && abs([dict get $parts period]) > 0.0005} {
+    fail "$where checks hold [dict get $parts period] ps after the launch edge, which the table cannot show"
   }
   dict set parts ext [expr {[dict get $parts ext_in] + [dict get $parts ext_out]}]
   return $parts
 }
 
-# Worst path of each class
-set worst_paths [dict create]
+# Worst path of each class in each mode
 set paths_file [open $out_dir/worst_paths.rpt w]
-foreach {class label} $classes {
-  set end [dict get $stats $class end]
-  set parts [path_parts $end]
-  set start [$end startpoint]
-  set start_name [get_full_name [expr {[get_property $start is_port] ? $start : [get_property $start instance]}]]
-  if {[dict get $parts start] ne $start_name} {
-    fail "the worst $label path starts at [dict get $parts start] in its report, not at $start_name"
+foreach {mode scene} $modes {
+  set stats [dict get $results $mode stats]
+  set worst_paths [dict create]
+  foreach {class label} $classes {
+    set end [dict get $stats $class end]
+    set parts [path_parts $end $scene]
+    set start [$end startpoint]
+    set start_name [get_full_name [expr {[get_property $start is_port] ? $start : [get_property $start instance]}]]
+    if {[dict get $parts start] ne $start_name} {
+      fail "the worst $label path starts at [dict get $parts start] in its report, not at $start_name"
+    }
+    dict set worst_paths $class $parts
+    puts $paths_file [expr {$scene eq "" ? "== $label" : "== $mode: $label"}]
+    puts $paths_file [string trimright [dict get $parts report]]
+    puts $paths_file ""
   }
-  dict set worst_paths $class $parts
-  puts $paths_file "== $label"
-  puts $paths_file [string trimright [dict get $parts report]]
-  puts $paths_file ""
+  dict set results $mode worst_paths $worst_paths
 }
 close $paths_file
 
 # Table
 set table [open $out_dir/classes.txt w]
-puts $table "Setup at SS in functional mode, worst path of every endpoint by class"
-puts $table ""
-puts $table "database     $layout"
-puts $table "parasitics   $spef"
-puts $table [format "constraints  %s (clk_core %.1f ps)" $sdc [get_property [get_clocks clk_core] period]]
-puts $table [format "endpoints    %d timed, %d failing, worst %.1f ps" $total [llength $failing] $wns]
-puts $table ""
-puts $table "Every endpoint is counted once, in the class of its worst path. Times are in ps."
-puts $table "The columns after the first bar take apart the worst path of each class: cell delay"
-puts $table "by threshold voltage (the launching register's included), memory clock-to-output,"
-puts $table "wire, external delay with the input driver, capture less launch clock latency (for a"
-puts $table "port, that of its reference register), reconvergence credit, setup, uncertainty, the"
-puts $table "period or max_delay bound, and the cells after the launch point. The slack of such a"
-puts $table "path is period + skew + CRPR - setup - unc - (RVT + LVT + SLVT + macro + wire + ext)."
-puts $table ""
-set header [format "%-20s %6s %6s %10s %8s | %6s %6s %6s %6s %6s %6s | %6s %5s %5s %5s | %6s %6s" \
-  class ends fail tns worst RVT LVT SLVT macro wire ext skew CRPR setup unc period stages]
-puts $table $header
-puts $table [string repeat - [string length $header]]
-foreach {class label} $classes {
-  set entry [dict get $stats $class]
-  set parts [dict get $worst_paths $class]
-  puts $table [format "%-20s %6d %6d %10.1f %8.1f | %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f | %6.1f %5.1f %5.1f %5.1f | %6.1f %6d" \
-    $label [dict get $entry count] [dict get $entry failing] [dict get $entry tns] [dict get $entry worst] \
-    [dict get $parts rvt] [dict get $parts lvt] [dict get $parts slvt] [dict get $parts macro] [dict get $parts wire] \
-    [dict get $parts ext] [dict get $parts skew] [dict get $parts crpr] [dict get $parts setup] \
-    [dict get $parts uncertainty] [dict get $parts period] [dict get $parts stages]]
+if {$check eq "setup"} {
+  set result [dict get $results func]
+  puts $table "Setup at SS in functional mode, worst path of every endpoint by class"
+  puts $table ""
+  puts $table "database     $layout"
+  puts $table "parasitics   $spef"
+  puts $table [format "constraints  %s (clk_core %.1f ps)" $sdc [get_property [get_clocks clk_core] period]]
+  puts $table [format "endpoints    %d timed, %d failing, worst %.1f ps" [dict get $result total] \
+    [llength [dict get $result failing]] [dict get $result wns]]
+  puts $table ""
+  puts $table "Every endpoint is counted once, in the class of its worst path. Times are in ps."
+  puts $table "The columns after the first bar take apart the worst path of each class: cell delay"
+  puts $table "by threshold voltage (the launching register's included), memory clock-to-output,"
+  puts $table "wire, external delay with the input driver, capture less launch clock latency (for a"
+  puts $table "port, that of its reference register), reconvergence credit, setup, uncertainty, the"
+  puts $table "period or max_delay bound, and the cells after the launch point. The slack of such a"
+  puts $table "path is period + skew + CRPR - setup - unc - (RVT + LVT + SLVT + macro + wire + ext)."
+  puts $table ""
+} else {
+  puts $table "Hold at FF in functional and shift mode, worst path of every endpoint by class"
+  puts $table ""
+  puts $table "database     $layout"
+  puts $table "parasitics   $spef"
+  foreach {mode scene} $modes {
+    puts $table [format "%-12s %s (clk_core %.1f ps)" [expr {$mode eq "func" ? "constraints" : ""}] \
+      "$mode [dict get $mode_sdcs $mode]" [dict get $periods $mode]]
+  }
+  puts $table ""
+  puts $table "Every endpoint is counted once in each mode, in the class of its worst path. Times"
+  puts $table "are in ps. The columns after the first bar take apart the worst path of each class:"
+  puts $table "data path cell delay by threshold voltage (the launching register's included), memory"
+  puts $table "clock-to-output, wire, external delay (the input delay with the input driver, or the"
+  puts $table "output's minimum delay), capture less launch clock latency (for a port, that of its"
+  puts $table "reference register), reconvergence credit, library hold time, uncertainty, and the"
+  puts $table "cells after the launch point. The slack of such a path is"
+  puts $table "RVT + LVT + SLVT + macro + wire + ext - skew + CRPR - hold - unc."
+  puts $table ""
 }
-puts $table ""
-puts $table "Worst path of each class"
-foreach {class label} $classes {
-  set parts [dict get $worst_paths $class]
-  puts $table [format "  %-20s %s to %s" $label [dict get $parts start] [dict get $parts end]]
-}
-puts $table ""
-puts $table "Other internal endpoints by unit"
-set header [format "  %-28s %6s %6s %10s %8s  %s" unit ends fail tns worst "worst endpoint"]
-puts $table $header
-puts $table "  [string repeat - [expr {[string length $header] - 2}]]"
-set rows {}
-dict for {unit entry} $units {
-  lappend rows [list $unit $entry [dict get $entry worst]]
-}
-foreach row [lsort -real -index 2 $rows] {
-  lassign $row unit entry
-  puts $table [format "  %-28s %6d %6d %10.1f %8.1f  %s" $unit [dict get $entry count] [dict get $entry failing] \
-    [dict get $entry tns] [dict get $entry worst] [get_full_name [[dict get $entry end] pin]]]
+
+foreach {mode scene} $modes {
+  set result [dict get $results $mode]
+  set stats [dict get $result stats]
+  set units [dict get $result units]
+  set worst_paths [dict get $result worst_paths]
+  if {$check eq "setup"} {
+    set header [format "%-20s %6s %6s %10s %8s | %6s %6s %6s %6s %6s %6s | %6s %5s %5s %5s | %6s %6s" \
+      class ends fail tns worst RVT LVT SLVT macro wire ext skew CRPR setup unc period stages]
+  } else {
+    puts $table [format "%s mode: %d endpoints timed, %d failing, worst %.1f ps" \
+      [expr {$mode eq "func" ? "Functional" : "Shift"}] [dict get $result total] [llength [dict get $result failing]] \
+      [dict get $result wns]]
+    if {$mode eq "shift"} {
+      puts $table "$mode_difference."
+    }
+    puts $table ""
+    set header [format "%-20s %6s %6s %10s %8s | %6s %6s %6s %6s %6s %6s | %6s %5s %5s %5s | %6s" \
+      class ends fail tns worst RVT LVT SLVT macro wire ext skew CRPR hold unc stages]
+  }
+  puts $table $header
+  puts $table [string repeat - [string length $header]]
+  foreach {class label} $classes {
+    set entry [dict get $stats $class]
+    set parts [dict get $worst_paths $class]
+    set row [format "%-20s %6d %6d %10.1f %8.1f | %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f | %6.1f %5.1f %5.1f %5.1f |" \
+      $label [dict get $entry count] [dict get $entry failing] [dict get $entry tns] [dict get $entry worst] \
+      [dict get $parts rvt] [dict get $parts lvt] [dict get $parts slvt] [dict get $parts macro] [dict get $parts wire] \
+      [dict get $parts ext] [dict get $parts skew] [dict get $parts crpr] [dict get $parts $check] \
+      [dict get $parts uncertainty]]
+    if {$check eq "setup"} {
+      append row [format " %6.1f" [dict get $parts period]]
+    }
+    puts $table [format "%s %6d" $row [dict get $parts stages]]
+  }
+  puts $table ""
+  puts $table "Worst path of each class"
+  foreach {class label} $classes {
+    set parts [dict get $worst_paths $class]
+    puts $table [format "  %-20s %s to %s" $label [dict get $parts start] [dict get $parts end]]
+  }
+  puts $table ""
+  puts $table "Other internal endpoints by unit"
+  set header [format "  %-28s %6s %6s %10s %8s  %s" unit ends fail tns worst "worst endpoint"]
+  puts $table $header
+  puts $table "  [string repeat - [expr {[string length $header] - 2}]]"
+  set rows {}
+  dict for {unit entry} $units {
+    lappend rows [list $unit $entry [dict get $entry worst]]
+  }
+  foreach row [lsort -real -index 2 $rows] {
+    lassign $row unit entry
+    puts $table [format "  %-28s %6d %6d %10.1f %8.1f  %s" $unit [dict get $entry count] [dict get $entry failing] \
+      [dict get $entry tns] [dict get $entry worst] [get_full_name [[dict get $entry end] pin]]]
+  }
+  if {$scene ne "" && $mode ne [lindex $modes end-1]} {
+    puts $table ""
+  }
 }
 close $table
 
-# Failing endpoints, by class and then by slack
+# Failing endpoints, by mode, by class and then by slack
 set order [dict create]
 set index 0
 foreach {class label} $classes {
   dict set order $class [incr index]
 }
-set rows [lmap row $failing {linsert $row 0 [dict get $order [lindex $row 0]]}]
 set list [open $out_dir/failing.tsv w]
-puts $list [join {class unit slack_ps endpoint startpoint path_group} \t]
-foreach row [lsort -integer -index 0 [lsort -real -index 3 $rows]] {
-  lassign $row position class unit slack name start group
-  puts $list [join [list [dict get $classes $class] $unit [format %.3f $slack] $name $start $group] \t]
+set columns {class unit slack_ps endpoint startpoint path_group}
+puts $list [join [expr {$check eq "setup" ? $columns : [linsert $columns 0 mode]}] \t]
+foreach {mode scene} $modes {
+  set rows [lmap row [dict get $results $mode failing] {linsert $row 0 [dict get $order [lindex $row 0]]}]
+  foreach row [lsort -integer -index 0 [lsort -real -index 3 $rows]] {
+    lassign $row position class unit slack name start group
+    set fields [list [dict get $classes $class] $unit [format %.3f $slack] $name $start $group]
+    puts $list [join [expr {$scene eq "" ? $fields : [linsert $fields 0 $mode]}] \t]
+  }
 }
 close $list
 
-foreach {class label} $classes {
-  set entry [dict get $stats $class]
-  note [format "%-20s %6d failing of %6d, worst %8.1f ps" $label [dict get $entry failing] [dict get $entry count] \
-    [dict get $entry worst]]
+foreach {mode scene} $modes {
+  set stats [dict get $results $mode stats]
+  set prefix [expr {$scene eq "" ? "" : "$mode: "}]
+  foreach {class label} $classes {
+    set entry [dict get $stats $class]
+    note [format "%s%-20s %6d failing of %6d, worst %8.1f ps" $prefix $label [dict get $entry failing] \
+      [dict get $entry count] [dict get $entry worst]]
+  }
 }
 note "written: $out_dir/classes.txt, failing.tsv, worst_paths.rpt"
 close $log
