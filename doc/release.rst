@@ -128,6 +128,33 @@ results. Run r16 (``runs/r16_grade_period.rst``) has where the period goes
 and the grade's layout runs, and run r17 (``runs/r17_grade_signoff.rst``)
 the clean ``make signoff`` of all four releases and the grade's release run.
 
+Left open for release 1.3:
+
+* The clock tree has 1,178 buffers against release 1.2's 948 (989 leaves
+  against 753), built by the tree builder on the grade's placement, and
+  draws 0.97 mW more than release 1.2's would at 833.3 ps. The cause was
+  not taken apart.
+* On the worst ``acc_loop`` path the launch register is clocked 43 ps after
+  the capture register of the same lane. The loop meets without that time;
+  the lanes' placement and the loop's skew were not changed.
+* Hold at FF is +6.4 ps at sign-off, 1.7 ps above the +4.7 ps the grade
+  must keep, on the register port's ``cfg_addr`` inputs.
+* The input ports take 756 HB cells (release 1.2: 693), since their paths
+  now keep LVT, and 50 output-port HB cells put in before routing are no
+  longer needed on the routed database. Neither was revisited.
+* The class tables read the flow's extraction, which reads port paths
+  about 10 ps better than sign-off's.
+* CI places the grade in release 1.0's floorplan, which equals release
+  1.2's in die, rows, pins, macros and grid today; nothing checks that they
+  stay equal. Sign-off's early check in CI does not judge slack.
+* The items carried from releases 1.0 to 1.2, listed below, hold for the
+  grade too: the memories' typical-only views, DRC on 88 of the die's 437
+  windows, mutants 12, 29 and 108, rtl points resting on random cycles
+  (252 of 61,322 in the grade's sign-off), ``scan_en`` reaching its last
+  flop 2.05 ns after the pin at SS with capture mode unconstrained, and the
+  routing reserve (121 gcell edges, 115 of them at the west memories'
+  pins).
+
 Release 1.2
 -----------
 
