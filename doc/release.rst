@@ -132,8 +132,10 @@ Left open for release 1.3:
 
 * The clock tree has 1,178 buffers against release 1.2's 948 (989 leaves
   against 753), built by the tree builder on the grade's placement, and
-  draws 0.97 mW more than release 1.2's would at 833.3 ps. The cause was
-  not taken apart.
+  draws 0.97 mW more than release 1.2's would at 833.3 ps. On the grade's
+  placement the tree builder reached its leaf slew aim of 33.1 ps (largest
+  slew at a register 33.1 ps, against 39.8 ps in release 1.2's tree) with
+  236 more leaves. A looser aim or fewer leaves were not tried.
 * On the worst ``acc_loop`` path the launch register is clocked 43 ps after
   the capture register of the same lane. The loop meets without that time;
   the lanes' placement and the loop's skew were not changed.

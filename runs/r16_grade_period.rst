@@ -261,8 +261,10 @@ Not checked or left open
 
 * The class tables are on the flow's extraction, which reads port paths
   about 10 ps better than sign-off's.
-* The clock tree's 230 extra buffers were not taken apart; they cost
-  0.97 mW.
+* The clock tree's 230 extra buffers cost 0.97 mW. The tree builder's log
+  shows it reached its leaf slew aim of 33.1 ps on the grade's placement
+  (largest slew at a register 33.1 ps) where release 1.2's tree stopped at
+  39.8 ps with 236 fewer leaves; a looser aim was not tried.
 * The loop's -43 ps of skew stays.
 * The 50 output-port HB cells and the 756 input-port HB cells were not
   revisited.
