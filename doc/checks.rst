@@ -172,7 +172,7 @@ the mean of all registers of its clock is listed, farthest first, in
 ``build/checks/clock_report/SS.txt`` and ``FF.txt``. The check passes when
 every port register lies within 5% of the ``clk_core`` period of the mean at
 both corners. The period is read from the constraints the check loads:
-44.44 ps for releases 1.0 to 1.2 at 888.8 ps, 41.67 ps for release 1.3 at
+44.44 ps for releases 1.0 to 1.2 at 888.8 ps, 41.665 ps for release 1.3 at
 833.3 ps. Constraints without ``clk_core`` stop the check.
 
 Both layout reports also fail when the parasitics leave a driven net without

@@ -33,6 +33,7 @@ r14D   f1b42e8     16     rel. 1.2 cand.  +9.7      0         +7.9   0         0
 r15    c0af274     16     rel. 1.0-1.2    +9.7      0         +7.9   0         0     71,470  12,370
 r16A   2a9d21f     16     rel. 1.3 cand.  +5.8      0         +6.9   0         0     72,038  12,472
 r16B   1667447     16     rel. 1.3 cand.  +5.8      0         +6.9   0         0     72,038  12,472
+r17    9d66c45     16     rel. 1.0-1.3    +5.8      0         +6.9   0         0     72,038  12,472
 =====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -72,6 +73,9 @@ constraints, 833.3 ps), A with release 1.2's power recovery over every cell
 and B with the port paths kept on their threshold voltage
 (``runs/r16_grade_period.rst``). The flow reads the same worst slack on
 both; sign-off failed A's feature-bus input by 7.9 ps and passed B.
+r17 is ``make signoff`` on a clean clone, with all four releases, and
+release 1.3's release run; its row gives release 1.3's figures, which are
+B's (``runs/r17_grade_signoff.rst``).
 
 Placement and clock-tree figures of the same runs:
 
@@ -120,3 +124,6 @@ Records of the runs that decided something:
 * :doc:`r16_grade_period`: release 1.1 and 1.2 timed at 833.3 ps by class,
   the grade's synthesis, and layouts A and B of release 1.3, with B's whole
   sign-off run.
+* :doc:`r17_grade_signoff`: one ``make signoff`` that passes the four
+  releases, release 1.3's release run and hand-off, and releases 1.2 and
+  1.3 side by side.

@@ -34,7 +34,8 @@ Release 1.2's results are from its whole sign-off run in r14
 `runs/signoff.csv` at commit c0af274), which r15 rebuilt byte for byte and
 passed again. Release 1.3's are from its whole sign-off run in r16
 (`runs/r16_grade_period.rst`, layout B, recorded in `runs/signoff.csv` at
-commit 9d66c45), unless a cell names another source.
+commit 9d66c45), which r17 rebuilt byte for byte and passed again, unless a
+cell names another source.
 Release 1.3's limits are release 1.0's, apart from the period, the port
 budgets and the port skew, which follow the period, and the outline, pins and
 pin order, which must equal release 1.2's. Figures marked *estimate* rest on
@@ -64,18 +65,37 @@ clone of commit c0af274 passed sign-off and the own checks for releases 1.0,
 release run at commit 62d5e17 gave `SIGNOFF PASS grus_swa_recovery`, and
 `make handoff` wrote its 12 views in `build/handoff/1.2` and read each back.
 
-Release 1.3, the 1.2 GHz grade, passed its whole sign-off run in r16
-(`runs/r16_grade_period.rst`): `SIGNOFF PASS grus_swa_1200: 29 passed` on
-layout B, flow of commit 1667447, with `frozen` applied and passing against
-release 1.2's final layout (4 of 4), and the five own checks passing under
-its own constraints. It is not yet released: its release run and the clean
-`make signoff` of all four releases have not been recorded.
+Release 1.3, the 1.2 GHz grade, is **signed off**. In run r17
+(`runs/r17_grade_signoff.rst`), one `make signoff` on a clean clone of
+commit 9d66c45, with an empty build folder, took 110 minutes and gave:
+
+```
+SIGNOFF PASS grus_swa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS grus_swa_irq_enable: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS grus_swa_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS grus_swa_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+with `frozen` applied and passing on each change (release 1.3: 4 of 4
+against release 1.2's final DEF), `record` passing on all four, the five
+own checks passing on each layout (release 1.3's under its own
+constraints), and every release rebuilt byte for byte as in r13 to r16. In
+the same clone at commit 0676653, `signoff run signoff/grus_swa_1200.toml
+--release` gave `SIGNOFF PASS grus_swa_1200: 30 passed`, and `make handoff
+HANDOFF_RELEASE=1.3` wrote release 1.3's 12 views in `build/handoff/1.3`,
+read each back and compared them with release 1.2's. `signoff/pending` is
+empty. CI (`.ci/run`, empty HOME, 4 threads) passed 9 of 9 steps in about
+17 minutes on a clean clone of the working tree that became commit
+1472d38.
 
 ## Open items
 
-Releases 1.0 to 1.2 closed what their requests asked for, apart from the
-items that `doc/release.rst` lists by release. The largest are the designed
-clock tree of release 1.2's request, which came out too late and was not
+Releases 1.0 to 1.3 closed what their requests asked for, apart from the
+items that `doc/release.rst` lists by release. For release 1.3 these are the
+larger clock tree (0.97 mW), the accumulator loop's 43 ps of launch-capture
+skew, hold 1.7 ps above its +4.7 ps floor, and the ports' HB cells. Of the
+earlier items the largest are the designed clock tree of release 1.2's
+request, which came out too late and was not
 taken, the memories' typical-only views, which leave their timing, power and
 drop as estimates and their layout to DRC and LVS as black boxes, and
 sign-off's DRC, which samples 88 of the die's 437 windows.
@@ -118,9 +138,10 @@ sign-off. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make own-checks` | scan shift, four-state reset check, SLVT share, clock report, floorplan and scan targets on release 1.0's layout, or on release 1.1's, 1.2's or 1.3's with `CHECK_RELEASE=1.1`, `1.2` or `1.3` (release 1.3's under its own constraints) |
 | `make handoff` | release 1.2's GDS, LEF, Liberty of both modes at SS and FF, netlists with and without supplies, SPEF, stand-alone SDC and the scan chain table in `build/handoff/1.2`, each read back, and compared with release 1.1's (LEF pins, arcs, chains, mean arrival); release 1.3's with `HANDOFF_RELEASE=1.3`, compared with release 1.2's, and release 1.1's or 1.0's likewise |
 
-For the three releases of run r15, `make signoff` took 75 minutes on the chip
-machine, and its memory use peaked at about 40 GB of the machine's 47 GB
-(43 GB in run r11). Two whole sign-off runs side by side ran out of memory
+For the four releases of run r17, `make signoff` took 110 minutes on the chip
+machine, and the memory in use peaked at 37.2 GB of the machine's 47 GB
+(40 GB in run r15 and 43 GB in run r11). The grade's release run took 35
+minutes. Two whole sign-off runs side by side ran out of memory
 (runs r9 and r10), so run one at a time.
 
 `build/` is made by the flow and never committed.
