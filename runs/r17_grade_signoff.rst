@@ -171,6 +171,10 @@ The list is in ``doc/release.rst``, section Release 1.3. In short: the
 larger clock tree (0.97 mW), the loop's 43 ps of skew, hold 1.7 ps above
 its +4.7 ps floor, the input and output ports' HB cells, class tables on
 the flow's extraction, CI's stand-in floorplan and its early check that
-judges no slack, and the items carried from releases 1.0 to 1.2. CI on the
-commit of this record is in the README.
+judges no slack, and the items carried from releases 1.0 to 1.2.
+
+CI (``.ci/run``) on a clean clone of commit 9cdaf3e, with an empty HOME and
+8 threads, passed 9 of 9 steps in 1,057 s: function 279 s, flow 76 s, early
+203 s with the grade's placement (91 s) and early check (215 s) beside it,
+change 365 s and patch 30 s.
 

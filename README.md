@@ -84,9 +84,8 @@ the same clone at commit 0676653, `signoff run signoff/grus_swa_1200.toml
 --release` gave `SIGNOFF PASS grus_swa_1200: 30 passed`, and `make handoff
 HANDOFF_RELEASE=1.3` wrote release 1.3's 12 views in `build/handoff/1.3`,
 read each back and compared them with release 1.2's. `signoff/pending` is
-empty. CI (`.ci/run`, empty HOME, 4 threads) passed 9 of 9 steps in about
-17 minutes on a clean clone of the working tree that became commit
-1472d38.
+empty. CI (`.ci/run` on a clean clone of commit 9cdaf3e, empty HOME,
+8 threads) passed 9 of 9 steps in 17.6 minutes.
 
 ## Open items
 
