@@ -70,6 +70,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/eco.mk
 include flow/recovery/recovery.mk
+include flow/spares/spares.mk
 include flow/grade/grade.mk
 include flow/grade/classes.mk
 include flow/grade/ci.mk

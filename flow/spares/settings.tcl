@@ -1,0 +1,39 @@
+# Spare cells of release 1.4, for metal-only changes
+
+# One cluster every 25 um, and twice as many over the units that release
+# 1.1's change touched. No logic cell may lie farther than 30 um from a
+# cluster.
+set spare_pitch 25.0
+set spare_dense_units {u_cfg_port.* u_regs.* u_engine.u_sequencer.*}
+set spare_reach 30.0
+
+# Role, master and tie level of each gate. LVT, because a claim cannot change
+# a threshold voltage and lands most often on a near-critical path. The x1
+# and x2 cells are the smallest that the flow may use (the xp cells crowd M1).
+# Tie levels leave every output at a defined value.
+set spare_gates {
+  inv0  INVx2_ASAP7_75t_L   hi
+  inv1  INVx2_ASAP7_75t_L   hi
+  buf0  BUFx2_ASAP7_75t_L   lo
+  buf1  BUFx2_ASAP7_75t_L   lo
+  nand0 NAND2x1_ASAP7_75t_L hi
+  nand1 NAND2x1_ASAP7_75t_L hi
+  nor0  NOR2x1_ASAP7_75t_L  lo
+  nor1  NOR2x1_ASAP7_75t_L  lo
+  aoi22 AOI22x1_ASAP7_75t_L hi
+  oai22 OAI22x1_ASAP7_75t_L lo
+  xor   XOR2x2_ASAP7_75t_L  hi
+}
+
+# The flop is the design's own register cell, RVT like 98% of them
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+
+# A release 1.2 endpoint may lose at most 2 ps. A leaf takes a spare flop
+# only if its sinks keep the hold margin with that much to spare.
+set spare_loss_limit 2.0
+set spare_leaf_hold_floor [expr {$hold_margin + $spare_loss_limit}]
+
+# A spare flop's clock branch should stay within about 10 um
+set spare_leaf_reach 10.0

@@ -1,0 +1,65 @@
+# Release 1.4: release 1.2 with spare cells for metal-only changes, by a
+# scripted stage on release 1.2's filled database. Release 1.2's build is
+# read, never written.
+
+SPARES_DIR := build/spares
+SPARES_COMMON = $(FLOW_COMMON) flow/spares/settings.tcl flow/spares/common.tcl
+
+.PHONY: spares spares-gds
+
+# Clusters, ties, leaves and chain hops, then the new nets and branches
+# routed with every other wire held. Where the router leaves violations at
+# spares, the placement is made again with those places free, up to three
+# more times.
+SPARES_INSERT = env FLOW_DIR=$(RECOVERY_DIR) SPARES_DIR=$(SPARES_DIR) SPARES_AVOID=$(SPARES_DIR)/route_avoid.txt \
+  $(PNR_RUN) flow/spares/insert.tcl
+SPARES_ROUTE = env SPARES_DIR=$(SPARES_DIR) ROUTE_DEF=$(SPARES_DIR)/14_insert.def \
+  ROUTE_NETS=$(SPARES_DIR)/route_nets.txt ROUTE_BRANCHES=$(SPARES_DIR)/branch_nets.txt \
+  ROUTE_OUT=$(SPARES_DIR)/15_route.def ROUTE_DRC=$(SPARES_DIR)/reports/15_route.drc.rpt \
+  ROUTE_AVOID=$(SPARES_DIR)/route_avoid_new.txt $(PNR_RUN) flow/spares/route.tcl
+
+$(SPARES_DIR)/stamps/15_route.hash: $(RECOVERY_DIR)/13_fill.odb $(RECOVERY_DIR)/12_route_repair.spef \
+  $(RECOVERY_DIR)/scan_chains_ordered.txt
+$(SPARES_DIR)/stamps/15_route.hash: HASH_INPUTS = flow/spares/insert.tcl flow/spares/route.tcl $(SPARES_COMMON) \
+  $(RECOVERY_DIR)/13_fill.odb $(RECOVERY_DIR)/12_route_repair.spef $(RECOVERY_DIR)/scan_chains_ordered.txt
+$(SPARES_DIR)/stamps/15_route.hash: HASH_VALUES = THREADS=$(THREADS) $(TOOL_VERSIONS)
+$(SPARES_DIR)/15_route.def: $(SPARES_DIR)/stamps/15_route.hash
+	@mkdir -p $(SPARES_DIR)/logs $(SPARES_DIR)/reports
+	rm -f $(SPARES_DIR)/route_avoid.txt $(SPARES_DIR)/route_avoid_new.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "spares: placement and routing, try $$attempt"; \
+	  $(SPARES_INSERT) > $(SPARES_DIR)/logs/14_insert.log 2>&1 || { tail -20 $(SPARES_DIR)/logs/14_insert.log; exit 1; }; \
+	  if $(SPARES_ROUTE) > $(SPARES_DIR)/logs/15_route.log 2>&1; then \
+	    grep "^spares:" $(SPARES_DIR)/logs/14_insert.log $(SPARES_DIR)/logs/15_route.log | grep -v " leaf clknet" | tail -8; exit 0; \
+	  fi; \
+	  if [ ! -s $(SPARES_DIR)/route_avoid_new.txt ]; then tail -20 $(SPARES_DIR)/logs/15_route.log; exit 1; fi; \
+	  cat $(SPARES_DIR)/route_avoid_new.txt >> $(SPARES_DIR)/route_avoid.txt; rm $(SPARES_DIR)/route_avoid_new.txt; \
+	done; \
+	echo "spares: routing violations at spares after four tries, see $(SPARES_DIR)/reports/15_route.drc.rpt"; exit 1
+
+$(SPARES_DIR)/14_insert.def $(SPARES_DIR)/route_nets.txt $(SPARES_DIR)/branch_nets.txt $(SPARES_DIR)/scan_chains_final.txt \
+  $(SPARES_DIR)/release_slacks.txt: $(SPARES_DIR)/15_route.def
+
+$(SPARES_DIR)/15_spliced.def: $(SPARES_DIR)/15_route.def flow/spares/splice.py
+	python3 flow/spares/splice.py --patched $(SPARES_DIR)/14_insert.def --routed $< \
+	  --nets $(SPARES_DIR)/route_nets.txt --branches $(SPARES_DIR)/branch_nets.txt --out $@
+
+# Database, extraction and the losses against release 1.2
+$(SPARES_DIR)/stamps/14_spares.hash: $(SPARES_DIR)/15_spliced.def
+$(SPARES_DIR)/stamps/14_spares.hash: HASH_INPUTS = flow/spares/finish.tcl $(SPARES_COMMON) $(SPARES_DIR)/15_spliced.def \
+  $(SPARES_DIR)/release_slacks.txt
+$(SPARES_DIR)/stamps/14_spares.hash: HASH_VALUES = THREADS=$(THREADS) $(TOOL_VERSIONS)
+$(SPARES_DIR)/14_spares.odb: private LOG_DIR = $(SPARES_DIR)/logs
+$(SPARES_DIR)/14_spares.odb: $(SPARES_DIR)/stamps/14_spares.hash
+	$(call logged,14_spares,env SPARES_DIR=$(SPARES_DIR) SPLICED_DEF=$(SPARES_DIR)/15_spliced.def \
+	  $(PNR_RUN) flow/spares/finish.tcl)
+
+$(SPARES_DIR)/14_spares.spef: $(SPARES_DIR)/14_spares.odb
+$(SPARES_DIR)/final.def: $(SPARES_DIR)/14_spares.odb
+	cp $(SPARES_DIR)/14_spares.def $@
+	cp $(SPARES_DIR)/14_spares.v $(SPARES_DIR)/final.v
+
+$(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png: private LOG_DIR = $(SPARES_DIR)/logs
+
+spares: $(SPARES_DIR)/final.def
+spares-gds: $(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png
