@@ -64,12 +64,13 @@ clock-report-SS clock-report-FF: clock-report-%:
 	  CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=$* CHECK_REPORT=$(CHECKS_DIR)/clock_report/$*.txt $(CHECK_PNR) \
 	  scripts/clock_report.tcl)
 
-# All five, each run whatever the others gave. The floorplan and scan
-# targets come from the Makefile.
+# All of them, each run whatever the others gave. The floorplan and scan
+# targets come from the Makefile, which adds the spare check for release 1.4.
+OWN_CHECKS += scan-shift xcheck vt-share clock-report check
 own-checks:
 	@failed=""; \
-	for check in scan-shift xcheck vt-share clock-report check; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks on $(CHECK_DB) failed:$$failed"; exit 1; fi; \
-	echo "own checks on $(CHECK_DB): 5 passed"
+	echo "own checks on $(CHECK_DB): $(words $(OWN_CHECKS)) passed"
