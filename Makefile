@@ -18,7 +18,8 @@ space := $(subst ,, )
 comma := ,
 
 # Layout that the own checks read, by release: 1.0, the change request's 1.1,
-# 1.2 in its new layout and 1.3, the 1.2 GHz grade in 1.2's outline. Releases
+# 1.2 in its new layout, 1.3, the 1.2 GHz grade in 1.2's outline, and 1.4,
+# release 1.2 with spare cells, which adds the spare check. Releases
 # 1.2 and 1.3 reorder their chains after the clock tree, and their floorplan
 # is read from the layout before them into 3_pins.odb. The grade's directory
 # and constraints come from flow/grade/grade.mk, included below, so these
@@ -60,14 +61,25 @@ CHECK_SDC ?= $(GRADE_SDC_FUNC)
 XCHECK_RTL ?= $(ECO_SRC)/rtl
 CHECKS_DIR ?= build/checks_$(CHECK_RELEASE)
 SCAN_CHAINS ?= $(GRADE_DIR)/scan_chains_ordered.txt
+else ifeq ($(CHECK_RELEASE),1.4)
+CHECK_LAYOUT = $(SPARES_DIR)
+CHECK_SPEF ?= $(SPARES_DIR)/14_spares.spef
+CHECK_PLACED_DB ?= $(SPARES_DIR)/14_spares.odb
+CHECK_FLOORPLAN_DB ?= $(RECOVERY_DIR)/3_pins.odb
+CHECK_SDC ?= $(SDC_FUNC)
+XCHECK_RTL ?= $(ECO_SRC)/rtl
+CHECKS_DIR ?= build/checks_$(CHECK_RELEASE)
+SCAN_CHAINS ?= $(SPARES_DIR)/scan_chains_final.txt
+OWN_CHECKS += spares-check
 else
-$(error CHECK_RELEASE must be 1.0, 1.1, 1.2 or 1.3, not '$(CHECK_RELEASE)')
+$(error CHECK_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4, not '$(CHECK_RELEASE)')
 endif
 SCAN_NETLIST ?= $(CHECK_LAYOUT)/final.v
 CHECK_DB ?= $(CHECK_LAYOUT)/final.def
 
 include tools/tools.mk
 include tools/checks.mk
+include flow/spares/check.mk
 include flow/eco.mk
 include flow/recovery/recovery.mk
 include flow/spares/spares.mk

@@ -1,12 +1,12 @@
 # Hand-off views for chip integration, from the flow's results. Every layout
 # session of these rules loads one corner only, on HANDOFF_THREADS threads.
-# The views are release 1.2's unless HANDOFF_RELEASE asks for 1.3, 1.1 or
-# 1.0. Releases 1.2 and 1.3 write their figures, with the comparison against
-# the release before, beside the integration notes' figures of release 1.1,
-# which its own run wrote. The older releases keep theirs in their work
-# folder.
+# The views are release 1.2's unless HANDOFF_RELEASE asks for 1.4, 1.3, 1.1
+# or 1.0. Releases 1.2 to 1.4 write their figures, with the comparison
+# against the release before, beside the integration notes' figures of
+# release 1.1, which its own run wrote. The older releases keep theirs in
+# their work folder.
 HANDOFF_RELEASE ?= 1.2
-HANDOFF_RELEASES := 1.0 1.1 1.2 1.3
+HANDOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4
 ifneq ($(words $(HANDOFF_RELEASE))$(filter-out $(HANDOFF_RELEASES),$(HANDOFF_RELEASE)),1)
 $(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES), not '$(HANDOFF_RELEASE)')
 endif
@@ -53,6 +53,22 @@ HANDOFF_SDC_INLINE_1.3 = $(GRADE_BUDGETS)
 HANDOFF_PREVIOUS_1.3 = 1.2
 HANDOFF_FIGURES_1.3 = doc/integration_figures_1.3.rst
 
+# Release 1.4, release 1.2 with spare cells, under release 1.2's constraints.
+# Its chains are compared with release 1.2's after the spare flops are taken
+# out, and its figures carry the spare table.
+SPARES_DIR ?= build/spares
+HANDOFF_LAYOUT_1.4 = $(SPARES_DIR)
+HANDOFF_DB_1.4 = $(SPARES_DIR)/14_spares.odb
+HANDOFF_SPEF_1.4 = $(SPARES_DIR)/14_spares.spef
+HANDOFF_CHAINS_1.4 = $(SPARES_DIR)/scan_chains_final.txt
+HANDOFF_SIGNOFF_1.4 = build/signoff/grus_swa_spares/report.json
+HANDOFF_SDC_FUNC_1.4 = $(SDC_FUNC)
+HANDOFF_SDC_SHIFT_1.4 = $(SDC_SHIFT)
+HANDOFF_PREVIOUS_1.4 = 1.2
+HANDOFF_ADDED_FLOPS_1.4 = spare_*_flop
+HANDOFF_SPARE_TABLE_1.4 = yes
+HANDOFF_FIGURES_1.4 = doc/integration_figures_1.4.rst
+
 # $(1) release
 handoff_flow_files = $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_DB_$(1)) \
   $(HANDOFF_SPEF_$(1)) $(HANDOFF_CHAINS_$(1))
@@ -63,6 +79,7 @@ HANDOFF_SPEF = $(HANDOFF_SPEF_$(HANDOFF_RELEASE))
 HANDOFF_CHAINS = $(HANDOFF_CHAINS_$(HANDOFF_RELEASE))
 HANDOFF_SIGNOFF_REPORTS ?= $(HANDOFF_SIGNOFF_$(HANDOFF_RELEASE))
 HANDOFF_PREVIOUS := $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
+HANDOFF_ADDED_FLOPS = $(HANDOFF_ADDED_FLOPS_$(HANDOFF_RELEASE))
 HANDOFF_DIR := build/handoff/$(HANDOFF_RELEASE)
 HANDOFF_WORK := build/handoff_work/$(HANDOFF_RELEASE)
 HANDOFF_FIGURES ?= $(or $(HANDOFF_FIGURES_$(HANDOFF_RELEASE)),$(HANDOFF_WORK)/integration_figures.rst)
@@ -234,21 +251,37 @@ $(HANDOFF_WORK)/release_$(1).txt $(HANDOFF_WORK)/release_$(1).json &: $(or $(5),
 endef
 
 $(eval $(call handoff_release,lef,lef,$(HANDOFF_PREVIOUS_DIR)/grus_swa.lef,$(HANDOFF_DIR)/grus_swa.lef))
-$(eval $(call handoff_release,chains,chains,$(HANDOFF_PREVIOUS_DIR)/grus_swa_chains.txt,$(HANDOFF_DIR)/grus_swa_chains.txt))
+$(eval $(call handoff_release,chains,$(if $(HANDOFF_ADDED_FLOPS),--added '$(HANDOFF_ADDED_FLOPS)' )chains, \
+  $(HANDOFF_PREVIOUS_DIR)/grus_swa_chains.txt,$(HANDOFF_DIR)/grus_swa_chains.txt))
 $(eval $(call handoff_release,arrival,arrival,$(HANDOFF_PREVIOUS_WORK),$(HANDOFF_WORK), \
   $(HANDOFF_CORNERS:%=$(HANDOFF_PREVIOUS_WORK)/flat_func_%.txt) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_func_%.txt)))
 $(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_release,arcs_$(case),arcs, \
   $(HANDOFF_PREVIOUS_DIR)/grus_swa_$(case).lib,$(HANDOFF_DIR)/grus_swa_$(case).lib)))
 endif
 
+# Spare table, from the spare check's targets with their inputs and folder
+# set to the hand-off's. The check runs first and stops the table on a
+# failure.
+HANDOFF_SPARES := $(if $(HANDOFF_SPARE_TABLE_$(HANDOFF_RELEASE)),$(HANDOFF_WORK)/spares.tsv $(HANDOFF_WORK)/spares.rst)
+ifneq ($(HANDOFF_SPARES),)
+$(HANDOFF_SPARES) &: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_CHAINS) $(HANDOFF_SDC_func) \
+    scripts/spares.py scripts/spare_clocks.tcl flow/spares/check.mk
+	$(call handoff_step,spares,$(MAKE) --no-print-directory spares-table CHECKS_DIR=$(HANDOFF_WORK)/checks \
+	  SPARE_DEF=$(HANDOFF_LAYOUT)/final.def CHECK_DB=$(HANDOFF_DB) CHECK_SPEF=$(HANDOFF_SPEF) \
+	  CHECK_SDC=$(HANDOFF_SDC_func) SCAN_CHAINS=$(HANDOFF_CHAINS) CHECK_THREADS=$(HANDOFF_THREADS) \
+	  SPARE_TABLE_TSV=$(HANDOFF_WORK)/spares.tsv SPARE_TABLE_RST=$(HANDOFF_WORK)/spares.rst)
+endif
+
 # Figures of the integration notes
 $(HANDOFF_FIGURES): $(HANDOFF_CASES:%=$(HANDOFF_WORK)/flat_%.txt) \
     $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/slack_signoff_func_%.txt) $(HANDOFF_CHAINS) $(HANDOFF_LAYOUT)/final.def \
-    $(HANDOFF_RELEASE_CHECKS:.txt=.json) $(wildcard $(HANDOFF_SIGNOFF_REPORTS)) flow/handoff_figures.py
+    $(HANDOFF_RELEASE_CHECKS:.txt=.json) $(HANDOFF_SPARES) $(wildcard $(HANDOFF_SIGNOFF_REPORTS)) \
+    flow/handoff_figures.py
 	$(call handoff_step,figures,python3 flow/handoff_figures.py --work $(HANDOFF_WORK) --chains $(HANDOFF_CHAINS) \
 	  --layout $(HANDOFF_LAYOUT)/final.def --database $(HANDOFF_DB) --spef $(HANDOFF_SPEF) \
 	  --reports $(HANDOFF_SIGNOFF_REPORTS) \
-	  $(if $(HANDOFF_RELEASE_CHECKS),--comparison $(HANDOFF_RELEASE_CHECKS:.txt=.json)) --out $@)
+	  $(if $(HANDOFF_RELEASE_CHECKS),--comparison $(HANDOFF_RELEASE_CHECKS:.txt=.json)) \
+	  $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARES)) --out $@)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_FIGURES)
 	@for view in $(HANDOFF_VIEWS); do \
@@ -261,6 +294,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_FIGURES)
 	@! grep -H '^[[:space:]]*source[[:space:]]' $(HANDOFF_MODES:%=$(HANDOFF_DIR)/grus_swa_%.sdc) || \
 	  { echo "handoff: the constraints above still source another file"; exit 1; }
 	@grep -h -e '^handoff-check:' -e '^handoff-compare:' -e '^handoff-netlist:' -e '^handoff-release:' $(HANDOFF_CHECKS)
+	$(if $(HANDOFF_SPARES),@grep -h '^spares: PASS' $(HANDOFF_WORK)/logs/spares.log)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), figures in $(HANDOFF_FIGURES)"
 
 # The views from the flow's results as they stand, without looking at the

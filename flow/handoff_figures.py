@@ -170,7 +170,19 @@ def comparison(results):
         lines.append("")
 
     chains = results.get("chains")
-    if chains:
+    if chains and "pattern" in chains:
+        rows = [row for row in chains["rows"] if row["added"]]
+        flipped = chains["polarity_changed"]
+        lines += [f"The chains hold release {old}'s {chains['kept']} flip-flops in release {old}'s order, with",
+                  f"{len(chains['added'])} spare flops (``{chains['pattern']}``) added. Without the spare flops",
+                  f"every chain is exactly release {old}'s. {len(rows)} chains gained spare flops, and",
+                  f"{len(flipped)} of them changed their pattern-out polarity:", ""]
+        lines += table(["chain", "spare flops", f"flip-flops in {old}", f"flip-flops in {new}",
+                        f"pattern out in {old}", f"pattern out in {new}"],
+                       [[str(row["chain"]), str(row["added"]), str(row["before"]), str(row["after"]),
+                         polarity(row["before"]), polarity(row["after"])] for row in rows])
+        lines.append("")
+    elif chains:
         rows = [row for row in chains["rows"] if row["before"] != row["after"]]
         lines += [f"The chains hold the same {chains['flops']} flip-flops as in release {old},",
                   f"{chains['moved']} of them in another chain than before."]
@@ -196,6 +208,68 @@ def comparison(results):
     return lines
 
 
+SPARE_COLUMNS = ("instance", "cell", "function", "cluster", "clock", "chain", "offset_ss_ps", "offset_ff_ps")
+
+
+def spare_section(tsv, rst):
+    """Counts of the spare table by function and clock, then the table itself."""
+    with open(tsv) as lines:
+        header = next(lines, "").rstrip("\n").split("\t")
+        missing = [column for column in SPARE_COLUMNS if column not in header]
+        if missing:
+            sys.exit(f"handoff-figures: {tsv} lacks the columns {', '.join(missing)}")
+        spares = []
+        for number, line in enumerate(lines, 2):
+            words = line.rstrip("\n").split("\t")
+            if len(words) != len(header):
+                sys.exit(f"handoff-figures: {tsv}:{number}: {len(words)} fields, {len(header)} expected")
+            spares.append(dict(zip(header, words)))
+    if not spares:
+        sys.exit(f"handoff-figures: {tsv} holds no spare")
+    with open(rst) as data:
+        spare_table = data.read().rstrip("\n")
+    if not spare_table.startswith("="):
+        sys.exit(f"handoff-figures: {rst} does not begin with a table")
+
+    functions = {}
+    for spare in spares:
+        entry = functions.setdefault(spare["function"], {"cells": set(), "count": 0})
+        entry["cells"].add(spare["cell"])
+        entry["count"] += 1
+    flops = [spare for spare in spares if spare["clock"] != "-"]
+    if not flops:
+        sys.exit(f"handoff-figures: {tsv} holds no clocked spare flop")
+    offsets = {}
+    for flop in flops:
+        for corner in CORNERS:
+            try:
+                offsets.setdefault(corner, []).append(float(flop[f"offset_{corner}_ps"]))
+            except ValueError:
+                sys.exit(f"handoff-figures: {tsv}: the {corner.upper()} offset of {flop['instance']} "
+                         f"is '{flop[f'offset_{corner}_ps']}'")
+    clocks = {}
+    for flop in flops:
+        clocks[flop["clock"]] = clocks.get(flop["clock"], 0) + 1
+    clusters = len({spare["cluster"] for spare in spares})
+
+    lines = ["Spare cells", "~~~~~~~~~~~", "",
+             f"The block holds {len(spares)} spare cells in {clusters} clusters, tie cells included:", ""]
+    lines += table(["function", "cell", "spares"],
+                   [[function, ", ".join(f"``{cell}``" for cell in sorted(entry["cells"])), str(entry["count"])]
+                    for function, entry in functions.items()])
+    lines += ["", f"Each of the {len(flops)} spare flops is clocked and sits in a scan chain ("
+              + ", ".join(f"{count} on ``{clock}``" for clock, count in sorted(clocks.items())) + ").",
+              "Their clock arrival lies from "
+              + " and ".join(f"{min(offsets[corner]):+.1f} to {max(offsets[corner]):+.1f} ps at {corner.upper()}"
+                             for corner in CORNERS),
+              "off the mean arrival at the port registers of their clock.", "",
+              "Every spare, with the tie net of each gate and the leaf, chain position",
+              "and arrival offset of each flop (positions in um, offsets in ps):", ""]
+    lines += spare_table.split("\n")
+    lines.append("")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True, help="folder of the timing figures and slack tables")
@@ -206,6 +280,7 @@ def main():
     parser.add_argument("--reports", nargs="*", default=[], help="sign-off report.json files, first wins")
     parser.add_argument("--comparison", nargs="*", default=[],
                         help="JSON results of flow/handoff_release_compare.py against the previous release")
+    parser.add_argument("--spares", nargs=2, metavar=("TSV", "RST"), help="spare table of scripts/spares.py")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -270,6 +345,8 @@ def main():
         f".. Written by flow/handoff_figures.py in make handoff, from {args.database},",
         f"   {args.spef} and {args.chains}.",
     ]
+    if args.spares:
+        lines.append(f"   The spare cells are scripts/spares.py's table, {args.spares[0]}.")
     if compared:
         lines.append("   The last section is flow/handoff_release_compare.py's, from both releases' views.")
     lines += [
@@ -331,6 +408,9 @@ def main():
             for chain, (length, clock) in sorted(chains.items())]
     lines += table(["chain", "clock", "input", "output", "flip-flops", "pattern out"], rows)
     lines.append("")
+
+    if args.spares:
+        lines += spare_section(*args.spares)
 
     if compared:
         lines += comparison(compared)

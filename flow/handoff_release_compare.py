@@ -2,6 +2,8 @@
 
 import argparse
 import bisect
+import collections
+import fnmatch
 import json
 import os
 import re
@@ -475,6 +477,89 @@ def compare_chains(args):
     return lines, result
 
 
+def compare_added_chains(args):
+    """Chains of a release that only adds flops named by a pattern: without them every chain is the earlier one."""
+    old, new = args.releases
+    before, after = (read_chains(path) for path in args.views)
+    failures = []
+    rows = []
+    added = []
+
+    def is_added(flop):
+        return fnmatch.fnmatchcase(flop, args.added)
+
+    for chains, where in ((before, old), (after, new)):
+        counts = collections.Counter(flop for chain in chains.values() for flop in chain["flops"])
+        twice = sorted(flop for flop, count in counts.items() if count > 1)
+        if twice:
+            failures.append(f"{len(twice)} flops twice in the chains of {where}, such as {twice[0]}")
+    early = sorted(flop for chain in before.values() for flop in chain["flops"] if is_added(flop))
+    if early:
+        failures.append(f"{len(early)} flops of {old} already named {args.added}, such as {early[0]}")
+
+    flops_before = {flop for chain in before.values() for flop in chain["flops"]}
+    flops_after = {flop for chain in after.values() for flop in chain["flops"]}
+    removed = sorted(flops_before - flops_after)
+    if removed:
+        failures.append(f"{len(removed)} flops of {old} missing in {new}, such as {removed[0]}")
+    foreign = sorted(flop for flop in flops_after - flops_before if not is_added(flop))
+    if foreign:
+        failures.append(f"{len(foreign)} flops only in {new} not named {args.added}, such as {foreign[0]}")
+
+    for chain in sorted(set(before) | set(after)):
+        if chain not in before or chain not in after:
+            failures.append(f"chain {chain} only in {old if chain in before else new}")
+            continue
+        first, second = before[chain], after[chain]
+        kept = [flop for flop in second["flops"] if not is_added(flop)]
+        spares = [{"chain": chain, "position": position, "flop": flop}
+                  for position, flop in enumerate(second["flops"]) if is_added(flop)]
+        added += spares
+        rows.append({"chain": chain, "clock": second["clock"], "before": len(first["flops"]),
+                     "after": len(second["flops"]), "added": len(spares)})
+        if first["clock"] != second["clock"]:
+            failures.append(f"chain {chain} on {first['clock']} in {old}, on {second['clock']} in {new}")
+        if kept != first["flops"]:
+            position = next((index for index, (a, b) in enumerate(zip(first["flops"], kept)) if a != b),
+                            min(len(first["flops"]), len(kept)))
+            at_old = first["flops"][position] if position < len(first["flops"]) else "its end"
+            at_new = kept[position] if position < len(kept) else "its end"
+            failures.append(f"chain {chain} without its added flops leaves {old}'s order at flop {position}: "
+                            f"{at_old} in {old}, {at_new} in {new}")
+    if not added:
+        failures.append(f"no flop named {args.added} in the chains of {new}")
+
+    def polarity(length):
+        return "inverted" if length % 2 else "true"
+
+    lines = [f"Scan chains of {new} ({args.views[1]}) against {old} ({args.views[0]}), "
+             f"with the flops named {args.added} added",
+             "  each scan flop inverts and a hold cell on a hop does not, so a chain of odd length returns its "
+             "pattern inverted",
+             f"  {'chain':>5} {'clock':<9} {old + ' flops':>10} {new + ' flops':>10} {'added':>5} {'pattern out':>20}"]
+    for row in rows:
+        pattern = f"{polarity(row['before'])} / {polarity(row['after'])}"
+        lines.append(f"  {row['chain']:>5} {row['clock']:<9} {row['before']:>10} {row['after']:>10} "
+                     f"{row['added']:>5} {pattern:>20}")
+    lines += [f"  added: chain {spare['chain']} position {spare['position']} {spare['flop']}" for spare in added]
+    lines += [f"  failed: {text}" for text in failures]
+
+    lengths = [row["chain"] for row in rows if row["added"]]
+    flipped = [row["chain"] for row in rows if row["added"] % 2]
+    verdict = "FAIL" if failures else "PASS"
+    summary = f"handoff-release: {verdict}, {len(after)} chains of {new} against {old}, {len(added)} flops added"
+    if failures:
+        summary += f", {len(failures)} {'failure' if len(failures) == 1 else 'failures'}"
+    else:
+        summary += (f" to {len(lengths)} chains, the {len(flops_before)} flops of {old} in their order, "
+                    "polarity changed in " + (f"chains {', '.join(map(str, flipped))}" if flipped else "no chain"))
+    lines.append(summary)
+    result = {"kind": "chains", "releases": args.releases, "verdict": verdict, "pattern": args.added,
+              "rows": rows, "added": added, "failures": failures, "lengths_changed": lengths,
+              "polarity_changed": flipped, "flops": len(flops_after), "kept": len(flops_before)}
+    return lines, result
+
+
 # Clock arrival
 
 def flat_figure(folder, corner, kind):
@@ -529,12 +614,17 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--keep", type=int, default=10, help="pins of the largest arc moves kept in the JSON")
+    parser.add_argument("--added", metavar="PATTERN",
+                        help="chains: name pattern of the only flops that the later release may add")
     parser.add_argument("check", choices=("lef", "arcs", "chains", "arrival"))
     parser.add_argument("views", nargs=2, metavar="VIEW",
                         help="the earlier release's view, then the later one's (work folders for arrival)")
     args = parser.parse_args()
 
-    compare = {"lef": compare_lef, "arcs": compare_arcs, "chains": compare_chains, "arrival": compare_arrival}
+    if args.added is not None and args.check != "chains":
+        parser.error("--added is for the chains only")
+    compare = {"lef": compare_lef, "arcs": compare_arcs, "arrival": compare_arrival,
+               "chains": compare_added_chains if args.added is not None else compare_chains}
     try:
         lines, result = compare[args.check](args)
     except (OSError, ViewError) as error:
