@@ -63,14 +63,16 @@ set before [read_slacks $spares_dir/release_slacks.txt]
 # The scan inputs after each spare now start at the spare: new paths, judged
 # by the hold of the hops below
 set new_paths [dict create]
-set branches [open $spares_dir/branch_nets.txt]
-while {[gets $branches line] >= 0} {
-  lassign [split $line \t] net anchor pin
-  if {$pin eq "SE"} {
-    dict set new_paths [sta_name $anchor]/SI 1
+set table [open $spares_dir/scan_chains_final.txt]
+set previous ""
+while {[gets $table line] >= 0} {
+  set flop [lindex [split $line \t] 3]
+  if {[string match spare_*_flop $previous]} {
+    dict set new_paths [sta_name $flop]/SI 1
   }
+  set previous $flop
 }
-close $branches
+close $table
 set after [read_slacks $spares_dir/spares_slacks.txt]
 set worst [dict create]
 set over 0

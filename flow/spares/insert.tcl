@@ -104,15 +104,39 @@ proc leaf_allowed {net_name clock} {
   }
   return 1
 }
-set core_sinks {}
+set allowed_sinks [dict create clk_core {} clk_cfg {}]
 dict for {net_name info} $leaf_info {
-  if {[leaf_allowed $net_name clk_core]} {
-    foreach inst [dict get $info sinks] {
-      lappend core_sinks [inst_center $inst]
+  foreach clock {clk_core clk_cfg} {
+    if {[leaf_allowed $net_name $clock]} {
+      foreach inst [dict get $info sinks] {
+        dict lappend allowed_sinks $clock [concat [inst_center $inst] [list $net_name $inst]]
+      }
     }
   }
 }
-note "[llength $core_sinks] registers on clk_core leaves that the rules allow"
+set core_sinks [dict get $allowed_sinks clk_core]
+note "[llength $core_sinks] registers on clk_core leaves and [llength [dict get $allowed_sinks clk_cfg]] on clk_cfg leaves that the rules allow"
+
+# Nearest register on an unused allowed leaf of a clock, as x, y, leaf and
+# instance, or "" if none
+set used_leaves [dict create]
+proc nearest_sink {clock x y} {
+  global allowed_sinks used_leaves
+  set best ""
+  set best_distance 1e18
+  foreach sink [dict get $allowed_sinks $clock] {
+    lassign $sink sx sy net_name
+    if {[dict exists $used_leaves $net_name]} {
+      continue
+    }
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $sink
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 
 # Free sites
 # Fill cells give way; every other cell, the macro halos and the feature-bus
@@ -478,13 +502,21 @@ foreach {role master} $cluster_cells {
 set cluster_widths [lsort -integer -decreasing -index 2 $cluster_widths]
 
 # Places for a whole cluster around a point, or "" where it does not fit
-proc fit_cluster {px py window} {
+proc fit_cluster {px py window {flop_at ""}} {
   global free cluster_widths
   set saved $free
   set places {}
   foreach entry $cluster_widths {
     lassign $entry role master width
-    set spot [find_spot $px $py $master $width $window]
+    if {$role eq "flop" && $flop_at ne ""} {
+      lassign $flop_at fx fy
+      set spot [find_spot $fx $fy $master $width [dbu 3.0]]
+      if {$spot eq ""} {
+        set spot [find_spot $fx $fy $master $width $window]
+      }
+    } else {
+      set spot [find_spot $px $py $master $width $window]
+    }
     if {$spot eq ""} {
       set free $saved
       return ""
@@ -542,6 +574,79 @@ proc in_dense {x y} {
   return 0
 }
 
+# Cluster of the clk_cfg registers: the grid point nearest to their mean
+set cfg_sum_x 0.0
+set cfg_sum_y 0.0
+set cfg_count 0
+dict for {net_name info} $leaf_info {
+  if {[dict get $info root] eq "clk_cfg"} {
+    foreach inst [dict get $info sinks] {
+      lassign [inst_center $inst] x y
+      set cfg_sum_x [expr {$cfg_sum_x + $x}]
+      set cfg_sum_y [expr {$cfg_sum_y + $y}]
+      incr cfg_count
+    }
+  }
+}
+set cfg_x [expr {$cfg_sum_x / $cfg_count}]
+set cfg_y [expr {$cfg_sum_y / $cfg_count}]
+set cfg_cluster ""
+set best 1e18
+foreach point $points {
+  lassign $point k l x y
+  if {!($k % 2 == 0 && $l % 2 == 0) && !($k % 2 == 1 && $l % 2 == 1 && [in_dense $x $y])} {
+    continue
+  }
+  set distance [expr {abs($x - $cfg_x) + abs($y - $cfg_y)}]
+  if {$distance < $best} {
+    set best $distance
+    set cfg_cluster [format "spare_x%02d_y%02d" $k $l]
+  }
+}
+note [format "clk_cfg cluster %s, %.1f um from the mean of %d clk_cfg registers" $cfg_cluster [microns $best] $cfg_count]
+
+# A cluster and its flop's leaf. A cluster far from every register that its
+# flop may join moves toward the nearest one, by up to half the grid pitch.
+# The flop then goes beside a register of an allowed leaf in reach, so that
+# the leaf gains the shortest branch; out of reach it gets a clock buffer of
+# its own later.
+set planned [dict create]
+proc plan_cluster {name x y window} {
+  global cfg_cluster spare_leaf_reach planned used_leaves clusters
+  set clock [expr {$name eq $cfg_cluster ? "clk_cfg" : "clk_core"}]
+  set sink [nearest_sink $clock $x $y]
+  set reach [dbu $spare_leaf_reach]
+  set flop_at ""
+  if {$sink ne ""} {
+    lassign $sink sx sy
+    set nearest [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$nearest > $reach} {
+      set shift [expr {min($nearest - $reach, $window) / double($nearest)}]
+      set x [expr {round($x + ($sx - $x) * $shift)}]
+      set y [expr {round($y + ($sy - $y) * $shift)}]
+    }
+    if {abs($sx - $x) + abs($sy - $y) <= $reach} {
+      set flop_at [list $sx $sy]
+    }
+  }
+  set places [fit_cluster $x $y [expr {$window / 2}] $flop_at]
+  if {$places eq ""} {
+    set places [fit_cluster $x $y $window $flop_at]
+  }
+  if {$places eq ""} {
+    return 0
+  }
+  dict set clusters $name $places
+  if {$flop_at ne ""} {
+    lassign $sink sx sy net_name inst
+    dict set used_leaves $net_name $name
+    dict set planned $name [list $clock $net_name $inst]
+  } else {
+    dict set planned $name [list $clock "" ""]
+  }
+  return 1
+}
+
 # Clusters: each regular point, and in the denser regions the centre of each
 # grid cell too, which doubles their density. A point inside a macro or the
 # band takes the nearest room in its own grid cell.
@@ -555,37 +660,14 @@ foreach point $points {
     continue
   }
   set name [format "spare_x%02d_y%02d" $k $l]
-  set window [expr {$regular ? $step : $step / 2}]
-
-  # A cluster far from any register that its flop may join moves toward the
-  # nearest one, by up to half the grid pitch, to keep the clock branch short
-  set nearest 1e18
-  foreach sink $core_sinks {
-    lassign $sink sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set toward [list $sx $sy]
-    }
-  }
-  set reach [dbu $spare_leaf_reach]
-  if {$nearest > $reach} {
-    set shift [expr {min($nearest - $reach, $window) / double($nearest)}]
-    lassign $toward sx sy
-    set x [expr {round($x + ($sx - $x) * $shift)}]
-    set y [expr {round($y + ($sy - $y) * $shift)}]
-  }
-  set places [fit_cluster $x $y [expr {$window / 2}]]
-  if {$places eq ""} {
-    set places [fit_cluster $x $y $window]
-  }
-  if {$places eq ""} {
+  if {![plan_cluster $name $x $y [expr {$regular ? $step : $step / 2}]]} {
     lappend dropped $name
-    continue
   }
-  dict set clusters $name $places
 }
 note "[dict size $clusters] clusters, [llength $dropped] grid points without room: $dropped"
+if {![dict exists $clusters $cfg_cluster]} {
+  error "the clk_cfg cluster $cfg_cluster found no room"
+}
 
 # Centre of a planned cluster
 proc places_center {places} {
@@ -652,11 +734,9 @@ for {set added 0} {1} {incr added} {
       break
     }
   }
-  set places [fit_cluster $x $y [expr {$step / 2}]]
-  if {$name eq "" || $places eq ""} {
+  if {$name eq "" || ![plan_cluster $name $x $y [expr {$step / 2}]]} {
     error "no room for a cluster beside $cell_name"
   }
-  dict set clusters $name $places
   note "$name added beside $cell_name"
 }
 
@@ -714,38 +794,16 @@ foreach row $chain_rows {
   dict lappend chain_flops $chain $flop
 }
 
-# Cluster of the clk_cfg registers
-set cfg_sum_x 0.0
-set cfg_sum_y 0.0
-set cfg_count 0
-dict for {net_name info} $leaf_info {
-  if {[dict get $info root] eq "clk_cfg"} {
-    foreach inst [dict get $info sinks] {
-      lassign [inst_center $inst] x y
-      set cfg_sum_x [expr {$cfg_sum_x + $x}]
-      set cfg_sum_y [expr {$cfg_sum_y + $y}]
-      incr cfg_count
-    }
-  }
-}
-set cfg_cluster ""
-set best 1e18
-dict for {name places} $clusters {
-  lassign [cluster_center $name] x y
-  set distance [expr {abs($x - $cfg_sum_x / $cfg_count) + abs($y - $cfg_sum_y / $cfg_count)}]
-  if {$distance < $best} {
-    set best $distance
-    set cfg_cluster $name
-  }
-}
-note [format "clk_cfg cluster %s, %.1f um from the mean of %d clk_cfg registers" $cfg_cluster [microns $best] $cfg_count]
-
-# Scan hops that the spares may cut: those whose last net, from a hold cell,
-# buffer or inverter to the next flop's scan input, carries nothing else. The
-# spare then joins only scan wiring and no release 1.2 function net.
+# Scan hops that the spares may cut. On a hop whose last net, from a hold
+# cell, buffer or inverter to the next flop's scan input, carries nothing
+# else, the spare joins only scan wiring. On any other hop the net that the
+# spare cuts also carries function and is routed again, so such a hop is
+# taken only where a clock has no other (the clk_cfg chain). Chain heads
+# stay as they are, so that the scan inputs keep their timing.
 set hops {}
+set own_hops 0
 dict for {chain flops} $chain_flops {
-  for {set position 0} {$position < [llength $flops]} {incr position} {
+  for {set position 1} {$position < [llength $flops]} {incr position} {
     set next [$block findInst [lindex $flops $position]]
     set net [[$next findITerm SI] getNet]
     set driver ""
@@ -757,74 +815,125 @@ dict for {chain flops} $chain_flops {
         incr sinks
       }
     }
-    if {$driver ne "" && $sinks == 1 && ![llength [$net getBTerms]] &&
-        [regexp {^(HB|BUF|INV)} [[$driver getMaster] getName]]} {
-      lappend hops [list $next $driver [lindex [dict get $chain_of [lindex $flops $position]] 1]]
+    if {$driver eq ""} {
+      continue
     }
+    set own [expr {$sinks == 1 && ![llength [$net getBTerms]] && [regexp {^(HB|BUF|INV)} [[$driver getMaster] getName]]}]
+    incr own_hops $own
+    lappend hops [list $next $driver [lindex [dict get $chain_of [lindex $flops $position]] 1] $own]
   }
 }
-note "[llength $hops] scan hops end in a net of their own"
+note "[llength $hops] scan hops, $own_hops of them ending in a net of their own"
 
-# Leaf and hop of each spare flop: the leaf that the rules allow with a sink
-# nearest to the flop, and the hop that the spare lengthens least
-set used_leaves [dict create]
+# Leaf, scan enable and hop of each spare flop. A flop with a planned leaf
+# hangs on it beside its anchor register. One out of reach of every allowed
+# leaf gets a clock buffer of its own beside the nearest register of a leaf
+# early enough that the buffer's delay keeps the flop inside the spread, so
+# that the leaf gains one buffer input and the long wire hangs on the buffer.
+# The scan enable comes from the nearest register's, and the hop is the one
+# that the spare lengthens least.
 set used_hops [dict create]
+set shared_penalty [dbu $spare_shared_hop_penalty]
 set touched [dict create]
+set branches [dict create]
+set new_rows [dict create]
+set clock_buffer [lindex $clock_buffers 0]
+set clock_buffer_width [expr {[[$db findMaster $clock_buffer] getWidth] / $site_width}]
+set far 0
 set choices {}
 foreach name [lsort [dict keys $clusters]] {
   set flop [dict get $spare_insts ${name}_flop]
-  set clock [expr {$name eq $cfg_cluster ? "clk_cfg" : "clk_core"}]
+  lassign [dict get $planned $name] clock net_name anchor
   lassign [inst_center $flop] fx fy
-  set leaf ""
-  set leaf_distance 1e18
-  set anchor ""
-  dict for {net_name info} $leaf_info {
-    if {[dict exists $used_leaves $net_name] || ![leaf_allowed $net_name $clock]} {
-      continue
-    }
-    foreach inst [dict get $info sinks] {
-      lassign [inst_center $inst] x y
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$distance < $leaf_distance} {
-        set leaf $net_name
-        set leaf_distance $distance
-        set anchor $inst
+  lassign [dict get $spread $clock] early late
+  set clock_pin [list ${name}_flop CLK]
+
+  set clock_pin [list ${name}_flop CLK]
+  set leaf_pin [$flop findITerm CLK]
+  if {$net_name eq ""} {
+    set best ""
+    set best_distance 1e18
+    foreach sink [dict get $allowed_sinks $clock] {
+      lassign $sink sx sy sink_net
+      if {[dict exists $used_leaves $sink_net] || [dict get $leaf_info $sink_net mean] > $late - $spare_buffer_delay} {
+        continue
+      }
+      set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
+      if {$distance < $best_distance} {
+        set best $sink
+        set best_distance $distance
       }
     }
+    if {$best eq ""} {
+      error "no $clock leaf early enough for the clock buffer of $name"
+    }
+    lassign $best sx sy net_name anchor
+    set spot [find_spot $sx $sy $clock_buffer $clock_buffer_width $step]
+    if {$spot eq ""} {
+      error "no room for the clock buffer of $name beside [$anchor getName]"
+    }
+    claim_spot $spot $clock_buffer_width
+    lassign $spot row site
+    lassign [$row getOrigin] x0 row_y
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] ${name}_clkbuf]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation [expr {$x0 + $site * $site_width}] $row_y
+    $buffer setPlacementStatus PLACED
+    dict set spare_insts ${name}_clkbuf $buffer
+    lappend spare_boxes [$buffer getBBox]
+    set buffer_net [odb::dbNet_create $block ${name}_clk]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    [$flop findITerm CLK] connect $buffer_net
+    dict set touched [$buffer_net getName] 1
+    set clock_pin [list ${name}_clkbuf A]
+    set leaf_pin [$buffer findITerm A]
+    incr far
   }
+  dict set used_leaves $net_name $name
+  set leaf [$block findNet $net_name]
+  $leaf_pin connect $leaf
+  dict lappend branches $net_name [concat [list [$anchor getName] CLK] $clock_pin]
+
+  # Scan enable of the nearest chained register
+  set enable_from ""
+  set best_distance 1e18
+  dict for {flop_name position} $chain_of {
+    if {[lindex $position 1] ne $clock} {
+      continue
+    }
+    set other [$block findInst $flop_name]
+    lassign [inst_center $other] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$distance < $best_distance} {
+      set enable_from $other
+      set best_distance $distance
+    }
+  }
+  set enable [[$enable_from findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable
+  dict lappend branches [$enable getName] [list [$enable_from getName] SE ${name}_flop SE]
+
   set hop ""
   set hop_cost 1e18
   foreach candidate $hops {
-    lassign $candidate next driver hop_clock
+    lassign $candidate next driver hop_clock own
     if {$hop_clock ne $clock || [dict exists $used_hops [$next getName]]} {
       continue
     }
     lassign [inst_center $driver] dx dy
     lassign [inst_center $next] nx ny
-    set cost [expr {abs($fx - $dx) + abs($fy - $dy) + abs($fx - $nx) + abs($fy - $ny)}]
+    set cost [expr {abs($fx - $dx) + abs($fy - $dy) + abs($fx - $nx) + abs($fy - $ny) + ($own ? 0 : $shared_penalty)}]
     if {$cost < $hop_cost} {
       set hop $candidate
       set hop_cost $cost
     }
   }
-  if {$leaf eq "" || $hop eq ""} {
-    error "no $clock leaf or scan hop within the rules for $name"
+  if {$hop eq ""} {
+    error "no $clock scan hop for $name"
   }
-  dict set used_leaves $leaf $name
-  dict set used_hops [[lindex $hop 0] getName] $name
-  lappend choices $name $clock $leaf $leaf_distance $anchor $hop $hop_cost
-}
-
-# Clock, scan enable and scan hop of each spare flop
-set new_rows [dict create]
-set branches [dict create]
-foreach {name clock net_name leaf_distance anchor hop hop_cost} $choices {
   lassign $hop next driver
-  set flop [dict get $spare_insts ${name}_flop]
-  set leaf [$block findNet $net_name]
-  [$flop findITerm CLK] connect $leaf
-  set enable [[$next findITerm SE] getNet]
-  [$flop findITerm SE] connect $enable
+  dict set used_hops [$next getName] $name
   set scan_net [[$next findITerm SI] getNet]
   set spare_net [odb::dbNet_create $block ${name}_scan]
   [$next findITerm SI] disconnect
@@ -832,53 +941,61 @@ foreach {name clock net_name leaf_distance anchor hop hop_cost} $choices {
   [$flop findITerm QN] connect $spare_net
   [$flop findITerm SI] connect $scan_net
   dict set touched [$scan_net getName] 1
-  dict lappend branches [$leaf getName] [list [$anchor getName] CLK ${name}_flop CLK]
-  dict lappend branches [$enable getName] [list [$next getName] SE ${name}_flop SE]
   dict set new_rows [$next getName] ${name}_flop
-  note [format "%s: %s leaf %s (mean %.1f ps, %d sinks, %.1f um away), before %s in chain %s, hop %.1f um" $name $clock \
-    $net_name [dict get $leaf_info $net_name mean] [llength [dict get $leaf_info $net_name sinks]] [microns $leaf_distance] \
-    [$next getName] [lindex [dict get $chain_of [$next getName]] 0] [microns $hop_cost]]
+  lappend choices $name $next
+  lassign [inst_center $anchor] ax ay
+  note [format "%s: %s leaf %s (mean %.1f ps, %d sinks), %s %.1f um from %s, before %s in chain %s, hop %.1f um" \
+    $name $clock $net_name [dict get $leaf_info $net_name mean] [llength [dict get $leaf_info $net_name sinks]] \
+    [expr {[string match *clkbuf [lindex $clock_pin 0]] ? "clock buffer" : "flop"}] \
+    [microns [expr {abs($fx - $ax) + abs($fy - $ay)}]] [$anchor getName] [$next getName] \
+    [lindex [dict get $chain_of [$next getName]] 0] [microns $hop_cost]]
 }
+note "$far spare flops on a clock buffer of their own"
 
 # Hold of the new scan hops in shift mode. The new nets have no parasitics
-# yet, which is the pessimistic side for hold, and a hop under the margin
-# gets hold cells in front of the next flop, named after its cluster.
+# yet, which should be the pessimistic side for hold, but routed hops came
+# out up to 4 ps below this estimate. A hop within 5 ps of the margin gets
+# hold cells in front of the scan input, named after its cluster.
 set hold_master [lindex $hold_cells 0]
 set hold_width [expr {[[$db findMaster $hold_master] getWidth] / $site_width}]
 set hold_added 0
-foreach {name clock net_name leaf_distance anchor hop hop_cost} $choices {
-  set next [lindex $hop 0]
-  for {set count 0} {1} {incr count} {
-    set slack [get_property [get_pins [$next getName]/SI] slack_min]
-    if {$slack >= $hold_margin + 1.0} {
-      break
+foreach {name next} $choices {
+  set hold_count 0
+  foreach sink [list [dict get $spare_insts ${name}_flop] $next] {
+    while {1} {
+      set slack [get_property [get_pins [$sink getName]/SI] slack_min]
+      if {$slack >= $hold_margin + 5.0} {
+        break
+      }
+      if {$hold_count == 4} {
+        error "hold at [$sink getName]/SI stays at [format %.1f $slack] ps after four hold cells"
+      }
+      lassign [inst_center $sink] x y
+      set spot [find_spot $x $y $hold_master $hold_width $step]
+      if {$spot eq ""} {
+        error "no room for a hold cell beside [$sink getName]"
+      }
+      claim_spot $spot $hold_width
+      lassign $spot row site
+      lassign [$row getOrigin] x0 row_y
+      set cell [odb::dbInst_create $block [$db findMaster $hold_master] ${name}_hold$hold_count]
+      $cell setOrient [$row getOrient]
+      $cell setLocation [expr {$x0 + $site * $site_width}] $row_y
+      $cell setPlacementStatus PLACED
+      dict set spare_insts ${name}_hold$hold_count $cell
+      lappend spare_boxes [$cell getBBox]
+      set input [[$sink findITerm SI] getNet]
+      set output [odb::dbNet_create $block ${name}_hold${hold_count}_net]
+      [$sink findITerm SI] disconnect
+      [$cell findITerm A] connect $input
+      [$cell findITerm Y] connect $output
+      [$sink findITerm SI] connect $output
+      dict set touched [$input getName] 1
+      dict set touched [$output getName] 1
+      incr hold_added
+      note [format "%s: hold at %s/SI %.1f ps, %s added" $name [$sink getName] $slack ${name}_hold$hold_count]
+      incr hold_count
     }
-    if {$count == 4} {
-      error "hold at [$next getName]/SI stays at [format %.1f $slack] ps after four hold cells"
-    }
-    lassign [inst_center $next] x y
-    set spot [find_spot $x $y $hold_master $hold_width $step]
-    if {$spot eq ""} {
-      error "no room for a hold cell beside [$next getName]"
-    }
-    claim_spot $spot $hold_width
-    lassign $spot row site
-    lassign [$row getOrigin] x0 row_y
-    set cell [odb::dbInst_create $block [$db findMaster $hold_master] ${name}_hold$count]
-    $cell setOrient [$row getOrient]
-    $cell setLocation [expr {$x0 + $site * $site_width}] $row_y
-    $cell setPlacementStatus PLACED
-    dict set spare_insts ${name}_hold$count $cell
-    lappend spare_boxes [$cell getBBox]
-    set input [[$next findITerm SI] getNet]
-    set output [odb::dbNet_create $block ${name}_hold${count}_net]
-    [$next findITerm SI] disconnect
-    [$cell findITerm A] connect $input
-    [$cell findITerm Y] connect $output
-    [$next findITerm SI] connect $output
-    dict set touched [$output getName] 1
-    incr hold_added
-    note [format "%s: hold at %s/SI %.1f ps, %s added" $name [$next getName] $slack ${name}_hold$count]
   }
 }
 note "$hold_added hold cells on the spares' scan hops"

@@ -101,6 +101,7 @@ foreach net [$block getNets] {
 }
 puts "spares: $held nets held with $boxes shapes, [dict size $route] to route, [dict size $branch] of them as branches"
 
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_report_file $spares_dir/reports/route.congestion.rpt

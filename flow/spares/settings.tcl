@@ -35,5 +35,11 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_loss_limit 2.0
 set spare_leaf_hold_floor [expr {$hold_margin + $spare_loss_limit}]
 
-# A spare flop's clock branch should stay within about 10 um
+# A spare flop's clock branch should stay within about 10 um. Farther out
+# the flop takes a clock buffer of its own, whose delay at SS with the long
+# wire is about 20 ps. A scan hop whose cut net also carries function is
+# taken only where no other is left: routed again, such a net cost more than
+# the coupling of a long scan wire.
 set spare_leaf_reach 10.0
+set spare_buffer_delay 20.0
+set spare_shared_hop_penalty 1000.0

@@ -111,16 +111,18 @@ def main():
         if name not in branch_set and wired:
             raise SpliceError(f"net {name} still has wiring in the patched DEF")
 
-    # A branch net keeps its entry and gains the routed wiring as new paths
-    for name in branches:
+    # Each net keeps its own entry, which the routing session may have given
+    # another use, and gains the routed wiring, as new paths on a branch net
+    for name in names:
         old = patched_nets[name]
         if not old[-1].rstrip().endswith(";"):
             raise SpliceError(f"entry of net {name} does not end with ';'")
         added = "".join(routed_nets[name])
         start = added.find("+ ROUTED")
         if start < 0:
-            raise SpliceError(f"branch of net {name} has no wiring")
-        tail = "      NEW" + added[start + len("+ ROUTED"):]
+            raise SpliceError(f"net {name} has no wiring in the routed DEF")
+        keyword = "NEW" if name in branch_set else "+ ROUTED"
+        tail = "      " + keyword + added[start + len("+ ROUTED"):]
         routed_nets[name] = old[:-1] + [old[-1].rstrip()[:-1].rstrip() + "\n", tail]
 
     out = []
