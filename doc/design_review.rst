@@ -367,3 +367,74 @@ it was made. Its five findings and what covers each are below. Run r16 is
        macros and grid, checks equivalence against the patched RTL and runs
        sign-off's early check on that placement.
      - CI's steps and time, run r17
+
+Release 1.4, spare cells
+------------------------
+
+The spare-cell request was read against the requirements, the plan and
+release 1.2's scripts and runs before it was filed, and its findings are
+folded into it. They are below as rows S1 to S5 with what covers each. Run
+r18 is ``runs/r18_spares.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flop on the nearest leaf can land behind a key-bank clock
+       gate, on ``clk_cfg`` over the register port, or on a late leaf, and
+       its load takes 1 to 1.5 ps of hold from neighbours at FF, where the
+       register port has release 1.2's worst hold (+7.9 ps, floor +4.7).
+     - high
+     - The leaf rule of the specification's section on spare cells: an
+       ungated leaf of the flop's own clock, mean arrival inside the
+       port-register spread at SS, one spare a leaf, no sink within 7 ps of
+       hold at FF; far flops on a clock buffer of their own on an early
+       leaf.
+     - the spare table's clock, leaf and arrival of each spare flop, the
+       spare check failing on a gated or off-spread leaf, sign-off hold in
+       both modes, run r18
+   * - S2
+     - Spare flops outside the chains break full scan, need the scan checks
+       relaxed by name, and a claimed spare would hold function untested.
+     - high
+     - Every spare flop is stitched into a chain of its own clock, with its
+       scan enable on ``scan_en`` and D tied low. The scan checks are
+       unchanged.
+     - sign-off's scan checks, the own scan shift check, the hand-off's
+       chain comparison listing exactly the spare flops as added, shift-mode
+       hold at FF, run r18
+   * - S3
+     - Destroying each touched net and routing the whole database lets the
+       router move neighbours and clock trunks next to a +6.0 ps
+       feature-bus path and hold 3.2 ps above the floor, with no repair
+       allowed and no bound on what moves.
+     - high
+     - Only the new nets and the cut scan nets are routed, and clock leaves
+       and scan enables gain a branch, with every other wire held as
+       special wiring and the new wiring spliced into the DEF.
+     - the stage's largest endpoint loss, ``frozen`` with ``clock_tree`` and
+       the goals on cells moved, removed, resized and nets rerouted, run r18
+   * - S4
+     - Release 1.1's ECO flow changes base layers (every fill cell, tap and
+       hold cell), so nothing in hand shows that a spare can be claimed in
+       metal only.
+     - medium
+     - The held-wire routing (``flow/spares/route.tcl`` and
+       ``flow/spares/splice.py``) is written once for this stage and the
+       next metal-only change, and the specification says how a change
+       claims a spare.
+     - the claim itself is the next change, made and signed off as its own
+       release; not done here
+   * - S5
+     - An ``except`` list of removed fillers names cells that ``frozen``
+       never reports and changes with every cluster move.
+     - medium
+     - ``except`` is ``spare_*`` only, and removals are judged by
+       ``cells_removed`` at 0.
+     - ``frozen`` of ``grus_swa_spares``, run r18

@@ -737,6 +737,103 @@ port path on the threshold voltage that repair gave it
 (``vt_swap_keep_ports`` in ``flow/grade/settings.tcl``), and returns only
 the other cells with 20 ps of slack to RVT.
 
+Spare cells
+-----------
+
+Release 1.4 is release 1.2 with spare cells, so that a functional fix found
+after the base layers are made can be made in metal only. Function, ports,
+pins, pin order, outline, constraints, placement and clock tree stay release
+1.2's, and release 1.4 becomes the release of the 1.125 GHz product once it
+is signed off.
+
+The spares come in clusters of one fixed set:
+
+=======================  =========================  =====  ==================
+cells                    master                     tie    area, um2
+=======================  =========================  =====  ==================
+two inverters            ``INVx2_ASAP7_75t_L``      high   2 x 0.058
+two buffers              ``BUFx2_ASAP7_75t_L``      low    2 x 0.073
+two NAND2                ``NAND2x1_ASAP7_75t_L``    high   2 x 0.087
+two NOR2                 ``NOR2x1_ASAP7_75t_L``     low    2 x 0.087
+one AOI22                ``AOI22x1_ASAP7_75t_L``    high   0.146
+one OAI22                ``OAI22x1_ASAP7_75t_L``    low    0.146
+one XOR2                 ``XOR2x2_ASAP7_75t_L``     high   0.160
+one scan flop            ``SDFHx1_ASAP7_75t_R``     D low  0.365
+tie-high and tie-low     ``TIEHIx1``, ``TIELOx1``   --     2 x 0.044
+=======================  =========================  =====  ==================
+
+A cluster takes 1.52 um2. The gates are LVT, because a metal-only change
+cannot change a threshold voltage and most often lands on a near-critical
+path. Each is the smallest drive that the flow may use, since the xp cells
+crowd M1 pins: x1 for NAND2, NOR2, AOI22 and OAI22, x2 for the inverter and
+the buffer (the buffer at the port buffers' size), and XOR2x2, which is
+smaller than XOR2x1 in this library. An AOI22 with an inverter makes a
+2-to-1 multiplexer. The flop is the cell of 98% of the design's registers,
+RVT ``SDFHx1``. Each cluster has its own tie cells, and every gate input
+and the flop's D are tied through them (12 inputs on the tie-high net, 11 on
+the tie-low one), with levels that leave every output at a defined value.
+Gate outputs are left open.
+
+Clusters stand on a grid at a 25 um pitch over the standard-cell rows, and
+at twice that density, with a cluster at the centre of every grid cell too,
+over the register port (``u_cfg_port``), the register file with the
+interrupt logic (``u_regs``) and the sequencer, where release 1.1's change
+landed. The denser regions are the middle 90% in x and y of each unit's
+placed cells, found from the layout. No cluster goes inside a macro halo or
+the feature-bus band. A grid point without room takes the nearest room in
+its grid cell. A cluster that lies more than 10 um from any register that
+its flop may join moves toward the nearest one, by up to 12.5 um. No logic
+cell may lie farther than 30 um (Manhattan) from a complete cluster, and a
+cluster is added beside any that does.
+
+A cell of a cluster is placed only where release 1.2 had fill, and only
+where release 1.2's wires, which the ECO must not move, leave it reachable:
+no M1 or V1 of another net over it, no M2 wire within 1.5 tracks and 0.15 um
+of the cell's own M2, and over each M1 pin an M2 track that is free for
+0.3 um on either side. Registers keep two free sites on each side. Where the
+router still leaves a violation at a spare, the placement is made again
+with 1 um around that place left free, up to three more times.
+
+Each spare flop is clocked, so that a claim needs no clock wiring and the
+tree's figures already carry its load. Its leaf is an ungated ``clk_core``
+leaf (never one behind a key-bank clock gate) whose mean sink arrival at SS
+lies inside release 1.2's port-register spread (246.3 to 284.8 ps), with at
+most one spare flop on a leaf and no sink within 7 ps of hold at FF. The
+flop sits beside a register of that leaf, so that the leaf gains the
+shortest branch. A flop farther than 10 um from every such leaf gets a clock
+buffer of its own (``spare_*_clkbuf``, ``BUFx8_ASAP7_75t_L``), placed beside a
+register of a leaf at least 20 ps earlier than the spread's end, so that
+the leaf gains one buffer input instead of a long wire. The cluster over the
+register port's ``clk_cfg`` registers, the grid point nearest their mean,
+gets its flop on an ungated ``clk_cfg`` leaf under the same rules.
+
+Spare flops are in full scan like every other register. Each is stitched
+into a chain of its own clock, with its scan enable from the nearest
+register's and its D tied low, so that a claim rewires only D and the
+output. A flop goes on a hop whose last net, from a hold cell, buffer or
+inverter to the next flop's scan input, carries scan alone, so that no
+release 1.2 function net is routed again. The ``clk_cfg`` chain has no such
+hop past its head, so its spare cuts a net that carries function too. No
+spare goes at the head of a chain, which keeps the scan inputs' timing. A
+new hop within 5 ps of the 5 ps shift-mode hold margin, estimated before
+routing, gets hold cells. Release 1.4's chain table is release 1.2's with
+exactly the spare flops added.
+
+Every spare and tie instance is named ``spare_xKK_yLL_ROLE``, after its
+cluster's grid indices on a 12.5 um lattice (``spare_x04_y06_nand1``), and
+the tie nets ``spare_xKK_yLL_hi`` and ``_lo``. Hold cells of the spare hops
+are ``spare_xKK_yLL_holdN``. All are kept from repair and resizing.
+
+A later metal-only change claims a spare as follows. Its patch reconnects
+the spare's inputs from the tie nets to the functional nets and its output
+to its loads, in the database of release 1.4. The ECO then routes only the
+changed nets and branches, with every other wire held, by the same scripts
+that placed the spares (``flow/spares/route.tcl`` and
+``flow/spares/splice.py``). The claimed instances are listed in
+``flow/spares/claimed.txt``. The spare check then takes their pins as the
+change's and no longer counts their clusters as complete, so the change
+must still leave every logic cell within 30 um of a complete cluster.
+
 Units and their boundaries
 --------------------------
 

@@ -28,6 +28,7 @@ TIE_PINS = {"tiehi": ("H", "hi"), "tielo": ("L", "lo")}
 
 SPARE_NAME = re.compile(r"^(spare_x\d\d_y\d\d)_(\w+)$")
 HOLD_ROLE = re.compile(r"^hold\d+$")
+CLAIMED = set()
 HOLD_MASTER = re.compile(r"^HB\d+xp67_ASAP7_75t_(R|L|SL)$")
 NOT_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
@@ -499,10 +500,17 @@ def check_cluster(layout, masters, cluster, members, result):
         result.fail(f"{members[role]} has a role that a cluster does not have ({role})")
         complete = False
 
+    # A spare that a change has claimed carries function: its pins are the
+    # change's, and its cluster no longer counts as complete
+    for name in members.values():
+        if name in CLAIMED:
+            result.note(f"{name} is claimed")
+            complete = False
+
     tie_nets = {f"{cluster}_hi", f"{cluster}_lo"}
     for role in GATES:
         name = members.get(role)
-        if name is None:
+        if name is None or name in CLAIMED:
             continue
         master = masters[layout.components[name][0]]
         for pin in signal_pins(master, "INPUT"):
@@ -529,7 +537,7 @@ def check_cluster(layout, masters, cluster, members, result):
                 result.fail(f"tie net {net} also reaches {instance}/{load_pin} outside its cluster")
 
     flop = members.get("flop")
-    if flop is not None:
+    if flop is not None and flop not in CLAIMED:
         if layout.pin_net.get((flop, "D")) != f"{cluster}_lo":
             result.fail(f"{flop}/D is on net {layout.pin_net.get((flop, 'D'))}, not on {cluster}_lo")
         if layout.pin_net.get((flop, "QN")) != f"{cluster}_scan":
@@ -844,11 +852,16 @@ def main():
         command.add_argument("--clocks-ss", required=required, help="spare_clocks.tcl report at SS")
         command.add_argument("--clocks-ff", required=required, help="spare_clocks.tcl report at FF")
         command.add_argument("--chains", required=required, help="scan chain table")
+        command.add_argument("--claimed", help="spares that changes have claimed, one instance a line, # for comments")
         if required:
             command.add_argument("--tsv", required=True)
             command.add_argument("--rst", required=True)
     args = parser.parse_args()
     try:
+        if args.claimed:
+            with open(args.claimed) as handle:
+                CLAIMED.update(line.split("#")[0].strip() for line in handle)
+            CLAIMED.discard("")
         return check(args) if args.command == "check" else table(args)
     except InputError as error:
         if args.command == "check":

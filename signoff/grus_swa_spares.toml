@@ -21,7 +21,7 @@ except = ["spare_*"]
 reason = "the spare cells, their tie cells and the hold cells of their scan hops are new, named spare_* by cluster, and join release 1.2's clock leaves and scan chains"
 
 # Nothing of release 1.2 moves, goes or changes size, and no more nets are
-# rerouted than the stage routes or branches (348 and 151 in its log)
+# rerouted than the stage routes or branches (355 and 151 in its log)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 499
+max = 506
 
 [[mode]]
 name = "func"

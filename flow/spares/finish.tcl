@@ -126,13 +126,15 @@ foreach pin $hops {
 }
 note "[llength $hops] scan hop ends of the spares, $short under the hold margin"
 
+set electrical_clean [check_repaired $stage]
 report_stage $stage
 note [format "end: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 write_db $spares_dir/$stage.odb
 write_def $spares_dir/$stage.def
 write_verilog $spares_dir/$stage.v
 close $log
-if {$short} {
-  error "$stage: $short spare hops are under the hold margin"
+if {$short || !$electrical_clean} {
+  error "$stage: $short spare hops are under the hold margin, or slew, capacitance, fanout or hold misses remain"
 }

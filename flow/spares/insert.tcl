@@ -796,9 +796,11 @@ foreach row $chain_rows {
 
 # Scan hops that the spares may cut. On a hop whose last net, from a hold
 # cell, buffer or inverter to the next flop's scan input, carries nothing
-# else, the spare joins only scan wiring. On any other hop the net that the
-# spare cuts also carries function and is routed again, so such a hop is
-# taken only where a clock has no other (the clk_cfg chain). Chain heads
+# else, the spare joins only scan wiring. Such a hop is taken within 20 um of
+# its driver, often a weak hold cell, and 40 um of the next flop, which
+# keeps the slew of the new wires within the limit. On any other hop the net
+# that the spare cuts also carries function and is routed again, so such a
+# hop is taken only where no hop of the first kind is in reach. Chain heads
 # stay as they are, so that the scan inputs keep their timing.
 set hops {}
 set own_hops 0
@@ -834,10 +836,13 @@ note "[llength $hops] scan hops, $own_hops of them ending in a net of their own"
 # that the spare lengthens least.
 set used_hops [dict create]
 set shared_penalty [dbu $spare_shared_hop_penalty]
+set hop_reach [dbu $spare_hop_reach]
 set touched [dict create]
 set branches [dict create]
 set new_rows [dict create]
-set clock_buffer [lindex $clock_buffers 0]
+# BUFx8, since a BUFx4 on a wire of over 100 um broke the 60 ps clock slew
+# limit at TT
+set clock_buffer [lindex $clock_buffers 1]
 set clock_buffer_width [expr {[[$db findMaster $clock_buffer] getWidth] / $site_width}]
 set far 0
 set choices {}
@@ -923,7 +928,12 @@ foreach name [lsort [dict keys $clusters]] {
     }
     lassign [inst_center $driver] dx dy
     lassign [inst_center $next] nx ny
-    set cost [expr {abs($fx - $dx) + abs($fy - $dy) + abs($fx - $nx) + abs($fy - $ny) + ($own ? 0 : $shared_penalty)}]
+    set in [expr {abs($fx - $dx) + abs($fy - $dy)}]
+    set out [expr {abs($fx - $nx) + abs($fy - $ny)}]
+    if {$own && ($in > $hop_reach || $out > 2 * $hop_reach)} {
+      continue
+    }
+    set cost [expr {$in + $out + ($own ? 0 : $shared_penalty)}]
     if {$cost < $hop_cost} {
       set hop $candidate
       set hop_cost $cost
@@ -1040,6 +1050,15 @@ check_placement
 global_connect
 
 # Nets to route: the new ones and those whose pins changed, without wires
+# A branch puts a second via on its anchor's pin, beside the one of the held
+# wire, which breaks the deck's V1 corner spacing; without branches the
+# leaves and scan enables are routed again whole
+if {!$spare_branches} {
+  foreach net_name [dict keys $branches] {
+    dict set touched $net_name 1
+  }
+  set branches [dict create]
+}
 set route_nets [dict keys $touched]
 dict for {name places} $clusters {
   lappend route_nets ${name}_hi ${name}_lo ${name}_scan

@@ -29,9 +29,13 @@ foreach name [split [string trim [read $list]] \n] {
 close $list
 
 # Nets that keep their wires and gain a branch. Here the branch's two pins
-# stay on the net, and its other pins and wires move to a held copy. The copy
-# touches the anchor pin, which the router reports as a short although the
-# two are one net in the layout, so those reports are left out below.
+# stay on the net, and its other pins and wires move to a held copy. The
+# wires over the anchor pin stay the net's own. The copy touches those wires,
+# which the router reports as a short although the two are one net in the
+# layout, so those reports are left out below. Where the branch still puts a
+# second via beside the held one on the anchor pin, which breaks the deck's
+# V1 corner spacing, the splice refuses it and the net is routed whole on
+# the next pass.
 set branch [dict create]
 set list [open $::env(ROUTE_BRANCHES)]
 while {[gets $list line] >= 0} {
@@ -40,29 +44,61 @@ while {[gets $list line] >= 0} {
 }
 close $list
 
+# Branch nets whose branch crowded a held via on an earlier pass are routed
+# whole instead
+if {[info exists ::env(ROUTE_WHOLE)] && [file exists $::env(ROUTE_WHOLE)]} {
+  set list [open $::env(ROUTE_WHOLE)]
+  foreach name [split [string trim [read $list]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    if {![dict exists $branch $name]} {
+      error "net $name to route whole is no branch net"
+    }
+    dict unset branch $name
+    dict set route $name 1
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  close $list
+}
+
 # Wires turned into special wires of their net, which the router keeps
 set shape [odb::new_dbShape]
 set boxes 0
-proc hold_wire {net {owner ""}} {
+proc hold_wire {net {owner ""} {own_boxes {}}} {
   global shape boxes
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return
   }
   set swire [odb::dbSWire_create [expr {$owner eq "" ? $net : $owner}] ROUTED]
+  set own_swire ""
   set shapes [odb::new_dbWireShapeItr]
   $shapes begin $wire
   while {[$shapes next $shape]} {
+    set box [$shape getBox]
+    set target $swire
+    foreach own $own_boxes {
+      lassign $own x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        if {$own_swire eq ""} {
+          set own_swire [odb::dbSWire_create $net ROUTED]
+        }
+        set target $own_swire
+      }
+    }
     if {[$shape isVia]} {
       lassign [$shape getViaXY] x y
       set via [$shape getTechVia]
       if {$via eq "NULL"} {
         set via [$shape getVia]
       }
-      odb::dbSBox_create $swire $via $x $y NONE
+      odb::dbSBox_create $target $via $x $y NONE
     } else {
-      set box [$shape getBox]
-      odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      odb::dbSBox_create $target [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
     }
     incr boxes
   }
@@ -87,7 +123,12 @@ foreach net [$block getNets] {
     foreach bterm [$net getBTerms] {
       $bterm connect $rest
     }
-    hold_wire $net $rest
+    set pin_boxes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    hold_wire $net $rest $pin_boxes
     $rest setSpecial
     if {[llength [$net getITerms]] != [llength [lsort -unique $keep]]} {
       error "branch net $name has [llength [$net getITerms]] pins left, not [llength [lsort -unique $keep]]"
@@ -113,28 +154,59 @@ dict for {name ends} $branch {
     dict set anchors "inst:[lindex $anchor 0]" $name
   }
 }
+proc new_wire_near {name x1 y1 x2 y2} {
+  global block shape
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  set reach 100
+  set shapes [odb::new_dbWireShapeItr]
+  $shapes begin [$net getWire]
+  set near 0
+  while {[$shapes next $shape]} {
+    set box [$shape getBox]
+    if {[$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach && [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
+      set near 1
+      break
+    }
+  }
+  odb::delete_dbWireShapeItr $shapes
+  return $near
+}
+
+# Violations of the new wiring. Reports between a branch and its own held
+# wires are one net in the layout, reports that no new wire comes near lie
+# between held wires, which the router reads as special wiring and judges
+# more strictly than it routed them in release 1.2.
 proc count_violations {file} {
-  global anchors branch avoid
+  global anchors branch avoid route
+  set scale [[ord::get_db_tech] getDbUnitsPerMicron]
   set report [open $file]
   set violations 0
   set same_net 0
+  set held_only 0
   set avoid {}
   set sources ""
   foreach line [split [read $report] \n] {
-    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      if {$sources ne "" && [string match *spare_* $sources]} {
-        lappend avoid [list $x1 $y1 $x2 $y2]
-      }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
       continue
     }
     set nets {}
     set own 1
+    set near 0
     foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match net:* $source]} {
-        lappend nets [regsub {__held$} [string range $source 4 end] {}]
+        set name [regsub {__held$} [string range $source 4 end] {}]
+        lappend nets $name
+        if {![string match *__held $source] && [dict exists $route $name] &&
+            [new_wire_near $name [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] \
+              [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]]} {
+          set near 1
+        }
       } elseif {[dict exists $anchors $source]} {
         lappend nets [dict get $anchors $source]
       } else {
@@ -143,13 +215,17 @@ proc count_violations {file} {
     }
     if {$own && [llength [lsort -unique $nets]] == 1 && [dict exists $branch [lindex $nets 0]]} {
       incr same_net
-      set sources ""
+    } elseif {!$near} {
+      incr held_only
     } else {
       incr violations
+      if {[string match *spare_* $sources]} {
+        lappend avoid [list $x1 $y1 $x2 $y2]
+      }
     }
   }
   close $report
-  puts "spares: $violations violations, $same_net reports between a branch and its own held wires"
+  puts "spares: $violations violations, $same_net reports between a branch and its own held wires, $held_only between held wires"
   return $violations
 }
 

@@ -39,7 +39,10 @@ set spare_leaf_hold_floor [expr {$hold_margin + $spare_loss_limit}]
 # the flop takes a clock buffer of its own, whose delay at SS with the long
 # wire is about 20 ps. A scan hop whose cut net also carries function is
 # taken only where no other is left: routed again, such a net cost more than
-# the coupling of a long scan wire.
+# the coupling of a long scan wire. A hop of scan wiring alone is taken
+# within 20 um of its driver and 40 um of the next flop, for the slew limit.
 set spare_leaf_reach 10.0
+set spare_branches 1
+set spare_hop_reach 20.0
 set spare_buffer_delay 20.0
 set spare_shared_hop_penalty 1000.0

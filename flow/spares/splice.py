@@ -52,12 +52,33 @@ def entries(lines, span):
     return found, order
 
 
+def strip_wiring(lines):
+    """A net entry without its wiring: its pins and attributes, ended."""
+    text = "".join(lines)
+    start = text.find("+ ROUTED")
+    if start < 0:
+        raise SpliceError("a net to take whole has no wiring in the patched DEF")
+    return [text[:start].rstrip() + " ;\n"]
+
+
+def via_points(lines, via):
+    """Points of a via in the wiring of a net entry."""
+    points = []
+    for line in lines:
+        match = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*(?:-?\d+\s*)?\)\s+" + via + r"\b", line)
+        if match:
+            points.append((int(match.group(1)), int(match.group(2))))
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patched", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True, help="names of the routed nets, one a line")
     parser.add_argument("--branches", required=True, help="nets that keep their wiring and gain a branch")
+    parser.add_argument("--whole", help="branch nets that were routed whole instead, one a line")
+    parser.add_argument("--crowded", help="file that gets the branch nets whose vias crowd a held via")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -65,6 +86,14 @@ def main():
         names = [line.strip() for line in handle if line.strip()]
     with open(args.branches) as handle:
         branches = sorted({line.split("\t")[0] for line in handle if line.strip()})
+    whole = set()
+    if args.whole:
+        with open(args.whole) as handle:
+            whole = {line.strip() for line in handle if line.strip()}
+    unknown = sorted(whole - set(branches))
+    if unknown:
+        raise SpliceError(f"{len(unknown)} nets to take whole are no branch nets, such as {unknown[:5]}")
+    branches = [name for name in branches if name not in whole]
     with open(args.patched) as handle:
         patched = handle.readlines()
     with open(args.routed) as handle:
@@ -72,7 +101,7 @@ def main():
 
     routed_nets, _ = entries(routed, sections(routed, "NETS"))
     branch_set = set(branches)
-    names = names + [name for name in branches if name not in names]
+    names = names + [name for name in branches if name not in names] + sorted(whole - set(names))
     missing = [name for name in names if name not in routed_nets]
     if missing:
         raise SpliceError(f"{len(missing)} nets missing from the routed DEF, such as {missing[:5]}")
@@ -106,10 +135,33 @@ def main():
         if name not in patched_nets:
             raise SpliceError(f"net {name} is not in the patched DEF")
         wired = any("ROUTED" in line for line in patched_nets[name])
+        if name in whole:
+            patched_nets[name] = strip_wiring(patched_nets[name])
+            continue
         if name in branch_set and not wired:
             raise SpliceError(f"branch net {name} has no wiring of its own in the patched DEF")
         if name not in branch_set and wired:
             raise SpliceError(f"net {name} still has wiring in the patched DEF")
+
+    # A branch may land on a pin that its held wiring already reaches, and
+    # a second V1 there breaks the deck's corner spacing unless it stands on
+    # the first one or two M2 tracks (72 nm) or more away
+    crowded = []
+    crowded_nets = set()
+    for name in branches:
+        held = set(via_points(patched_nets[name], "VIA12"))
+        for point in via_points(routed_nets[name], "VIA12"):
+            if point in held:
+                continue
+            for other in held:
+                if abs(point[0] - other[0]) < 72 and abs(point[1] - other[1]) < 72:
+                    crowded.append(f"{name} at {point} beside {other}")
+                    crowded_nets.add(name)
+    if crowded:
+        if args.crowded:
+            with open(args.crowded, "w") as handle:
+                handle.writelines(name + "\n" for name in sorted(crowded_nets))
+        raise SpliceError(f"{len(crowded)} branch vias crowd a held via: " + "; ".join(crowded[:5]))
 
     # Each net keeps its own entry, which the routing session may have given
     # another use, and gains the routed wiring, as new paths on a branch net
