@@ -63,3 +63,19 @@ grus_swa_recovery,sustained_throughput_pct,99.2946
 grus_swa_recovery,synth_cells,61675
 grus_swa_recovery,timed_endpoints,83514
 grus_swa_recovery,wire_length_um,694101
+grus_swa_spares,bench_lanes,16
+grus_swa_spares,bench_workload_cycles,82502
+grus_swa_spares,cell_area_um2,12494.1
+grus_swa_spares,core_area_um2,39968.3
+grus_swa_spares,die_area_um2,40840.3
+grus_swa_spares,excepted_endpoints,1144
+grus_swa_spares,exceptions,15
+grus_swa_spares,hold_slack_ns,0.007969
+grus_swa_spares,max_delays_ns,0.8888
+grus_swa_spares,period_ns,0.8888
+grus_swa_spares,power_mw,93.4352
+grus_swa_spares,setup_slack_ns,0.002237
+grus_swa_spares,sustained_throughput_pct,99.2946
+grus_swa_spares,synth_cells,61675
+grus_swa_spares,timed_endpoints,83670
+grus_swa_spares,wire_length_um,696696

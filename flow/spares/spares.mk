@@ -76,3 +76,13 @@ $(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png: private LOG_DIR = $(SPARES_DIR)
 
 spares: $(SPARES_DIR)/final.def
 spares-gds: $(SPARES_DIR)/final.gds $(SPARES_DIR)/final.png
+
+# Endpoints by class of release 1.4 beside release 1.2, hold at FF in both
+# modes and setup at SS, each under release 1.2's constraints
+SPARES_CLASSES_DIR := build/spares_classes
+.PHONY: spares-classes
+spares-classes:
+	$(call classes_run,$(SPARES_CLASSES_DIR)/1.2,$(RECOVERY_DIR)/12_route_repair.odb,$(RECOVERY_DIR)/12_route_repair.spef,$(SDC_FUNC),$(SDC_SHIFT),hold)
+	$(call classes_run,$(SPARES_CLASSES_DIR)/1.4,$(SPARES_DIR)/14_spares.odb,$(SPARES_DIR)/14_spares.spef,$(SDC_FUNC),$(SDC_SHIFT),hold)
+	$(call classes_run,$(SPARES_CLASSES_DIR)/1.2_setup,$(RECOVERY_DIR)/12_route_repair.odb,$(RECOVERY_DIR)/12_route_repair.spef,$(SDC_FUNC),$(SDC_SHIFT),setup)
+	$(call classes_run,$(SPARES_CLASSES_DIR)/1.4_setup,$(SPARES_DIR)/14_spares.odb,$(SPARES_DIR)/14_spares.spef,$(SDC_FUNC),$(SDC_SHIFT),setup)
