@@ -399,3 +399,55 @@ The grade adds these reports and guards, each seen to fail:
   Run on a copy of the grade's detailed-routed database with the list
   ``gth_nomatch_*``, the stage stopped: ``power recovery:
   vt_swap_keep_ports gth_nomatch_* names no input or no output``.
+
+Release 1.4, spare check
+------------------------
+
+``make own-checks CHECK_RELEASE=1.4`` adds a sixth check, ``spares-check``
+(``scripts/spares.py`` with ``scripts/spare_clocks.tcl``, rules in
+``flow/spares/check.mk``), on release 1.4's final DEF, SPEF and chain table.
+Two timing sessions, one at SS and one at FF, write the clock of each spare
+flop: its root through buffers and inverters, the leaf it hangs on (for a
+flop on a spare clock buffer, the leaf of the buffer), the other sinks of
+that leaf and their mean arrival, and the arrival spread of the port
+registers of that clock. The check then reads the DEF and fails when there
+is no cluster, when a cluster lacks a role or has an extra one or a wrong
+master, when a spare gate input is not on its own cluster's tie net or a
+tie net is driven by anything but its own tie cell, when a gate output is
+connected, when a logic cell lies more than 30 um (Manhattan) from the
+centre of a complete cluster, when a spare flop is gated, on another clock
+than ``clk_core`` (``clk_cfg`` only over the register port), shares its leaf
+with another spare flop or hangs on a leaf whose mean arrival at SS lies
+outside the port-register spread, and when a spare flop is missing from the
+chains or sits in a chain of another clock. Spares listed in
+``flow/spares/claimed.txt`` are taken as claimed: their pins are the
+change's, and their clusters no longer count as complete. ``make
+spares-table`` writes the hand-off's spare table from the same inputs and
+stops on any failure of the check.
+
+On release 1.4 in r18:
+
+.. code-block:: text
+
+   spares: PASS, 78 clusters, all complete, largest distance 28.11 um (input6421 to spare_x12_y16),
+           78 spare flops on clock leaves, 78 in the chains
+   own checks on build/spares/final.def: 6 passed
+
+The check was seen to fail on release 1.2's final DEF (``failed: no cluster
+(no instance named spare_xKK_yLL_<role>)``), on release 1.0's placement,
+which CI runs as ``make spares-check-bad`` and which passes only when the
+check refuses that layout for its lack of clusters, and on doctored DEFs
+with one cluster's XOR2 removed (``spare_x04_y10 lacks its xor``) and a
+NAND2 input moved onto the scan net (``spare_x13_y06_nand0/A is on net
+spare_x13_y06_scan, not on spare_x13_y06_hi or spare_x13_y06_lo``). The 29
+unit tests in ``tests/unit/test_spares.py``, which CI runs, cover the other
+failures on a small generated layout: a gated flop, a shared leaf, a leaf
+outside the spread, ``clk_cfg`` away from the register port, a flop missing
+from the chains or in the wrong one, a wrong master, an extra role, a
+connected output and a tie net driven by the wrong cell.
+
+The splice of the spare stage has a check of its own: a branch of a clock
+leaf or scan enable may not put a V1 within 72 nm of a held V1 of the same
+net unless on top of it. It refused 28 of 151 branches of an earlier layout
+of r18 (the deck's V1 corner spacing had marked three of them in sign-off's
+windows), and those nets are now routed whole on a second pass.

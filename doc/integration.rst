@@ -421,6 +421,45 @@ that moves from release 1.1 to it must take the following changes, which
   top that used release 1.1's margin beyond the budgets must time again
   with the new models.
 
+Release 1.4, spare cells
+------------------------
+
+Release 1.4 is release 1.2 with 78 clusters of spare cells for metal-only
+changes (``runs/r18_spares.rst``), and becomes the release of the
+1.125 GHz product in place of release 1.2 once its clean ``make signoff``
+has run. Its views come from ``make handoff HANDOFF_RELEASE=1.4``, which
+writes them into ``build/handoff/1.4`` under release 1.2's constraints and
+compares them with release 1.2's (``doc/integration_figures_1.4.rst``,
+which also holds the spare table). A top built for release 1.2 sees the
+following:
+
+* nothing at the pins: the 1827 pins of the abstract, their order and the
+  outline are release 1.2's, and the netlist has the same ports;
+* the scan chains longer by exactly the spare flops: release 1.2's 19,543
+  flops stay in their chains and order, 78 spare flops are added (1 to 19
+  a chain, none at a chain's head, clk_core chains 1,218 to 1,236 flops long), and 10 chains change their
+  pattern-out polarity, so the chain table of release 1.4 must be used for
+  the patterns;
+* the timing models' arcs moved by little: the median move of every kind
+  is 0.2 ps or less at SS and FF, and the mean ``clk_core`` arrival at the
+  flip-flops is 225.2 ps at SS and 137.4 ps at FF (release 1.2: 225.0 and
+  137.3). The largest moves are the latest clock-tree path, 25.2 ps later
+  at SS (296.7 ps) and 15.0 ps at FF, which is the clock of a spare flop on
+  a clock buffer of its own and no functional register, and the setup arc
+  of ``fbus_n_ctrl[7]``, 18.9 ps larger at SS (14.7 ps against -4.2 ps);
+  the other setup arcs moved by 6.7 ps or less;
+* the supply: 0.27 mW more (93.44 mW at TT on the workload), with the drop
+  at the block's M9 pins unchanged at 1.00% on VDD and 1.56% on VSS.
+
+Worst slack at sign-off is +2.2 ps of setup at SS (release 1.2: +6.0 ps)
+and +8.0 ps of hold at FF (release 1.2: +7.9 ps). The spare table lists for
+every spare its cell, function, cluster, place and tie net, and for every
+spare flop its clock, leaf, chain, position and clock arrival off the mean
+of its clock's port registers (-14.6 to +52.4 ps at SS). The 13 flops on a
+clock buffer of their own arrive latest; their leaves keep the arrival
+rules, but a change that claims one of them on a port path must time that
+flop's clock.
+
 Release 1.3, the 1.2 GHz grade
 ------------------------------
 

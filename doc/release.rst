@@ -2,8 +2,13 @@ Grus-SWA releases and hand-off
 ==============================
 
 The release of ``grus_swa`` to chip integration is the folder that
-``make handoff`` writes from a final database and its SPEF. The current
-release of the 1.125 GHz product is 1.2, the power and area recovery of
+``make handoff`` writes from a final database and its SPEF. Release 1.4,
+release 1.2 with spare cells, is written with ``HANDOFF_RELEASE=1.4`` to
+``build/handoff/1.4`` from ``build/spares``, compared with release 1.2's
+views, and with its figures and spare table in
+``doc/integration_figures_1.4.rst``; it is signed off by its own whole run
+but not yet by a clean ``make signoff``. The current release of the
+1.125 GHz product is 1.2, the power and area recovery of
 release 1.1: a new layout of release 1.1's function in release 1.1's
 floorplan (``build/recovery``, runs r12 and r14), written with ``make
 handoff`` (the default) to ``build/handoff/1.2``, compared with release
@@ -111,6 +116,71 @@ What the views leave out
   no antenna rule.
 * A power intent file. The block has the one supply.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.2 with 78 clusters of spare cells, so that a
+later functional fix can be made in metal only (``make spares-gds``,
+``build/spares``). Function, ports, pins, pin order, outline, constraints,
+placement and clock tree are release 1.2's, and its scan chains gain
+exactly the spare flops. The spares, their clocking, scan and naming, and
+how a change claims one, are in the specification's section Spare cells.
+Release 1.4 is to become the release of the 1.125 GHz product; until its
+clean ``make signoff``, release run and hand-off from that build are done,
+release 1.2 stays the product's release.
+
+Its whole sign-off run in r18 (``runs/r18_spares.rst``, flow of commit
+10acfcc, recorded at commit a902cc4) gave ``SIGNOFF PASS grus_swa_spares:
+29 passed``, with ``frozen`` on ports, pins, pin order, outline, placement
+and clock tree (0 changes beside the ``spare_*`` cells), 0 cells moved,
+removed or resized and 506 nets rerouted. The own checks, with the spare
+check, passed 6 of 6, and ``make handoff HANDOFF_RELEASE=1.4`` wrote the 12
+views, read each back and compared them with release 1.2's
+(``doc/integration_figures_1.4.rst``).
+
+Release 1.4's figures beside release 1.2's:
+
+==========================================  ==============  ==============
+figure                                      release 1.2     release 1.4
+==========================================  ==============  ==============
+setup at SS (sign-off)                      +6.0 ps         +2.2 ps
+hold at FF, both modes (sign-off)           +7.9 ps         +8.0 ps
+workload power at TT, limit 93.5 mW         93.167 mW       93.435 mW
+standard cell area, limit 12,500 um2        12,372 um2      12,494 um2
+IR drop VDD, VSS                            1.00%, 1.56%    1.00%, 1.56%
+mean ``clk_core`` arrival, SS and FF        225.0, 137.3    225.2, 137.4
+spare cells, clusters                       none            1,135, 78
+largest distance of logic to a cluster      none            28.1 um
+==========================================  ==============  ==============
+
+Left open for release 1.4:
+
+* The clean ``make signoff`` of the five releases, release 1.4's release
+  run and its hand-off from that build were not run, so the request is not
+  done and release 1.2 stays the product's release.
+* The stage's rule that no release 1.2 endpoint loses more than 2 ps is
+  not met: 3,243 endpoint checks lose more than 2 ps of setup at SS (the
+  largest 19.2 ps, ``u_fbus.out_ctrl[7]``) and 752 more than 2 ps of hold
+  at FF (the largest 8.0 ps, at port ``fbus_s_data[210]``). A quarter of
+  them are port paths that follow the constraints' mean-arrival register,
+  which the spares changed; the rest come from the 24 scan hops cut on a
+  net that carries function, which is routed again whole, and from 29
+  leaves routed whole because a branch would have put a second via on its
+  anchor pin. What was tried is in r18. Setup at sign-off fell from +6.0
+  to +2.2 ps.
+* 13 spare flops far from every allowed leaf hang on a clock buffer of
+  their own and arrive up to 52 ps after the mean of the port registers at
+  SS. Their leaves keep the arrival rule, and the hand-off's latest clock
+  path is 25.2 ps later at SS (296.7 ps) for that reason.
+* Power and area meet their goals by 0.065 mW and 6 um2, so a claim that
+  adds cells has almost no room.
+* No spare has been claimed yet. The held-wire routing that a claim needs
+  is the stage's own; a claim is the next change, made and signed off as a
+  release of its own.
+* The items carried from releases 1.0 to 1.2 hold for release 1.4 too
+  (the memories' typical-only views, DRC on 88 of 437 windows, mutants 12,
+  29 and 108, 252 rtl points on random cycles).
+
 Release 1.3
 -----------
 
@@ -156,6 +226,75 @@ Left open for release 1.3:
   flop 2.05 ns after the pin at SS with capture mode unconstrained, and the
   routing reserve (121 gcell edges, 115 of them at the west memories'
   pins).
+
+Targets and results of release 1.2 beside release 1.3
+------------------------------------------------------
+
+This table stood in ``README.md`` while release 1.2 was the current release of the 1.125 GHz product; its sources are those given there: release 1.2's whole sign-off run in r14 (layout D), rebuilt and passed again in r15, and release 1.3's in r16 (layout B), rebuilt and passed again in r17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit, release 1.2
+     - result, release 1.2
+     - limit, release 1.3
+     - result, release 1.3
+   * - setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty
+     - ``clk_core`` at 888.8 ps, port budgets of 400 ps west, 355 ps east and 445 ps on the feature bus
+     - met, +6.0 ps (``fbus_n_data[203]``), worst output +60.6 ps (``gth_rsp_ready``)
+     - ``clk_core`` at 833.3 ps, port budgets of 375 ps west, 333 ps east and 417.2 ps on the feature bus
+     - met, +11.8 ps (requantizer); ``acc_loop`` +17.7 ps, feature-bus input +83.4 ps and west inputs +32.2 ps on the flow's extraction
+   * - hold at FF, 8 ps uncertainty, both modes
+     - met, and at least release 1.1's +4.7 ps
+     - met, +7.9 ps
+     - met, and at least +4.7 ps
+     - met, +6.4 ps in both modes
+   * - ``acc_loop`` group at SS, slack and SLVT share of its cone
+     - closes in its own group, no exception
+     - +9.7 ps, 16.2% SLVT
+     - closes in its own group, no exception
+     - +11.5 ps, 20.2% SLVT (own check; sign-off +17.7 ps)
+   * - SLVT share of cells
+     - at most 32%
+     - 3.6% of 71,508 logic cells
+     - at most 32%
+     - 4.9% of 72,076 logic cells
+   * - port registers from the mean clock arrival
+     - within 44 ps
+     - 24.6 ps at SS, 15.2 ps at FF
+     - within 41.7 ps (5% of the period)
+     - 24.5 ps at SS (sign-off); 24.4 ps at SS, 17.4 ps at FF (own check)
+   * - static IR drop per rail, each SRAM at 4 mW
+     - under 2.5%
+     - 1.00% on VDD, 1.56% on VSS (*estimate*)
+     - under 2.5%
+     - 0.94% on VDD, 1.51% on VSS (*estimate*)
+   * - sustained workload throughput
+     - at least 95%
+     - 99.3% (82,502 cycles at 16 lanes)
+     - at least 95%
+     - 99.3% (82,502 cycles at 16 lanes)
+   * - die area and outline
+     - 40,835 to 40,845 um2, height 1.2 times width, release 1.1's outline, ports, pins and pin order
+     - 40,840 um2, 184.464 x 221.400 um (1.2002), 0 changes
+     - 40,835 to 40,845 um2, release 1.2's outline, ports, pins and pin order
+     - 40,840 um2, 184.464 x 221.400 um, 0 changes
+   * - power, workload at TT
+     - at most 93.5 mW at 888.8 ps
+     - 93.167 mW (*estimate*)
+     - none, reported at 833.3 ps
+     - 98.355 mW (*estimate*): 3.65 mW of the rise from the clock, 1.54 mW from the Vt mix and sizing
+   * - standard cell area
+     - at most 12,500 um2
+     - 12,372 um2
+     - none, reported
+     - 12,474 um2
+   * - routing layers
+     - signals M1 to M7, power M8 and M9
+     - as stated
+     - signals M1 to M7, power M8 and M9
+     - as stated
 
 Release 1.2
 -----------

@@ -34,6 +34,7 @@ r15    c0af274     16     rel. 1.0-1.2    +9.7      0         +7.9   0         0
 r16A   2a9d21f     16     rel. 1.3 cand.  +5.8      0         +6.9   0         0     72,038  12,472
 r16B   1667447     16     rel. 1.3 cand.  +5.8      0         +6.9   0         0     72,038  12,472
 r17    9d66c45     16     rel. 1.0-1.3    +5.8      0         +6.9   0         0     72,038  12,472
+r18    10acfcc     16     rel. 1.4 cand.  +4.3      0         +7.8   \-        0     72,449  12,486
 =====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -76,6 +77,11 @@ both; sign-off failed A's feature-bus input by 7.9 ps and passed B.
 r17 is ``make signoff`` on a clean clone, with all four releases, and
 release 1.3's release run; its row gives release 1.3's figures, which are
 B's (``runs/r17_grade_signoff.rst``).
+
+r18 is release 1.4, release 1.2 with spare cells (``make spares-gds``, a
+stage on release 1.2's filled database, ``runs/r18_spares.rst``). Only the
+new nets and branches are routed, so there is no global route of the whole
+design and no overflow figure; DRC is the router's count on those nets.
 
 Placement and clock-tree figures of the same runs:
 
@@ -127,3 +133,6 @@ Records of the runs that decided something:
 * :doc:`r17_grade_signoff`: one ``make signoff`` that passes the four
   releases, release 1.3's release run and hand-off, and releases 1.2 and
   1.3 side by side.
+* :doc:`r18_spares`: release 1.4's spare cells, the causes of the first
+  whole run's failures, the losses of release 1.2's endpoints, and releases
+  1.2 and 1.4 side by side.
