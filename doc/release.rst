@@ -6,9 +6,9 @@ The release of ``grus_swa`` to chip integration is the folder that
 release 1.2 with spare cells, is written with ``HANDOFF_RELEASE=1.4`` to
 ``build/handoff/1.4`` from ``build/spares``, compared with release 1.2's
 views, and with its figures and spare table in
-``doc/integration_figures_1.4.rst``; it is signed off by its own whole run
-but not yet by a clean ``make signoff``. The current release of the
-1.125 GHz product is 1.2, the power and area recovery of
+``doc/integration_figures_1.4.rst``; it is signed off by a clean ``make signoff``
+of the five releases and its release run (r18, commit f1c3828), and is
+the current release of the 1.125 GHz product. Before it that was 1.2, the power and area recovery of
 release 1.1: a new layout of release 1.1's function in release 1.1's
 floorplan (``build/recovery``, runs r12 and r14), written with ``make
 handoff`` (the default) to ``build/handoff/1.2``, compared with release
@@ -125,9 +125,9 @@ later functional fix can be made in metal only (``make spares-gds``,
 placement and clock tree are release 1.2's, and its scan chains gain
 exactly the spare flops. The spares, their clocking, scan and naming, and
 how a change claims one, are in the specification's section Spare cells.
-Release 1.4 is to become the release of the 1.125 GHz product; until its
-clean ``make signoff``, release run and hand-off from that build are done,
-release 1.2 stays the product's release.
+Release 1.4 is the release of the 1.125 GHz product since its clean
+``make signoff``, release run and hand-off from that build in r18 (commit
+f1c3828), all passing.
 
 Its whole sign-off run in r18 (``runs/r18_spares.rst``, flow of commit
 10acfcc, recorded at commit a902cc4) gave ``SIGNOFF PASS grus_swa_spares:
@@ -155,9 +155,6 @@ largest distance of logic to a cluster      none            28.1 um
 
 Left open for release 1.4:
 
-* The clean ``make signoff`` of the five releases, release 1.4's release
-  run and its hand-off from that build were not run, so the request is not
-  done and release 1.2 stays the product's release.
 * The stage's rule that no release 1.2 endpoint loses more than 2 ps is
   not met: 3,243 endpoint checks lose more than 2 ps of setup at SS (the
   largest 19.2 ps, ``u_fbus.out_ctrl[7]``) and 752 more than 2 ps of hold

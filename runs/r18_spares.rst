@@ -143,5 +143,20 @@ Left open
 * The 2 ps loss rule (above), and setup at SS down from +6.0 to +2.2 ps.
 * The 13 spare flops on a clock buffer arrive up to 52 ps after the mean
   of the port registers at SS; their leaves keep the arrival rule.
-* The clean ``make signoff`` of the five releases, release 1.4's release
-  run and its hand-off from that build were not run in r18.
+
+Clean run
+---------
+
+``make signoff`` on a clean clone of commit f1c3828 with an empty build
+folder (143 minutes; largest process 23.4 GB resident) gave SIGNOFF PASS
+for ``grus_swa`` (29 passed), ``grus_swa_irq_enable``,
+``grus_swa_recovery``, ``grus_swa_1200`` and ``grus_swa_spares`` (30
+passed each), with the own checks passing on each layout (5, 5, 5, 5 and
+6), and release 1.4's final DEF equal byte for byte to the recorded run's
+(sha256 a6497c2a...). In the same clone ``signoff run
+signoff/grus_swa_spares.toml --release`` gave ``SIGNOFF PASS
+grus_swa_spares: 30 passed`` in 21 minutes, and ``make handoff
+HANDOFF_RELEASE=1.4`` wrote and read back the 12 views in 2 minutes,
+with all comparisons passing and ``doc/integration_figures_1.4.rst``
+unchanged. CI (``.ci/run``) on a clean clone of the same commit with an
+empty HOME: 11 passed, 0 failed, 17.8 minutes.
