@@ -108,7 +108,7 @@ clamped when they are written, so a read returns the value in use.
 =======  ==============  ====  ===========  ==================================================
 address  name            type  reset        fields
 =======  ==============  ====  ===========  ==================================================
-0x000    ``ID``          RO    0x5753_02LL  [31:16] 0x5753, [15:8] version 2, [7:0] LANES
+0x000    ``ID``          RO    0x5753_03LL  [31:16] 0x5753, [15:8] version 3, [7:0] LANES
 0x004    ``CTRL``        WO    0            [0] START: write 1 to open a tile
 0x008    ``STATUS``      RW1C  0            [0] BUSY (RO), [1] DONE, [2] DROP, [3] WERR
 0x00C    ``WINDOW``      RW    0x0101_0008  [4:0] EDGE (8 to 16), [8] SHIFT, [9] ORDER,
@@ -124,17 +124,25 @@ address  name            type  reset        fields
 0x030    ``REQUANT``     RW    0x0000_4000  [15:0] RQ_MULT (unsigned), [20:16] RQ_SHIFT
 0x034    ``VOXELS``      RO    0            [11:0] voxels kept in the last tile
 0x038    ``DROPPED``     RO    0            [11:0] beats dropped in the last tile (saturates)
-0x03C    ``IRQ_EN``      RW    0x0000_0001  [0] DONE_EN, [1] DROP_EN, [2] WERR_EN
+0x03C    ``IRQ_EN``      RW    0x0000_0001  [0] DONE_EN, [1] DROP_EN, [2] WERR_EN,
+                                            [3] START_CLR
 =======  ==============  ====  ===========  ==================================================
 
 Clamping: EDGE below 8 becomes 8 and above 16 becomes 16, GRID_X, GRID_Y and
 HEADS of 0 become 1, GRID above 16 becomes 16, and HEADS above 4 becomes 4.
 
-``CTRL.START`` while ``BUSY`` is 1 is ignored and sets ``WERR``. Otherwise it
-clears ``DONE``, ``VOXELS`` and ``DROPPED``, sets ``BUSY``, and opens voxel
-intake. ``BUSY`` falls and ``DONE`` rises together when the tile has ended.
-``DROP`` is set by any dropped beat. ``DONE``, ``DROP`` and ``WERR`` are sticky
-and cleared by writing 1.
+``CTRL.START`` while ``BUSY`` is 1 is ignored, clears nothing and sets
+``WERR``. Otherwise it opens a tile: it clears ``DONE``, ``VOXELS`` and
+``DROPPED``, sets ``BUSY``, and opens voxel intake. While ``IRQ_EN.START_CLR``
+is 1, a ``START`` that opens a tile also clears ``DROP`` and ``WERR``, in the
+same ``clk_core`` cycle as ``DONE``. ``BUSY`` falls and ``DONE`` rises together
+when the tile has ended. ``DROP`` is set by any dropped beat. ``DONE``,
+``DROP`` and ``WERR`` are sticky and cleared by writing 1.
+
+With ``START_CLR`` at 0, ``DROP`` and ``WERR`` outlive the tile that raised
+them, so firmware that wants them per tile must write 1 to them before
+``START``. Setting ``START_CLR`` once makes ``STATUS`` describe the tile
+since its ``START`` alone, with no write between the tiles.
 
 Interrupt
 ---------
@@ -151,9 +159,11 @@ rejected configuration write raises it before its ``cfg_ack`` when
 ``WERR_EN`` is 1.
 
 ``IRQ_EN`` can be written in any cycle, whether ``BUSY`` is 0 or 1, and a
-write to it never sets ``WERR``. Bits 31:3 read 0 and ignore writes. A core
-reset sets it to 0x0000_0001, and a reset of ``clk_cfg`` alone leaves it as
-it is.
+write to it never sets ``WERR``. Bits 31:4 read 0 and ignore writes. A core
+reset sets it to 0x0000_0001 (``START_CLR`` at 0), and a reset of ``clk_cfg``
+alone leaves it as it is. ``START_CLR`` (bit 3) enables no interrupt. When a
+``START`` clears ``DROP`` or ``WERR``, ``irq_done`` falls in that cycle unless
+an enabled bit is still set or set in it, as after a write of 1.
 
 For example, firmware that only wants the end of a tile leaves ``IRQ_EN`` at
 its reset value. Firmware that also wants errors writes 0x7, reads
@@ -165,6 +175,11 @@ version 2 in ``ID``. Release 1.0 had version 1, no ``IRQ_EN`` (0x03C read 0
 and ignored writes) and ``irq_done`` equal to ``DONE``. With ``IRQ_EN`` at
 its reset value the block behaves as release 1.0 at every port in every
 cycle, except for a read of ``ID`` or of 0x03C.
+
+``START_CLR`` is new in release 1.5, together with version 3 in ``ID``.
+Releases 1.1 to 1.4 had version 2, and ``IRQ_EN`` bit 3 read 0 and ignored
+writes. With ``START_CLR`` at 0 release 1.5 behaves as release 1.1 at every
+port in every cycle, except for a read of ``ID`` or of ``IRQ_EN``.
 
 Where requests meet
 -------------------
@@ -183,6 +198,21 @@ W1C of DONE in the cycle that DONE rises        DONE stays set (setting wins), a
 W1C of DROP in the cycle that a beat drops      DROP stays set (setting wins)
 IRQ_EN write while a tile runs                  accepted, WERR not set
 IRQ_EN write as a status bit is set             irq_done takes the new enables in that cycle
+START with START_CLR = 1 while BUSY             ignored, clears nothing, WERR set
+START with START_CLR = 1, DROP or WERR set      both cleared with DONE; irq_done falls in that cycle
+                                                unless DONE_EN, DROP_EN or WERR_EN holds a bit
+                                                that is still set (none can be, see below)
+START_CLR clear as a beat drops                 cannot happen: a beat can drop only while BUSY is 1,
+                                                and DROP is set by the fourth edge after the beat,
+                                                at least 11 cycles before BUSY falls; the clear
+                                                needs BUSY = 0
+START_CLR clear as WERR is set                  cannot happen: WERR is set only by a write while
+                                                BUSY is 1 or a rejected START, and the clear needs
+                                                BUSY = 0 and an accepted START
+START_CLR clear and a write of 1 to STATUS      cannot happen: one register access at a time, and
+                                                START is a write to CTRL
+IRQ_EN write and a START                        cannot meet: one register access at a time; the
+                                                START uses the START_CLR value written before it
 voxel on a window boundary                      belongs to the window whose range starts there
 voxel outside the grid, or index >= 2,048       dropped, counted, DROP set; vox_last still ends
                                                 the tile
