@@ -83,6 +83,7 @@ include flow/spares/check.mk
 include flow/eco.mk
 include flow/recovery/recovery.mk
 include flow/spares/spares.mk
+include flow/start_clear/start_clear.mk
 include flow/grade/grade.mk
 include flow/grade/classes.mk
 include flow/grade/ci.mk

@@ -179,8 +179,21 @@ proc new_wire_near {name x1 y1 x2 y2} {
 # wires are one net in the layout, reports that no new wire comes near lie
 # between held wires, which the router reads as special wiring and judges
 # more strictly than it routed them in release 1.2.
+# A change that trims held wires names those nets: a report that touches
+# one counts as new, since the held copy of a cut net can carry a stub
+set trimmed [dict create]
+if {[info exists ::env(ROUTE_TRIMMED)]} {
+  set list [open $::env(ROUTE_TRIMMED)]
+  foreach name [split [string trim [read $list]] \n] {
+    if {$name ne ""} {
+      dict set trimmed $name 1
+    }
+  }
+  close $list
+}
+
 proc count_violations {file} {
-  global anchors branch avoid route
+  global anchors branch avoid route trimmed
   set scale [[ord::get_db_tech] getDbUnitsPerMicron]
   set report [open $file]
   set violations 0
@@ -202,6 +215,9 @@ proc count_violations {file} {
       if {[string match net:* $source]} {
         set name [regsub {__held$} [string range $source 4 end] {}]
         lappend nets $name
+        if {[dict exists $trimmed $name]} {
+          set near 1
+        }
         if {![string match *__held $source] && [dict exists $route $name] &&
             [new_wire_near $name [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] \
               [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]]} {
