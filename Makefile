@@ -18,8 +18,9 @@ space := $(subst ,, )
 comma := ,
 
 # Layout that the own checks read, by release: 1.0, the change request's 1.1,
-# 1.2 in its new layout, 1.3, the 1.2 GHz grade in 1.2's outline, and 1.4,
-# release 1.2 with spare cells, which adds the spare check. Releases
+# 1.2 in its new layout, 1.3, the 1.2 GHz grade in 1.2's outline, 1.4,
+# release 1.2 with spare cells, which adds the spare check, and 1.5, the
+# change start_clear on release 1.4's spares, whose check reads its claim. Releases
 # 1.2 and 1.3 reorder their chains after the clock tree, and their floorplan
 # is read from the layout before them into 3_pins.odb. The grade's directory
 # and constraints come from flow/grade/grade.mk, included below, so these
@@ -71,8 +72,19 @@ XCHECK_RTL ?= $(ECO_SRC)/rtl
 CHECKS_DIR ?= build/checks_$(CHECK_RELEASE)
 SCAN_CHAINS ?= $(SPARES_DIR)/scan_chains_final.txt
 OWN_CHECKS += spares-check
+else ifeq ($(CHECK_RELEASE),1.5)
+CHECK_LAYOUT = $(START_CLEAR_DIR)
+CHECK_SPEF ?= $(START_CLEAR_DIR)/16_start_clear.spef
+CHECK_PLACED_DB ?= $(START_CLEAR_DIR)/16_start_clear.odb
+CHECK_FLOORPLAN_DB ?= $(RECOVERY_DIR)/3_pins.odb
+CHECK_SDC ?= $(SDC_FUNC)
+XCHECK_RTL ?= $(START_CLEAR_SRC)/rtl
+CHECKS_DIR ?= build/checks_$(CHECK_RELEASE)
+SCAN_CHAINS ?= $(SPARES_DIR)/scan_chains_final.txt
+SPARE_CLAIMED ?= flow/start_clear/claimed.txt
+OWN_CHECKS += spares-check
 else
-$(error CHECK_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4, not '$(CHECK_RELEASE)')
+$(error CHECK_RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not '$(CHECK_RELEASE)')
 endif
 SCAN_NETLIST ?= $(CHECK_LAYOUT)/final.v
 CHECK_DB ?= $(CHECK_LAYOUT)/final.def

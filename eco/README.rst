@@ -3,14 +3,17 @@ Change requests
 
 This folder holds change requests on the frozen design, one folder each,
 named after the request. A request is an RTL patch and a testbench patch with
-a short description; the layout change is computed from them, not written by
-hand.
+a short description. For a request on release 1.0 the layout change is
+computed from them; a metal-only request's netlist change is written by hand
+on spare cells and checked against them (see the last section).
 
-==============  ===========================================  =========
-request         change                                       release
-==============  ===========================================  =========
-``irq_enable``  ``IRQ_EN`` register and error interrupt       1.1
-==============  ===========================================  =========
+===============  ===========================================  =========
+request          change                                       release
+===============  ===========================================  =========
+``irq_enable``   ``IRQ_EN`` register and error interrupt       1.1
+``start_clear``  ``START_CLR``: DROP and WERR cleared at       1.5
+                 ``START``, made in metal only
+===============  ===========================================  =========
 
 How a request is made
 ---------------------
@@ -50,3 +53,58 @@ Each request has its own sign-off configuration,
 ``signoff/grus_swa_ECO_NAME.toml``, with the same locked limits, a
 ``[frozen]`` table against release 1.0's filled layout, and its own goals for
 cells added and nets routed again.
+
+How a metal-only request is made
+--------------------------------
+
+A request made after the base layers are fixed, such as ``start_clear``,
+changes only wiring: every cell of the release it starts from keeps its
+master, place and orientation, fill included, and no cell is added. Its
+gates are the spare cells of release 1.4 (see the specification's section
+on spare cells). ``make start-clear`` builds it in ``build/start_clear`` and
+only reads release 1.4's build in ``build/spares``:
+
+1. ``make start-clear-src`` applies ``irq_enable``'s patches and then the
+   request's to a copy of the sources, and the patched RTL is synthesized
+   with release 1.0's script. That netlist is what sign-off's equivalence
+   check proves the result against.
+2. The change is written by hand in ``flow/start_clear/change.txt`` as gates
+   of the spare kinds (inverter, buffer, NAND2, NOR2, AOI22, OAI22, XOR2 and
+   the scan flop), reading release 1.4 nets that already hold the values it
+   needs, and as the pins it takes over from release 1.4 gates.
+   ``flow/start_clear/change.py`` claims an unclaimed spare of the right kind
+   for each gate by distance to the nets it reads and drives, with a wire on
+   a release 1.4 net counted three times. The flop is taken only from the
+   ungated ``clk_core`` spare flops that hang on a leaf. A cluster is left
+   out of the claim where taking it would leave a logic cell farther than
+   30 um from a complete cluster. The script then compares every register,
+   memory input and output of the changed netlist with the patched synthesis
+   on random values, and stops on any difference or where its claim is not
+   the committed ``flow/start_clear/claimed.txt``.
+3. ``flow/start_clear/edit.tcl`` connects the pins in release 1.4's database.
+4. ``flow/start_clear/trim.py`` cuts each held wire that lost a pin back to
+   the pins that stay, instead of routing the net again. Wires over a pin
+   that left the net come off too, since the pin's new net could not reach
+   it, and the parts left are joined by new wiring. A net left with one old
+   pin is routed whole. The trim stops on a kept shape that still touches a
+   pin that left, and keeps a removed shape where the new line end would
+   face another net closer than the deck's end-to-end or corner spacing.
+5. The spare stage's router session (``flow/spares/route.tcl``) routes the
+   new nets whole and each new pin on a release 1.4 net as a branch from the
+   nearest old pin, with every other wire held; a marker that touches a
+   trimmed net counts as new. Where the router finds no access at an anchor,
+   leaves a violation at a branch, or puts a new via beside a held one, the
+   branch starts from another pin on the next try. ``flow/spares/splice.py``
+   writes the new wiring into the DEF, and ``trim.py`` checks every new via
+   against the vias around it and every start cell against release 1.4.
+6. ``flow/start_clear/finish.tcl`` extracts the wiring and reports the
+   largest setup and hold loss of every release 1.4 endpoint outside the
+   change's fan-out cone, against release 1.4's slacks, with the losses
+   behind each tapped net. It stops where the change's own endpoints miss
+   setup or the 5 ps hold margin.
+
+Its sign-off configuration, ``signoff/grus_swa_start_clear.toml``, keeps
+ports, pins, pin order, outline, base layers and the clock tree frozen
+against release 1.4's final DEF, with goals of no cell added, removed, moved
+or resized.
+

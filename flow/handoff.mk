@@ -1,12 +1,12 @@
 # Hand-off views for chip integration, from the flow's results. Every layout
 # session of these rules loads one corner only, on HANDOFF_THREADS threads.
-# The views are release 1.2's unless HANDOFF_RELEASE asks for 1.4, 1.3, 1.1
-# or 1.0. Releases 1.2 to 1.4 write their figures, with the comparison
+# The views are release 1.2's unless HANDOFF_RELEASE asks for 1.5, 1.4, 1.3,
+# 1.1 or 1.0. Releases 1.2 to 1.5 write their figures, with the comparison
 # against the release before, beside the integration notes' figures of
 # release 1.1, which its own run wrote. The older releases keep theirs in
 # their work folder.
 HANDOFF_RELEASE ?= 1.2
-HANDOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4
+HANDOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
 ifneq ($(words $(HANDOFF_RELEASE))$(filter-out $(HANDOFF_RELEASES),$(HANDOFF_RELEASE)),1)
 $(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES), not '$(HANDOFF_RELEASE)')
 endif
@@ -68,6 +68,20 @@ HANDOFF_PREVIOUS_1.4 = 1.2
 HANDOFF_ADDED_FLOPS_1.4 = spare_*_flop
 HANDOFF_SPARE_TABLE_1.4 = yes
 HANDOFF_FIGURES_1.4 = doc/integration_figures_1.4.rst
+
+# Release 1.5, the change start_clear on release 1.4's spares. Its chains
+# are release 1.4's, and its spare table marks the spares that it claimed.
+HANDOFF_LAYOUT_1.5 = $(START_CLEAR_DIR)
+HANDOFF_DB_1.5 = $(START_CLEAR_DIR)/16_start_clear.odb
+HANDOFF_SPEF_1.5 = $(START_CLEAR_DIR)/16_start_clear.spef
+HANDOFF_CHAINS_1.5 = $(SPARES_DIR)/scan_chains_final.txt
+HANDOFF_SIGNOFF_1.5 = build/signoff/grus_swa_start_clear/report.json
+HANDOFF_SDC_FUNC_1.5 = $(SDC_FUNC)
+HANDOFF_SDC_SHIFT_1.5 = $(SDC_SHIFT)
+HANDOFF_PREVIOUS_1.5 = 1.4
+HANDOFF_SPARE_TABLE_1.5 = yes
+HANDOFF_SPARE_CLAIMED_1.5 = flow/start_clear/claimed.txt
+HANDOFF_FIGURES_1.5 = doc/integration_figures_1.5.rst
 
 # $(1) release
 handoff_flow_files = $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_DB_$(1)) \
@@ -265,11 +279,12 @@ endif
 HANDOFF_SPARES := $(if $(HANDOFF_SPARE_TABLE_$(HANDOFF_RELEASE)),$(HANDOFF_WORK)/spares.tsv $(HANDOFF_WORK)/spares.rst)
 ifneq ($(HANDOFF_SPARES),)
 $(HANDOFF_SPARES) &: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_CHAINS) $(HANDOFF_SDC_func) \
-    scripts/spares.py scripts/spare_clocks.tcl flow/spares/check.mk
+    scripts/spares.py scripts/spare_clocks.tcl flow/spares/check.mk $(HANDOFF_SPARE_CLAIMED_$(HANDOFF_RELEASE))
 	$(call handoff_step,spares,$(MAKE) --no-print-directory spares-table CHECKS_DIR=$(HANDOFF_WORK)/checks \
 	  SPARE_DEF=$(HANDOFF_LAYOUT)/final.def CHECK_DB=$(HANDOFF_DB) CHECK_SPEF=$(HANDOFF_SPEF) \
 	  CHECK_SDC=$(HANDOFF_SDC_func) SCAN_CHAINS=$(HANDOFF_CHAINS) CHECK_THREADS=$(HANDOFF_THREADS) \
-	  SPARE_TABLE_TSV=$(HANDOFF_WORK)/spares.tsv SPARE_TABLE_RST=$(HANDOFF_WORK)/spares.rst)
+	  SPARE_TABLE_TSV=$(HANDOFF_WORK)/spares.tsv SPARE_TABLE_RST=$(HANDOFF_WORK)/spares.rst \
+	  SPARE_CLAIMED=$(HANDOFF_SPARE_CLAIMED_$(HANDOFF_RELEASE)))
 endif
 
 # Figures of the integration notes

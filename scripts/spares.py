@@ -28,7 +28,7 @@ TIE_PINS = {"tiehi": ("H", "hi"), "tielo": ("L", "lo")}
 
 SPARE_NAME = re.compile(r"^(spare_x\d\d_y\d\d)_(\w+)$")
 HOLD_ROLE = re.compile(r"^hold\d+$")
-CLAIMED = set()
+CLAIMED = {}
 HOLD_MASTER = re.compile(r"^HB\d+xp67_ASAP7_75t_(R|L|SL)$")
 NOT_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
@@ -501,13 +501,26 @@ def check_cluster(layout, masters, cluster, members, result):
         complete = False
 
     # A spare that a change has claimed carries function: its pins are the
-    # change's, and its cluster no longer counts as complete
-    for name in members.values():
-        if name in CLAIMED:
-            result.note(f"{name} is claimed")
-            complete = False
-
+    # change's, and its cluster no longer counts as complete. A claimed gate
+    # still on its tie nets with its output open, or a claimed flop still
+    # tied low, was never taken.
     tie_nets = {f"{cluster}_hi", f"{cluster}_lo"}
+    for role, name in members.items():
+        if name not in CLAIMED:
+            continue
+        result.note(f"{name} is claimed as {CLAIMED[name]}")
+        complete = False
+        if role in GATES:
+            master = masters[layout.components[name][0]]
+            tied = all(layout.pin_net.get((name, pin)) in tie_nets for pin in signal_pins(master, "INPUT"))
+            open_output = all(layout.pin_net.get((name, pin)) is None for pin in signal_pins(master, "OUTPUT"))
+            if tied or open_output:
+                result.fail(f"{name} is claimed but still has {'its inputs on the tie nets' if tied else 'its output open'}")
+        elif role == "flop" and layout.pin_net.get((name, "D")) == f"{cluster}_lo":
+            result.fail(f"{name} is claimed but its D is still on {cluster}_lo")
+        elif role not in GATES and role != "flop":
+            result.fail(f"{name} is claimed, but a {role} cannot be")
+
     for role in GATES:
         name = members.get(role)
         if name is None or name in CLAIMED:
@@ -809,7 +822,10 @@ def table_row(layout, masters, reports, result, cluster, role, name):
                 tie = None
     if not tie:
         raise InputError(f"{name} has no tie net")
-    row = {"instance": name, "cell": master_name, "function": ROLES[role][1], "cluster": cluster,
+    function = ROLES[role][1]
+    if name in CLAIMED:
+        function += f", claimed: {CLAIMED[name]}"
+    row = {"instance": name, "cell": master_name, "function": function, "cluster": cluster,
            "x_um": f"{place[0]:.3f}", "y_um": f"{place[1]:.3f}", "tie_net": tie}
     for key in ("clock", "leaf", "chain", "position", "offset_ss_ps", "offset_ff_ps"):
         row[key] = "-"
@@ -852,7 +868,8 @@ def main():
         command.add_argument("--clocks-ss", required=required, help="spare_clocks.tcl report at SS")
         command.add_argument("--clocks-ff", required=required, help="spare_clocks.tcl report at FF")
         command.add_argument("--chains", required=required, help="scan chain table")
-        command.add_argument("--claimed", help="spares that changes have claimed, one instance a line, # for comments")
+        command.add_argument("--claimed", help="spares that a change has claimed, one a line (instance, kind, "
+                             "role), # for comments")
         if required:
             command.add_argument("--tsv", required=True)
             command.add_argument("--rst", required=True)
@@ -860,8 +877,10 @@ def main():
     try:
         if args.claimed:
             with open(args.claimed) as handle:
-                CLAIMED.update(line.split("#")[0].strip() for line in handle)
-            CLAIMED.discard("")
+                for line in handle:
+                    words = line.split("#")[0].split()
+                    if words:
+                        CLAIMED[words[0]] = " ".join(words[2:]) or "claimed"
         return check(args) if args.command == "check" else table(args)
     except InputError as error:
         if args.command == "check":

@@ -10,8 +10,9 @@ SPARE_TABLE_TSV ?= $(SPARE_CHECK_DIR)/spares.tsv
 SPARE_TABLE_RST ?= $(SPARE_CHECK_DIR)/spares.rst
 SPARE_BAD_DEF ?= $(FLOW_DIR)/8_place_detail.def
 
-SPARE_CLAIMED ?= flow/spares/claimed.txt
-SPARE_LAYOUT = --def $(SPARE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --claimed $(SPARE_CLAIMED)
+# Release 1.4 has claimed no spare; a later release names its own list
+SPARE_CLAIMED ?=
+SPARE_LAYOUT = --def $(SPARE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) $(if $(SPARE_CLAIMED),--claimed $(SPARE_CLAIMED))
 SPARE_TIMING = --clocks-ss $(SPARE_CHECK_DIR)/clocks_SS.txt --clocks-ff $(SPARE_CHECK_DIR)/clocks_FF.txt --chains $(SCAN_CHAINS)
 
 .PHONY: spares-check spares-table spares-check-bad spare-clocks-SS spare-clocks-FF

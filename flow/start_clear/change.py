@@ -239,6 +239,58 @@ def claim(gates, moves, layout, place, free, flops):
     return chosen
 
 
+class Coverage:
+    """Distance of every logic cell to the nearest cluster left complete,
+    as the spare check measures it"""
+
+    def __init__(self, layout, masters):
+        self.clusters = {}
+        for name, (master, place) in layout.components.items():
+            match = spares.SPARE_NAME.match(name)
+            if match and match.group(2) in spares.ROLES and place is not None:
+                self.clusters.setdefault(match.group(1), []).append(spares.centre(masters, master, place))
+        self.centres = {cluster: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                        for cluster, points in self.clusters.items()}
+        self.logic = []
+        for name, (master, place) in layout.components.items():
+            kind = masters[master]["class"]
+            if (place is None or name.startswith("spare_") or spares.NOT_LOGIC.match(master)
+                    or not kind.startswith("CORE") or kind in ("CORE SPACER", "CORE WELLTAP")):
+                continue
+            self.logic.append(spares.centre(masters, master, place))
+
+    def largest(self, incomplete):
+        targets = [centre for cluster, centre in sorted(self.centres.items()) if cluster not in incomplete]
+        return max(distance for distance, _ in spares.nearest(self.logic, targets))
+
+
+def cluster_of(name):
+    return spares.SPARE_NAME.match(name).group(1)
+
+
+def claim_covered(gates, moves, layout, place, free, flops, coverage, report):
+    """The claim, with clusters left out until every logic cell stays within
+    reach of a complete cluster"""
+    left_out = set()
+    for _ in range(len(coverage.centres)):
+        usable = {kind: [name for name in names if cluster_of(name) not in left_out] for kind, names in free.items()}
+        usable_flops = [(name, reason if cluster_of(name) not in left_out else "in a cluster left out for reach")
+                        for name, reason in flops]
+        chosen = claim(gates, moves, layout, place, usable, usable_flops)
+        used = {cluster_of(name) for name in chosen.values()}
+        largest = coverage.largest(used)
+        report.append(f"claim over {len(used)} clusters ({', '.join(sorted(used))}): "
+                      f"largest distance to a complete cluster {largest:.2f} um")
+        if largest <= spares.MAX_DISTANCE:
+            return chosen
+        # The cluster whose return helps most is left out of the next claim
+        culprit = min(sorted(used), key=lambda cluster: coverage.largest(used - {cluster}))
+        left_out.add(culprit)
+        report.append(f"  {culprit} left out: without it claimed, the largest distance is "
+                      f"{coverage.largest(used - {culprit}):.2f} um")
+    raise ChangeError("no claim keeps every logic cell within reach of a complete cluster")
+
+
 # Function: the changed netlist against the patched synthesis
 
 class Design:
@@ -386,7 +438,8 @@ def main():
         claimed_before |= {line.split()[0] for line in open(path) if line.strip() and not line.startswith("#")}
     free = unclaimed(layout, claimed_before)
     flops = flop_candidates(layout, masters, read_clocks(args.clocks))
-    chosen = claim(gates, moves, layout, place, free, flops)
+    claim_report = []
+    chosen = claim_covered(gates, moves, layout, place, free, flops, Coverage(layout, masters), claim_report)
 
     # Only flops on an ungated clk_core leaf may be taken
     flop = chosen["flop"]
@@ -402,7 +455,7 @@ def main():
     outputs = sorted(port for port, direction in netlist.ports.items() if direction == "output")
     common, differ = compare(release, patched, chosen, args.register, library, outputs)
 
-    lines = []
+    lines = list(claim_report)
     lines.append(f"flop: {flop} for {args.register}")
     for name, reason in flops:
         lines.append(f"  flop {name}: {reason or 'allowed'}")

@@ -112,6 +112,54 @@ foreach line [lsort $lost] {
   note "  $line"
 }
 
+# Losses by tapped net: the release 1.4 nets that gained a pin, each with the
+# checks behind it that lost more than the limit
+set tapped {}
+set list [open $::env(CHANGE_TAPPED)]
+while {[gets $list line] >= 0} {
+  if {$line ne ""} {
+    lappend tapped [lindex [split $line \t] 0]
+  }
+}
+close $list
+foreach name [lsort -unique $tapped] {
+  set net [$block findNet $name]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver [get_pins [sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$driver eq ""} {
+    note "tapped net $name: no driver"
+    continue
+  }
+  set behind [dict create]
+  foreach pin [get_fanout -from $driver -endpoints_only] {
+    dict set behind [get_full_name $pin] 1
+  }
+  set count 0
+  set largest 0.0
+  foreach line $lost {
+    set pin [lindex $line 2]
+    set pin [string range $pin 0 end-1]
+    if {[dict exists $behind $pin]} {
+      incr count
+    }
+  }
+  dict for {key slack} $before {
+    lassign $key scene delay pin
+    if {[dict exists $behind $pin] && [dict exists $after $key] && ![dict exists $cone $pin]} {
+      set loss [expr {$slack - [dict get $after $key]}]
+      if {$loss > $largest} {
+        set largest $loss
+      }
+    }
+  }
+  note [format "tapped net %s: %d endpoints behind it, %d checks over the limit, largest loss %.1f ps" \
+    $name [dict size $behind] $count $largest]
+}
+
 # The change's own paths: setup at SS, hold at FF in both modes, with the
 # hold margin into the flops that the new flop drives and into its own D
 set short 0

@@ -144,8 +144,9 @@ $(START_CLEAR_DIR)/16_start_clear.odb: $(START_CLEAR_DIR)/stamps/16_start_clear.
 	  | tee $(START_CLEAR_DIR)/reports/18_cells.txt
 	$(call logged,16_start_clear,env CHANGE_DIR=$(START_CLEAR_DIR) SPLICED_DEF=$(START_CLEAR_DIR)/18_spliced.def \
 	  CHANGE_CLAIMED=flow/start_clear/claimed.txt RELEASE_SLACKS=$(SPARES_DIR)/spares_slacks.txt \
+	  CHANGE_TAPPED=$(START_CLEAR_DIR)/pins_gained.txt \
 	  $(PNR_RUN) flow/start_clear/finish.tcl)
-	@grep -E '^start_clear: (largest|[0-9]+ (endpoint|cone)|end:)' $(START_CLEAR_DIR)/logs/16_start_clear.log
+	@grep -E '^start_clear: (largest|[0-9]+ (endpoint|cone)|tapped|end:)' $(START_CLEAR_DIR)/logs/16_start_clear.log
 
 $(START_CLEAR_DIR)/16_start_clear.spef: $(START_CLEAR_DIR)/16_start_clear.odb
 $(START_CLEAR_DIR)/final.def: $(START_CLEAR_DIR)/16_start_clear.odb
