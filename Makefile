@@ -227,11 +227,11 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 # Sign-off: release 1.0 from synthesis to GDS, the change request on it,
-# release 1.2 in its floorplan, the 1.2 GHz grade in release 1.2's and
-# release 1.2 with spare cells, then
+# release 1.2 in its floorplan, the 1.2 GHz grade in release 1.2's, release
+# 1.2 with spare cells and the metal-only change on those spares, then
 # for each the sign-off command in every group and the own checks. One
 # sign-off runs at a time: two side by side ran out of memory.
-signoff: gds eco-gds recovery-gds grade-gds spares-gds
+signoff: gds eco-gds recovery-gds grade-gds spares-gds start-clear-gds
 	status=0; \
 	signoff run signoff/grus_swa.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -243,6 +243,8 @@ signoff: gds eco-gds recovery-gds grade-gds spares-gds
 	$(MAKE) own-checks CHECK_RELEASE=1.3 || status=1; \
 	signoff run signoff/grus_swa_spares.toml || status=1; \
 	$(MAKE) own-checks CHECK_RELEASE=1.4 || status=1; \
+	signoff run signoff/grus_swa_start_clear.toml || status=1; \
+	$(MAKE) own-checks CHECK_RELEASE=1.5 || status=1; \
 	exit $$status
 
 # Function alone: lock, design, bench and mutants on the RTL

@@ -419,9 +419,14 @@ centre of a complete cluster, when a spare flop is gated, on another clock
 than ``clk_core`` (``clk_cfg`` only over the register port), shares its leaf
 with another spare flop or hangs on a leaf whose mean arrival at SS lies
 outside the port-register spread, and when a spare flop is missing from the
-chains or sits in a chain of another clock. Spares listed in
-``flow/spares/claimed.txt`` are taken as claimed: their pins are the
-change's, and their clusters no longer count as complete. ``make
+chains or sits in a chain of another clock. Each release names its own
+list of claimed spares (``SPARE_CLAIMED``): release 1.4 has none, and
+release 1.5 reads ``flow/start_clear/claimed.txt``. A listed spare is taken
+as claimed: its pins are the change's, and its cluster no longer counts as
+complete. The check fails on a listed gate still on its tie nets or with its
+output open, and on a listed flop whose D is still tied low; given release
+1.4's layout with release 1.5's list, it failed on all 12 listed spares.
+``make
 spares-table`` writes the hand-off's spare table from the same inputs and
 stops on any failure of the check.
 

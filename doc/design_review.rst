@@ -438,3 +438,76 @@ r18 is ``runs/r18_spares.rst``.
      - ``except`` is ``spare_*`` only, and removals are judged by
        ``cells_removed`` at 0.
      - ``frozen`` of ``grus_swa_spares``, run r18
+
+Release 1.5, change request start_clear in metal only
+-----------------------------------------------------
+
+The request was read against the requirements, the plan and release 1.4's
+scripts and runs before it was filed, and its findings are folded into it.
+They are below as rows M1 to M5 with what covers each. Run r19 is
+``runs/r19_start_clear.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The ``clk_cfg`` spare flop over the register port
+       (``spare_x13_y03_flop``) passes an arrival rule, so a choice by
+       distance takes it; a one-cycle ``clk_core`` write pulse is then
+       mostly lost, a short core reset can be missed, and its output reaches
+       ``clk_core`` flops unsynchronized.
+     - high
+     - ``flow/start_clear/change.py`` takes the flop only from the ungated
+       ``clk_core`` spare flops on a leaf, and stops on any other choice; the
+       stage checks hold at FF with the 5 ps margin into every flop the
+       change drives.
+     - the claim report (``spare_x13_y03_flop: on clk_cfg``, 13 flops behind
+       a spare clock buffer refused), sign-off ``equiv`` and ``crossings``,
+       the spare table's clock and leaf of the claimed flop, run r19
+   * - M2
+     - ``irq_enable``'s bench expects 0x7 and 0x0 from writes of
+       0xFFFF_FFFF and 0xFFFF_FFF8 to ``IRQ_EN``, and its model has three
+       enable bits and keeps ``DROP`` and ``WERR`` across ``START``; kept,
+       it fails, and masked, it hides the clear.
+     - high
+     - The changed checks are named in the request's description; the model
+       holds four enable bits and applies the clear at a ``START`` that
+       opens a tile.
+     - ``eco/start_clear/request.rst``, the bench and mutants of sign-off on
+       the doubly patched sources, the new checks seen to fail on release
+       1.1's RTL and on hand-broken copies
+   * - M3
+     - A second change's bench, coverage and mutants add about 6 minutes to
+       CI's 17.8.
+     - medium
+     - The change's step runs in the background beside the function, flow,
+       early and grade steps on four cores; CI prints each step's time and
+       the peak memory in use.
+     - ``.ci/run``; one CI run with the step started after the function
+       step took 23.2 minutes (start-clear 1,144 s, peak 36.7 GB), which
+       moved its start ahead of the function step
+   * - M4
+     - A stub or stray via at a trimmed net stays held and escapes the
+       routing check's filter, and sign-off's DRC draws an edit site about
+       one time in five.
+     - high
+     - The trim checks new line ends and every new via, the router session
+       counts a marker on a trimmed net as new, and ``drc`` is run again
+       with further seeds until every window with a changed wire is drawn.
+     - ``trim.py`` reports, ``ROUTE_TRIMMED`` in ``flow/spares/route.tcl``,
+       the seeds and windows listed in run r19
+   * - M5
+     - One claimed list for every release makes release 1.4's own checks
+       and hand-off skip and mark spares that release 1.5 claimed.
+     - medium
+     - A claimed list per release: none for release 1.4, and
+       ``flow/start_clear/claimed.txt`` for release 1.5 only; the spare
+       check fails on a listed spare still tied off.
+     - ``make own-checks CHECK_RELEASE=1.4`` and ``make handoff
+       HANDOFF_RELEASE=1.4`` after release 1.5, run r19

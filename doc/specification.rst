@@ -824,15 +824,26 @@ cluster's grid indices on a 12.5 um lattice (``spare_x04_y06_nand1``), and
 the tie nets ``spare_xKK_yLL_hi`` and ``_lo``. Hold cells of the spare hops
 are ``spare_xKK_yLL_holdN``. All are kept from repair and resizing.
 
-A later metal-only change claims a spare as follows. Its patch reconnects
-the spare's inputs from the tie nets to the functional nets and its output
-to its loads, in the database of release 1.4. The ECO then routes only the
-changed nets and branches, with every other wire held, by the same scripts
-that placed the spares (``flow/spares/route.tcl`` and
-``flow/spares/splice.py``). The claimed instances are listed in
-``flow/spares/claimed.txt``. The spare check then takes their pins as the
-change's and no longer counts their clusters as complete, so the change
-must still leave every logic cell within 30 um of a complete cluster.
+A metal-only change claims spares in the database of release 1.4, as the
+change request ``start_clear`` (release 1.5) did; ``eco/README.rst`` gives
+the steps. Its netlist change is written by hand as gates of the spare
+kinds that read release 1.4 nets, and a script claims, for each gate, the
+unclaimed spare of its kind nearest the nets it reads and drives, a wire on
+a release 1.4 net counting three times. The flop is taken only from the
+ungated ``clk_core`` spare flops on a leaf, never from the ``clk_cfg`` one
+over the register port or one behind a spare clock buffer. A cluster whose
+claim would leave a logic cell farther than 30 um from a complete cluster is
+left out. Held wires that lose a pin are trimmed back to the pins that stay,
+and only the new nets and the new pins on release 1.4 nets are routed. Each
+release lists its own claimed spares; release 1.5's are in
+``flow/start_clear/claimed.txt``, and the spare check and the spare table
+read that list for release 1.5 alone.
+
+Release 1.5 claimed 12 spares in four clusters over the register file
+(``spare_x10_y06``, ``spare_x11_y05``, ``spare_x12_y06`` and
+``spare_x13_y03``): one flop, four inverters, two NAND2, one NOR2, three
+AOI22 and one OAI22, and left 74 clusters complete, with every logic cell
+within 28.7 um of one. What it cost is in run r19 (``runs/r19_start_clear.rst``).
 
 Units and their boundaries
 --------------------------

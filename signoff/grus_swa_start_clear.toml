@@ -18,7 +18,7 @@ start = "$spares_dir/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 
 # Nothing is placed, removed, moved or resized, fill included, and no more
-# nets are rerouted than the stage's own count (in its log)
+# nets are rerouted than the stage routes, branches or trims (32 in its log)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 32
 
 [[mode]]
 name = "func"

@@ -350,6 +350,38 @@ class Design:
         return values
 
 
+def buffer_root(netlist, driver, net):
+    """The net behind a chain of buffers and inverters, and the number of
+    inversions on the way"""
+    inversions = 0
+    for _ in range(64):
+        source = driver.get(net)
+        if source is None:
+            return net, inversions
+        master, pins = netlist.cells[source[0]]
+        if not spares.is_buffer(master) or "A" not in pins:
+            return net, inversions
+        inversions += master.startswith(("INV", "CKINV"))
+        net = pins["A"]
+    raise ChangeError(f"buffer chain behind {net} too long")
+
+
+def check_alternatives(gates, netlist, driver):
+    """Nets given as alternatives must be copies of one net through buffers
+    and inverters of the same parity, so that any of them carries its value.
+    Random values alone took a reset ORed with a rare address decode for a
+    copy of the reset."""
+    for gate in gates:
+        for signal in gate["inputs"].values():
+            if not signal.startswith("net:") or "|" not in signal:
+                continue
+            roots = {(root, inversions % 2) for root, inversions in
+                     (buffer_root(netlist, driver, net) for net in signal[4:].split("|"))}
+            if len(roots) != 1:
+                raise ChangeError(f"{gate['name']}: the nets {signal[4:]} are not copies of one net "
+                                  f"through buffers and inverters: {sorted(roots)}")
+
+
 def edited_cells(netlist, gates, moves, chosen, tie_of, layout, place):
     cells = {name: (master, dict(pins)) for name, (master, pins) in netlist.cells.items()}
     flop = chosen["flop"]
@@ -449,6 +481,7 @@ def main():
 
     library = pickle.load(open(args.library, "rb"))
     netlist = Netlist(args.netlist)
+    check_alternatives(gates, netlist, Design(netlist.cells, library).driver)
     tie_of = TIE_LEVEL
     release = Design(edited_cells(netlist, gates, moves, chosen, tie_of, layout, place), library)
     patched = Design(Netlist(args.patched).cells, library)

@@ -117,7 +117,9 @@ $(START_CLEAR_DIR)/18_spliced.def: $(START_CLEAR_DIR)/stamps/route.hash
 	  grep '^spares:' $(START_CLEAR_DIR)/logs/18_route.log | tail -1; \
 	  rm -f $(START_CLEAR_DIR)/route_crowded.txt; \
 	  if $(START_CLEAR_SPLICE) > $(START_CLEAR_DIR)/logs/18_splice.log 2>&1; then \
-	    cat $(START_CLEAR_DIR)/logs/18_splice.log; grep '^trim:' $(START_CLEAR_DIR)/reports/17_trim.txt; exit 0; \
+	    cat $(START_CLEAR_DIR)/logs/18_splice.log; grep '^trim:' $(START_CLEAR_DIR)/reports/17_trim.txt; \
+	    echo "start_clear: $$(cut -f1 $(START_CLEAR_DIR)/route_nets.txt $(START_CLEAR_DIR)/branch_nets.txt \
+	      $(START_CLEAR_DIR)/trimmed_nets.txt | sort -u | wc -l) nets routed, branched or trimmed"; exit 0; \
 	  fi; \
 	  cat $(START_CLEAR_DIR)/logs/18_splice.log; \
 	  if [ ! -s $(START_CLEAR_DIR)/route_crowded.txt ]; then exit 1; fi; \
@@ -157,3 +159,13 @@ $(START_CLEAR_DIR)/final.gds $(START_CLEAR_DIR)/final.png: private LOG_DIR = $(S
 
 start-clear: $(START_CLEAR_DIR)/final.def
 start-clear-gds: $(START_CLEAR_DIR)/final.gds $(START_CLEAR_DIR)/final.png
+
+# Endpoints by class of release 1.5 beside release 1.4, hold at FF in both
+# modes and setup at SS, each under the same constraints
+START_CLEAR_CLASSES_DIR := build/start_clear_classes
+.PHONY: start-clear-classes
+start-clear-classes:
+	$(call classes_run,$(START_CLEAR_CLASSES_DIR)/1.4,$(SPARES_DIR)/14_spares.odb,$(SPARES_DIR)/14_spares.spef,$(SDC_FUNC),$(SDC_SHIFT),hold)
+	$(call classes_run,$(START_CLEAR_CLASSES_DIR)/1.5,$(START_CLEAR_DIR)/16_start_clear.odb,$(START_CLEAR_DIR)/16_start_clear.spef,$(SDC_FUNC),$(SDC_SHIFT),hold)
+	$(call classes_run,$(START_CLEAR_CLASSES_DIR)/1.4_setup,$(SPARES_DIR)/14_spares.odb,$(SPARES_DIR)/14_spares.spef,$(SDC_FUNC),$(SDC_SHIFT),setup)
+	$(call classes_run,$(START_CLEAR_CLASSES_DIR)/1.5_setup,$(START_CLEAR_DIR)/16_start_clear.odb,$(START_CLEAR_DIR)/16_start_clear.spef,$(SDC_FUNC),$(SDC_SHIFT),setup)
