@@ -142,6 +142,14 @@ Nothing changes for the top's wiring or constraints. ``irq_done`` is still a
 level on ``clk_core`` at the east edge, driven straight from a flip-flop, with
 the same 355 ps output budget, and no port is added, removed or moved.
 
+Release 1.5 adds ``START_CLR``, bit 3 of ``IRQ_EN`` (reset value 0). While
+it is 1, a ``START`` that opens a tile also clears ``DROP`` and ``WERR``
+together with ``DONE``, so ``STATUS`` and ``irq_done`` describe the tile
+since its ``START`` without a write of 1 between tiles, and no dropped beat
+can slip between such a write and the ``START``. Firmware that wants this
+sets ``START_CLR`` once after a core reset. ``ID`` reads version 3
+(0x5753_03LL); with ``START_CLR`` at 0 the block behaves as release 1.1.
+
 Reset sequencing
 ----------------
 

@@ -67,7 +67,7 @@ $(START_CLEAR_LIBRARY): $(START_CLEAR_DIR)/stamps/synth.hash
 	  pickle.dump(Library(sys.argv[2:]).cells, open(sys.argv[1], 'wb'))" $@ $(ECO_LIBERTY)
 
 # Leaf and arrival of each spare flop of release 1.4, for the flop's choice
-$(START_CLEAR_DIR)/stamps/clocks.hash: $(SPARES_DIR)/14_spares.odb
+$(START_CLEAR_DIR)/stamps/clocks.hash: $(SPARES_DIR)/14_spares.odb $(SPARES_DIR)/final.def
 $(START_CLEAR_DIR)/stamps/clocks.hash: HASH_INPUTS = scripts/spare_clocks.tcl $(SPARES_DIR)/final.def $(SPARES_DIR)/14_spares.spef $(SDC_FUNC)
 $(START_CLEAR_DIR)/stamps/clocks.hash: HASH_VALUES = $(TOOL_VERSIONS)
 $(START_CLEAR_DIR)/release_clocks_SS.txt: private LOG_DIR = $(START_CLEAR_DIR)/logs
@@ -76,7 +76,8 @@ $(START_CLEAR_DIR)/release_clocks_SS.txt: $(START_CLEAR_DIR)/stamps/clocks.hash
 	  CHECK_SDC=$(SDC_FUNC) CHECK_CORNER=SS CHECK_REPORT=$@ $(PNR_RUN) scripts/spare_clocks.tcl)
 
 # Claim and netlist check
-$(START_CLEAR_DIR)/stamps/change.hash: $(START_CLEAR_DIR)/synth.v $(START_CLEAR_DIR)/release_clocks_SS.txt $(START_CLEAR_LIBRARY)
+$(START_CLEAR_DIR)/stamps/change.hash: $(START_CLEAR_DIR)/synth.v $(START_CLEAR_DIR)/release_clocks_SS.txt $(START_CLEAR_LIBRARY) \
+  $(SPARES_DIR)/final.def
 $(START_CLEAR_DIR)/stamps/change.hash: HASH_INPUTS = flow/start_clear/change.py flow/start_clear/change.txt \
   flow/start_clear/claimed.txt scripts/spares.py flow/eco_netlist.py $(SPARES_DIR)/final.v $(SPARES_DIR)/final.def \
   $(START_CLEAR_DIR)/synth.v $(START_CLEAR_DIR)/release_clocks_SS.txt
