@@ -79,3 +79,19 @@ grus_swa_spares,sustained_throughput_pct,99.2946
 grus_swa_spares,synth_cells,61675
 grus_swa_spares,timed_endpoints,83670
 grus_swa_spares,wire_length_um,696696
+grus_swa_start_clear,bench_lanes,16
+grus_swa_start_clear,bench_workload_cycles,82502
+grus_swa_start_clear,cell_area_um2,12494.1
+grus_swa_start_clear,core_area_um2,39968.3
+grus_swa_start_clear,die_area_um2,40840.3
+grus_swa_start_clear,excepted_endpoints,1148
+grus_swa_start_clear,exceptions,15
+grus_swa_start_clear,hold_slack_ns,0.007971
+grus_swa_start_clear,max_delays_ns,0.8888
+grus_swa_start_clear,period_ns,0.8888
+grus_swa_start_clear,power_mw,93.4357
+grus_swa_start_clear,setup_slack_ns,0.002237
+grus_swa_start_clear,sustained_throughput_pct,99.2946
+grus_swa_start_clear,synth_cells,61140
+grus_swa_start_clear,timed_endpoints,83672
+grus_swa_start_clear,wire_length_um,696804
