@@ -765,7 +765,10 @@ def check(args):
     if result.failures:
         print(f"spares: FAIL, {len(result.failures)} failures, first: {result.failures[0]}")
         return 1
-    parts = [f"{len(result.clusters)} clusters, all complete",
+    claimed = sorted(name for name in CLAIMED if name.startswith("spare_"))
+    touched = {SPARE_NAME.match(name).group(1) for name in claimed if SPARE_NAME.match(name)}
+    complete = f"{len(result.clusters) - len(touched)} complete" if touched else "all complete"
+    parts = [f"{len(result.clusters)} clusters, {complete}" + (f", {len(claimed)} spares claimed" if claimed else ""),
              "largest distance {:.2f} um ({} to {})".format(*result.largest)]
     if reports:
         parts.append(f"{len(result.flop_clock)} spare flops on clock leaves")
