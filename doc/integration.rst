@@ -429,6 +429,34 @@ that moves from release 1.1 to it must take the following changes, which
   top that used release 1.1's margin beyond the budgets must time again
   with the new models.
 
+Release 1.5, START_CLR in metal only
+------------------------------------
+
+Release 1.5 is release 1.4 with the change request ``start_clear``, made by
+rewiring 12 of its spare cells (``runs/r19_start_clear.rst``). It is not
+signed off by a clean run yet, so release 1.4 stays the product's release.
+Its views come from ``make handoff HANDOFF_RELEASE=1.5``, compared with
+release 1.4's (``doc/integration_figures_1.5.rst``, with the claimed
+spares marked in the spare table). A top built for release 1.4 sees the
+following:
+
+* nothing at the pins, in the outline or in the scan chains: the 1,827
+  pins, their order and the 17 chains (lengths, order and pattern-out
+  polarity) are release 1.4's;
+* the timing models within 2.1 ps of release 1.4's (the largest change a
+  setup arc of ``fbus_n_data[499]``, -2.06 ps at SS), and the mean
+  ``clk_core`` arrival unchanged at 225.2 ps at SS and 137.4 ps at FF;
+* the supply unchanged within 0.001 mW (93.436 mW at TT on the workload)
+  and the drop at the M9 pins unchanged;
+* in function, the ``START_CLR`` bit of ``IRQ_EN`` and version 3 in ``ID``
+  (section Interrupt and firmware); with ``START_CLR`` at 0 nothing else
+  changes at any port.
+
+The spare table shows which spares are taken: 12 in four clusters over the
+register file, among them ``spare_x12_y06_flop`` as ``START_CLR`` on
+``clknet_leaf_253_clk_core``. The other 77 spare flops and the 74 complete
+clusters stay free for later changes.
+
 Release 1.4, spare cells
 ------------------------
 

@@ -2,7 +2,11 @@ Grus-SWA releases and hand-off
 ==============================
 
 The release of ``grus_swa`` to chip integration is the folder that
-``make handoff`` writes from a final database and its SPEF. Release 1.4,
+``make handoff`` writes from a final database and its SPEF. Release 1.5,
+release 1.4 with the change request ``start_clear`` made in metal only, is
+written with ``HANDOFF_RELEASE=1.5`` to ``build/handoff/1.5``; its whole
+sign-off passed in the working build, but it is not signed off by a clean
+run (section Release 1.5). Release 1.4,
 release 1.2 with spare cells, is written with ``HANDOFF_RELEASE=1.4`` to
 ``build/handoff/1.4`` from ``build/spares``, compared with release 1.2's
 views, and with its figures and spare table in
@@ -116,6 +120,64 @@ What the views leave out
   no antenna rule.
 * A power intent file. The block has the one supply.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the change request ``start_clear``
+(``eco/start_clear``): ``IRQ_EN`` bit 3, ``START_CLR``, makes a ``START``
+that opens a tile clear ``DROP`` and ``WERR`` with ``DONE``, and ``ID``
+reads version 3. It is made in metal only by rewiring 12 of release 1.4's
+spares (``make start-clear-gds``, ``build/start_clear``), as
+``eco/README.rst`` describes; ports, pins, pin order, outline, base layers,
+placement, fill and clock tree are release 1.4's, and so are the scan
+chains. Its views are written with ``HANDOFF_RELEASE=1.5`` to
+``build/handoff/1.5``, compared with release 1.4's, with the claimed spares
+marked in the spare table (``doc/integration_figures_1.5.rst``).
+
+Its whole sign-off run in r19 (``runs/r19_start_clear.rst``, flow of commit
+50d425a, recorded at commit bd5a0d9, in the working build) gave ``SIGNOFF
+PASS grus_swa_start_clear: 29 passed``, with ``frozen`` on ports, pins, pin
+order, outline, base layers and clock tree (0 changes), no cell added,
+removed, moved or resized and 32 nets rerouted. The own checks passed 6 of
+6, and the hand-off wrote its 12 views and read each back (LEF pins and
+chains equal to release 1.4's, mean arrival unchanged, largest arc change
+-2.06 ps). **Release 1.5 is not signed off**: the clean ``make signoff`` of
+the six releases and its release run have not been run, so release 1.4
+stays the release of the 1.125 GHz product.
+
+Release 1.5's figures beside release 1.4's:
+
+==========================================  ==============  ==============
+figure                                      release 1.4     release 1.5
+==========================================  ==============  ==============
+setup at SS (sign-off)                      +2.2 ps         +2.2 ps
+hold at FF, both modes (sign-off)           +8.0 ps         +8.0 ps
+workload power at TT, limit 93.5 mW         93.435 mW       93.436 mW
+standard cell area, limit 12,500 um2        12,494 um2      12,494 um2
+IR drop VDD, VSS                            1.00%, 1.56%    1.00%, 1.56%
+mean ``clk_core`` arrival, SS and FF        225.2, 137.4    225.2, 137.4
+spares claimed, clusters left complete      none, 78        12, 74
+largest distance of logic to a cluster      28.1 um         28.7 um
+nets rerouted (``frozen``)                  506             32
+==========================================  ==============  ==============
+
+Left open for release 1.5:
+
+* The clean ``make signoff`` of six releases, ``signoff run
+  signoff/grus_swa_start_clear.toml --release`` and a clean ``make handoff
+  HANDOFF_RELEASE=1.5``: not run. A clean clone rebuilt release 1.5's final
+  DEF and netlist byte for byte.
+* The stage's rule that no release 1.4 endpoint outside the change's cone
+  loses more than 2 ps is not met: 43 setup checks lose more (the largest
+  36.3 ps at ``irq_en[0]``, 281 ps left; the least slack left among them
+  146.1 ps), behind the taps on the ``IRQ_EN`` decode, its write enable and
+  a leaf copy of the reset. Every hold loss is under 2 ps. The three
+  attempts are in r19.
+* ``drc`` drew windows holding 680 of the 686 changed shapes over seven
+  draws; six shapes in two windows near the east edge have not been drawn.
+* The change's random comparison in ``flow/start_clear/change.py`` once
+  passed a netlist that ``equiv`` failed; ``equiv`` is the proof.
+
 Release 1.4
 -----------
 
@@ -127,7 +189,8 @@ exactly the spare flops. The spares, their clocking, scan and naming, and
 how a change claims one, are in the specification's section Spare cells.
 Release 1.4 is the release of the 1.125 GHz product since its clean
 ``make signoff``, release run and hand-off from that build in r18 (commit
-f1c3828), all passing.
+f1c3828), all passing. Its column of the README's table, which release 1.5
+took over, follows the figures below.
 
 Its whole sign-off run in r18 (``runs/r18_spares.rst``, flow of commit
 10acfcc, recorded at commit a902cc4) gave ``SIGNOFF PASS grus_swa_spares:
@@ -153,6 +216,52 @@ spare cells, clusters                       none            1,135, 78
 largest distance of logic to a cluster      none            28.1 um
 ==========================================  ==============  ==============
 
+Release 1.4 against the targets, from its whole sign-off run in r18 (the README's former column):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - target
+     - limit, release 1.4
+     - result, release 1.4
+   * - setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty
+     - ``clk_core`` at 888.8 ps, port budgets of 400 ps west, 355 ps east and 445 ps on the feature bus
+     - met, +2.2 ps (lane 11 ``product[15]``; release 1.2: +6.0 ps), worst output +57.2 ps (``gth_rsp_ready``)
+   * - hold at FF, 8 ps uncertainty, both modes
+     - met, and at least release 1.2's floor of +4.7 ps
+     - met, +8.0 ps
+   * - ``acc_loop`` group at SS, slack and SLVT share of its cone
+     - closes in its own group, no exception
+     - +9.6 ps, 16.2% SLVT (own check)
+   * - SLVT share of cells
+     - at most 32%
+     - 3.5% of 72,643 logic cells (own check)
+   * - port registers from the mean clock arrival
+     - within 44 ps
+     - 23.9 ps at SS, 12.7 ps at FF (own check)
+   * - static IR drop per rail, each SRAM at 4 mW
+     - under 2.5%
+     - 1.00% on VDD, 1.56% on VSS (*estimate*)
+   * - sustained workload throughput
+     - at least 95%
+     - 99.3% (82,502 cycles at 16 lanes)
+   * - die area and outline
+     - 40,835 to 40,845 um2, release 1.2's outline, ports, pins, pin order, placement and clock tree
+     - 40,840 um2, 184.464 x 221.400 um, 0 changes but the ``spare_*`` cells
+   * - power, workload at TT
+     - at most 93.5 mW at 888.8 ps
+     - 93.435 mW (*estimate*; release 1.2: 93.167 mW, spares 0.27 mW)
+   * - standard cell area
+     - at most 12,500 um2
+     - 12,494 um2 (release 1.2: 12,372 um2, spares 122 um2)
+   * - spare cells
+     - a complete cluster within 30 um of every logic cell, release 1.2's cells not moved, removed or resized
+     - 78 clusters, 1,135 cells, largest distance 28.1 um; 0 moved, removed or resized, 506 nets rerouted
+   * - routing layers
+     - signals M1 to M7, power M8 and M9
+     - as stated
+
 Left open for release 1.4:
 
 * The stage's rule that no release 1.2 endpoint loses more than 2 ps is
@@ -171,9 +280,8 @@ Left open for release 1.4:
   path is 25.2 ps later at SS (296.7 ps) for that reason.
 * Power and area meet their goals by 0.065 mW and 6 um2, so a claim that
   adds cells has almost no room.
-* No spare has been claimed yet. The held-wire routing that a claim needs
-  is the stage's own; a claim is the next change, made and signed off as a
-  release of its own.
+* Release 1.4 claims no spare; release 1.5 is the first claim, with its
+  own list.
 * The items carried from releases 1.0 to 1.2 hold for release 1.4 too
   (the memories' typical-only views, DRC on 88 of 437 windows, mutants 12,
   29 and 108, 252 rtl points on random cycles).

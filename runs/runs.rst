@@ -35,6 +35,7 @@ r16A   2a9d21f     16     rel. 1.3 cand.  +5.8      0         +6.9   0         0
 r16B   1667447     16     rel. 1.3 cand.  +5.8      0         +6.9   0         0     72,038  12,472
 r17    9d66c45     16     rel. 1.0-1.3    +5.8      0         +6.9   0         0     72,038  12,472
 r18    10acfcc     16     rel. 1.4 cand.  +4.3      0         +7.8   \-        0     72,449  12,486
+r19    50d425a     16     rel. 1.5 cand.  +4.3      0         +7.8   \-        0     72,449  12,486
 =====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -82,6 +83,12 @@ r18 is release 1.4, release 1.2 with spare cells (``make spares-gds``, a
 stage on release 1.2's filled database, ``runs/r18_spares.rst``). Only the
 new nets and branches are routed, so there is no global route of the whole
 design and no overflow figure; DRC is the router's count on those nets.
+
+r19 is release 1.5, the change request ``start_clear`` in metal only on
+release 1.4's spares (``make start-clear-gds``, ``runs/r19_start_clear.rst``).
+Its cell figures are release 1.4's, since no cell is added or removed; only
+the claimed spares' nets, the new pins on release 1.4 nets and the trimmed
+held wires are routed.
 
 Placement and clock-tree figures of the same runs:
 
