@@ -173,7 +173,7 @@ Left open for release 1.5:
   146.1 ps), behind the taps on the ``IRQ_EN`` decode, its write enable and
   a leaf copy of the reset. Every hold loss is under 2 ps. The three
   attempts are in r19.
-* ``drc`` drew windows holding 680 of the 686 changed shapes over seven
+* ``drc`` drew windows holding 680 of the 686 changed shapes over eleven
   draws; six shapes in two windows near the east edge have not been drawn.
 * The change's random comparison in ``flow/start_clear/change.py`` once
   passed a netlist that ``equiv`` failed; ``equiv`` is the proof.

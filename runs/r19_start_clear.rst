@@ -185,13 +185,22 @@ Sign-off's ``drc`` draws 88 of 437 windows. The changed shapes (686 on the
 further seeds, each with its own ``--out``, all passing with 0 markers
 judged:
 
-=====================  ==============================================
-run                    windows with changed shapes drawn so far
-=====================  ==============================================
-whole run (default)    6 of 9 grid cells, 559 of 686 shapes
-``--seed 1``, ``2``    6 of 9, 607 of 686 shapes
-``--seed 3`` to ``6``  see below
-=====================  ==============================================
+========================  ==========================================================
+run                       changed shapes in a drawn window, cumulative
+========================  ==========================================================
+whole run (default draw)  559 of 686; 4 of 9 grid cells with changes not drawn
+``--seed 1`` and ``2``    607 of 686; 3 grid cells not drawn
+``--seed 3`` to ``6``     680 of 686; 2 grid cells not drawn
+``--seed 7`` to ``10``    680 of 686; the same 2 grid cells not drawn
+========================  ==========================================================
+
+Every draw passed with 0 markers judged (``build/signoff_drc_seedN``, one
+``--out`` each). The windows drawn were read from the clipped GDS of each
+window. Six changed shapes were never drawn: five of ``_048527_`` near
+(167 to 171, 89) um and one of ``start_clear_read_3`` at (178.4, 61.7) um,
+both in the east column beside the window memories. They stay unchecked by
+sign-off's deck; the router's own check on those nets reported 0
+violations.
 
 Left open
 ---------
@@ -201,6 +210,7 @@ Left open
   HANDOFF_RELEASE=1.5``: not run (time). The hand-off above ran in the
   working build.
 * The request's 2 ps loss rule: 43 setup checks over it, as above.
+* Six changed shapes in two windows that eleven ``drc`` draws missed.
 * The random comparison in ``flow/start_clear/change.py`` passed a layout
   that ``equiv`` then failed; it chooses, and sign-off's ``equiv`` proves.
 * Release 1.4's hand-off run after release 1.5 matched its committed

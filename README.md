@@ -86,7 +86,7 @@ largest distance 28.7 um), and `make handoff HANDOFF_RELEASE=1.5` writing
 and reading back its 12 views (LEF pins and chains equal to release 1.4's,
 mean clock arrival unchanged, largest arc change -2.06 ps). A clean clone
 of commit bc64cf3 rebuilt release 1.5's final DEF and netlist byte for byte.
-`drc` was run with six more seeds: 680 of the 686 changed shapes lie in
+`drc` was run with ten more seeds: 680 of the 686 changed shapes lie in
 windows it drew (run r19 lists the rest). The clean `make signoff` of the
 six releases, the release run and the clean hand-off were not run (about
 195 minutes), and the stage's 2 ps loss rule is not met (open items).
