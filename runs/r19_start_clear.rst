@@ -188,7 +188,7 @@ judged:
 ========================  ==========================================================
 run                       changed shapes in a drawn window, cumulative
 ========================  ==========================================================
-whole run (default draw)  559 of 686; 4 of 9 grid cells with changes not drawn
+whole run (default draw)  559 of 686; 5 of 9 grid cells with changes not drawn
 ``--seed 1`` and ``2``    607 of 686; 3 grid cells not drawn
 ``--seed 3`` to ``6``     680 of 686; 2 grid cells not drawn
 ``--seed 7`` to ``10``    680 of 686; the same 2 grid cells not drawn
