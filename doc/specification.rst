@@ -533,6 +533,17 @@ output budget. Each next value lets a setting win over a clear, as before.
 With only ``DONE_EN`` set the flop holds exactly ``DONE``, which is what
 release 1.0 drove on ``irq_done``.
 
+Release 1.5 adds a fourth flip-flop to ``IRQ_EN``, ``START_CLR`` (bit 3,
+reset 0), and ``ID`` version 3. While it is 1, the ``START`` that opens a
+tile (``start_now``) also takes the hold term out of the next values of
+``DROP`` and ``WERR``, so both clear in the cycle in which ``DONE`` clears.
+The set terms stay in front, so a set in that cycle wins; a set of ``WERR``
+cannot meet the clear at all, since it needs ``BUSY`` and the clear needs it
+low. Because the interrupt flop already loads from those next values,
+``irq_done`` falls with the bits and needs no gate of its own. In the
+layout, ``START_CLR`` is a spare flop and its logic spare gates (section
+Spare cells).
+
 Lane count
 ~~~~~~~~~~
 
