@@ -854,7 +854,12 @@ Release 1.5 claimed 12 spares in four clusters over the register file
 (``spare_x10_y06``, ``spare_x11_y05``, ``spare_x12_y06`` and
 ``spare_x13_y03``): one flop, four inverters, two NAND2, one NOR2, three
 AOI22 and one OAI22, and left 74 clusters complete, with every logic cell
-within 28.7 um of one. What it cost is in run r19 (``runs/r19_start_clear.rst``).
+within 28.7 um of one. It added no cell and 0.001 mW, rerouted, branched or
+trimmed 32 nets, and left setup at SS (+2.2 ps) and hold at FF (+8.0 ps) as
+they were. Its taps on release 1.4 nets cost 43 setup checks more than the
+2 ps that the stage allows (the largest 36.3 ps, on ``IRQ_EN``'s own paths
+with 281 ps left), and no hold check more than 1.81 ps. Run r19
+(``runs/r19_start_clear.rst``) has the figures.
 
 Units and their boundaries
 --------------------------
