@@ -489,9 +489,11 @@ They are below as rows M1 to M5 with what covers each. Run r19 is
      - The change's step runs in the background beside the function, flow,
        early and grade steps on four cores; CI prints each step's time and
        the peak memory in use.
-     - ``.ci/run``; one CI run with the step started after the function
-       step took 23.2 minutes (start-clear 1,144 s, peak 36.7 GB), which
-       moved its start ahead of the function step
+     - ``.ci/run``; a CI run with the step started after the function
+       step took 23.2 minutes (start-clear 1,144 s, peak 36.7 GB, with
+       another sign-off on the machine), which moved its start ahead of the
+       function step; the next run at commit 208c045 took 16.3 minutes
+       (start-clear 977 s, peak 14.1 GB)
    * - M4
      - A stub or stray via at a trimmed net stays held and escapes the
        routing check's filter, and sign-off's DRC draws an edit site about

@@ -133,10 +133,10 @@ byte for byte as in r13 to r16. In the same clone, `signoff run
 signoff/grus_swa_1200.toml --release` passed, and `make handoff
 HANDOFF_RELEASE=1.3` wrote and read back release 1.3's views.
 `signoff/pending` is empty. CI (`.ci/run` on a clean clone of commit
-e08b560 with an empty HOME) passed its 12 steps in 23.2 minutes, with a
-peak of 36.7 GB in use; the release 1.5 step (1,144 s in the background)
-has since been moved to start before the first function step, and CI has
-not been run again after that move.
+208c045 with an empty HOME) passed its 12 steps in 16.3 minutes, with a
+peak of 14.1 GB in use (the release 1.5 step, 977 s in the background). An
+earlier run at e08b560, with that step started after the first function
+step and another sign-off running on the machine, took 23.2 minutes.
 
 ## Open items
 
@@ -146,8 +146,8 @@ signoff/grus_swa_start_clear.toml --release` and a clean hand-off, not run;
 the stage's rule that no release 1.4 endpoint outside the change's cone
 loses more than 2 ps, not met (43 setup checks, largest 36.3 ps at
 `irq_en[0]` with 281 ps left, every hold loss under 2 ps); 6 of the 686
-changed shapes in two windows that no `drc` draw has covered; and CI's time,
-23.2 minutes in its one run against an aim of 20.
+changed shapes in two windows that no `drc` draw has covered.
+
 For release 1.4 (`doc/release.rst`, section Release 1.4): the stage's rule that no release 1.2
 endpoint loses more than 2 ps, which is not met (setup at SS fell from +6.0
 to +2.2 ps, mostly where a spare's scan hop cuts a net that carries
