@@ -211,6 +211,11 @@ Left open
   working build.
 * The request's 2 ps loss rule: 43 setup checks over it, as above.
 * Six changed shapes in two windows that eleven ``drc`` draws missed.
+* None of sign-off's 50 drawn mutants falls in the ``START_CLR`` logic, so
+  the mutant score says nothing of the change; the new checks rest on their
+  failing runs against release 1.1's RTL and twelve hand-broken copies. The
+  set-wins case cannot be made at the ports, and only ``check_drop_lead``
+  supports the interface's reason for it.
 * The random comparison in ``flow/start_clear/change.py`` passed a layout
   that ``equiv`` then failed; it chooses, and sign-off's ``equiv`` proves.
 * Release 1.4's hand-off run after release 1.5 matched its committed
