@@ -1,87 +1,25 @@
 # Hand-off views for chip integration, from the flow's results. Every layout
 # session of these rules loads one corner only, on HANDOFF_THREADS threads.
-# The views are release 1.2's unless HANDOFF_RELEASE asks for 1.5, 1.4, 1.3,
-# 1.1 or 1.0. Releases 1.2 to 1.5 write their figures, with the comparison
-# against the release before, beside the integration notes' figures of
-# release 1.1, which its own run wrote. The older releases keep theirs in
-# their work folder.
-HANDOFF_RELEASE ?= 1.2
-HANDOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
-ifneq ($(words $(HANDOFF_RELEASE))$(filter-out $(HANDOFF_RELEASES),$(HANDOFF_RELEASE)),1)
-$(error HANDOFF_RELEASE must be one of $(HANDOFF_RELEASES), not '$(HANDOFF_RELEASE)')
+# The figures, with the comparison against release 1.4, go beside the
+# integration notes.
+HANDOFF_RELEASE ?= 1.6
+ifneq ($(HANDOFF_RELEASE),1.6)
+$(error HANDOFF_RELEASE is 1.6, the release that this tree builds; earlier releases are built at commit 5094ac3)
 endif
 
-# Final results of each release
-HANDOFF_LAYOUT_1.0 = $(FLOW_DIR)
-HANDOFF_DB_1.0 = $(FLOW_DIR)/13_fill.odb
-HANDOFF_SPEF_1.0 = $(FLOW_DIR)/12_route_repair.spef
-HANDOFF_CHAINS_1.0 = $(FLOW_DIR)/scan_chains.txt
-HANDOFF_SIGNOFF_1.0 = build/signoff/grus_swa/report.json
-HANDOFF_SDC_FUNC_1.0 = $(SDC_FUNC)
-HANDOFF_SDC_SHIFT_1.0 = $(SDC_SHIFT)
-
-HANDOFF_LAYOUT_1.1 = $(ECO_DIR)
-HANDOFF_DB_1.1 = $(ECO_DIR)/14_eco.odb
-HANDOFF_SPEF_1.1 = $(ECO_DIR)/14_eco.spef
-HANDOFF_CHAINS_1.1 = $(ECO_DIR)/scan_chains.txt
-HANDOFF_SIGNOFF_1.1 = build/signoff/grus_swa_irq_enable/report.json
-HANDOFF_SDC_FUNC_1.1 = $(SDC_FUNC)
-HANDOFF_SDC_SHIFT_1.1 = $(SDC_SHIFT)
-
-# Release 1.2's chains are reordered after its clock tree, and the table
-# written at stitching no longer holds.
-HANDOFF_LAYOUT_1.2 = $(RECOVERY_DIR)
-HANDOFF_DB_1.2 = $(RECOVERY_DIR)/13_fill.odb
-HANDOFF_SPEF_1.2 = $(RECOVERY_DIR)/12_route_repair.spef
-HANDOFF_CHAINS_1.2 = $(RECOVERY_DIR)/scan_chains_ordered.txt
-HANDOFF_SIGNOFF_1.2 = build/signoff/grus_swa_recovery/report.json
-HANDOFF_SDC_FUNC_1.2 = $(SDC_FUNC)
-HANDOFF_SDC_SHIFT_1.2 = $(SDC_SHIFT)
-HANDOFF_PREVIOUS_1.2 = 1.1
-HANDOFF_FIGURES_1.2 = doc/integration_figures_1.2.rst
-
-# Release 1.3, the 1.2 GHz grade, in release 1.2's outline and pins. Its
-# constraints source the grade's budgets, which the hand-off writes in.
-HANDOFF_LAYOUT_1.3 = $(GRADE_DIR)
-HANDOFF_DB_1.3 = $(GRADE_DIR)/13_fill.odb
-HANDOFF_SPEF_1.3 = $(GRADE_DIR)/12_route_repair.spef
-HANDOFF_CHAINS_1.3 = $(GRADE_DIR)/scan_chains_ordered.txt
-HANDOFF_SIGNOFF_1.3 = build/signoff/grus_swa_1200/report.json
-HANDOFF_SDC_FUNC_1.3 = $(GRADE_SDC_FUNC)
-HANDOFF_SDC_SHIFT_1.3 = $(GRADE_SDC_SHIFT)
-HANDOFF_SDC_INLINE_1.3 = $(GRADE_BUDGETS)
-HANDOFF_PREVIOUS_1.3 = 1.2
-HANDOFF_FIGURES_1.3 = doc/integration_figures_1.3.rst
-
-# Release 1.4, release 1.2 with spare cells, under release 1.2's constraints.
-# Its chains are compared with release 1.2's after the spare flops are taken
-# out, and its figures carry the spare table.
-SPARES_DIR ?= build/spares
-HANDOFF_LAYOUT_1.4 = $(SPARES_DIR)
-HANDOFF_DB_1.4 = $(SPARES_DIR)/14_spares.odb
-HANDOFF_SPEF_1.4 = $(SPARES_DIR)/14_spares.spef
-HANDOFF_CHAINS_1.4 = $(SPARES_DIR)/scan_chains_final.txt
-HANDOFF_SIGNOFF_1.4 = build/signoff/grus_swa_spares/report.json
-HANDOFF_SDC_FUNC_1.4 = $(SDC_FUNC)
-HANDOFF_SDC_SHIFT_1.4 = $(SDC_SHIFT)
-HANDOFF_PREVIOUS_1.4 = 1.2
-HANDOFF_ADDED_FLOPS_1.4 = spare_*_flop
-HANDOFF_SPARE_TABLE_1.4 = yes
-HANDOFF_FIGURES_1.4 = doc/integration_figures_1.4.rst
-
-# Release 1.5, the change start_clear on release 1.4's spares. Its chains
-# are release 1.4's, and its spare table marks the spares that it claimed.
-HANDOFF_LAYOUT_1.5 = $(START_CLEAR_DIR)
-HANDOFF_DB_1.5 = $(START_CLEAR_DIR)/16_start_clear.odb
-HANDOFF_SPEF_1.5 = $(START_CLEAR_DIR)/16_start_clear.spef
-HANDOFF_CHAINS_1.5 = $(SPARES_DIR)/scan_chains_final.txt
-HANDOFF_SIGNOFF_1.5 = build/signoff/grus_swa_start_clear/report.json
-HANDOFF_SDC_FUNC_1.5 = $(SDC_FUNC)
-HANDOFF_SDC_SHIFT_1.5 = $(SDC_SHIFT)
-HANDOFF_PREVIOUS_1.5 = 1.4
-HANDOFF_SPARE_TABLE_1.5 = yes
-HANDOFF_SPARE_CLAIMED_1.5 = flow/start_clear/claimed.txt
-HANDOFF_FIGURES_1.5 = doc/integration_figures_1.5.rst
+# Final results. The chains are reordered after the clock tree and the spare
+# flops join them in the spare stage, so the table written at stitching no
+# longer holds.
+HANDOFF_LAYOUT_1.6 = $(FLOW_DIR)
+HANDOFF_DB_1.6 = $(FLOW_DIR)/14_spares.odb
+HANDOFF_SPEF_1.6 = $(FLOW_DIR)/14_spares.spef
+HANDOFF_CHAINS_1.6 = $(FLOW_DIR)/scan_chains_final.txt
+HANDOFF_SIGNOFF_1.6 = build/signoff/grus_swa_cfg_ack/report.json
+HANDOFF_SDC_FUNC_1.6 = $(SDC_FUNC)
+HANDOFF_SDC_SHIFT_1.6 = $(SDC_SHIFT)
+HANDOFF_PREVIOUS_1.6 = 1.4
+HANDOFF_SPARE_TABLE_1.6 = yes
+HANDOFF_FIGURES_1.6 = doc/integration_figures_1.6.rst
 
 # $(1) release
 handoff_flow_files = $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_DB_$(1)) \
@@ -124,13 +62,6 @@ define handoff_step
 	  tail -20 $(HANDOFF_WORK)/logs/$(1).log; echo "handoff $(1): failed, see $(HANDOFF_WORK)/logs/$(1).log"; exit 1; \
 	fi
 endef
-
-# The route repair stage writes its SPEF beside the database, and the
-# stitching or reordering stage the chain table.
-$(FLOW_DIR)/12_route_repair.spef: $(FLOW_DIR)/12_route_repair.odb
-$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/7_scan_stitch.odb
-$(RECOVERY_DIR)/scan_chains_ordered.txt: $(RECOVERY_DIR)/9_scan_order.odb
-$(GRADE_DIR)/scan_chains_ordered.txt: $(GRADE_DIR)/9_scan_order.odb
 
 # Copies
 $(HANDOFF_DIR)/grus_swa.gds: $(HANDOFF_LAYOUT)/final.gds
@@ -234,27 +165,23 @@ $(HANDOFF_WORK)/check_netlist.txt: $(HANDOFF_DIR)/grus_swa_pg.v $(HANDOFF_DIR)/g
 	  --plain $(HANDOFF_DIR)/grus_swa.v --report $@)
 
 # Comparison with the previous release
-# Its views come from a make of its own with these rules, after which each
-# is looked at again, so that a comparison is redone only when a view has
-# changed. Under handoff-only that make takes the previous release's results
-# as they stand too. The LEF pins must match exactly, and every pin, arc and
-# chain must exist in both releases. Moves of the arcs, changes of chain
-# length and the clock arrival are reported for the integration notes.
+# Release 1.4's views are made at commit 5094ac3 with make handoff
+# HANDOFF_RELEASE=1.4, and their folders named here. The LEF pins must match
+# exactly, and every pin, arc and chain must exist in both releases. Moves of
+# the arcs, changes of chain length and the clock arrival are reported for
+# the integration notes.
 ifneq ($(HANDOFF_PREVIOUS),)
-HANDOFF_PREVIOUS_DIR := build/handoff/$(HANDOFF_PREVIOUS)
-HANDOFF_PREVIOUS_WORK := build/handoff_work/$(HANDOFF_PREVIOUS)
+HANDOFF_PREVIOUS_DIR ?= build/handoff/$(HANDOFF_PREVIOUS)
+HANDOFF_PREVIOUS_WORK ?= build/handoff_work/$(HANDOFF_PREVIOUS)
 HANDOFF_PREVIOUS_VIEWS := $(addprefix $(HANDOFF_PREVIOUS_DIR)/grus_swa,.lef _chains.txt $(HANDOFF_CASES:%=_%.lib)) \
   $(HANDOFF_CORNERS:%=$(HANDOFF_PREVIOUS_WORK)/flat_func_%.txt)
 HANDOFF_RELEASE_STEPS := lef chains arrival $(HANDOFF_CASES:%=arcs_%)
 HANDOFF_RELEASE_CHECKS := $(HANDOFF_RELEASE_STEPS:%=$(HANDOFF_WORK)/release_%.txt)
 HANDOFF_CHECKS += $(HANDOFF_RELEASE_CHECKS)
 
-.PHONY: handoff-previous
-handoff-previous:
-	$(MAKE) --no-print-directory HANDOFF_RELEASE=$(HANDOFF_PREVIOUS) \
-	  $(if $(HANDOFF_AS_IS),$(addprefix -o ,$(call handoff_flow_files,$(HANDOFF_PREVIOUS)))) $(HANDOFF_PREVIOUS_VIEWS)
-
-$(HANDOFF_PREVIOUS_VIEWS): handoff-previous ;
+$(HANDOFF_PREVIOUS_VIEWS):
+	@echo "handoff: $@ is missing; make release $(HANDOFF_PREVIOUS)'s views at commit 5094ac3 and name their folders in HANDOFF_PREVIOUS_DIR and HANDOFF_PREVIOUS_WORK"
+	@exit 1
 
 # $(1) report, $(2) check, $(3) earlier and $(4) later view, $(5) files read if not these
 define handoff_release

@@ -696,7 +696,7 @@ def check_clocks(layout, masters, flops, reports, result):
             others = ", ".join(other["flop"] for other in sharing if other is not row)
             result.fail(f"{flop} shares leaf {row['leaf']} with {others}")
         if row["release_sinks"] == 0:
-            result.fail(f"{flop} has leaf {row['leaf']} to itself, with no release 1.2 sink")
+            result.fail(f"{flop} has leaf {row['leaf']} to itself, with no sink of the filled design")
             continue
         total = row["release_sinks"] * row["release_mean"] + sum(other["arrival"] for other in sharing)
         mean = total / (row["release_sinks"] + len(sharing))

@@ -1,4 +1,4 @@
-# Floorplan of release 1.2 read from release 1.1's final layout: die, rows,
+# Floorplan read from a released layout's floorplan DEF: die, rows,
 # tracks, pins, macro places and the feature-bus fence. The netlist does not
 # size the core here, so the outline and the pins stay exactly as released.
 

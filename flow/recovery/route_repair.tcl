@@ -54,6 +54,100 @@ if {![clean]} {
     [sta::worst_slack -max] [sta::worst_slack -min] $hold_margin]
 }
 
+# Hold cells that no longer pay
+# Hold repair at global routing times each port against the mean-arrival
+# register of that moment. On the routed wires many delay cells ahead of an
+# output port of the feature bus leave far more than the margin, and each
+# switches with the bus. A delay cell whose worst hold path keeps the margin
+# and 10 ps more without it is taken out, its two nets joined and
+# the joined net routed again. Chained delay cells stay, since each would be
+# judged as if the other stayed.
+set hold_removal_reserve 10.0
+
+proc delay_cell {inst} {
+  return [expr {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]}]
+}
+
+proc cell_delay {inst} {
+  set worst 0.0
+  foreach edge {rise fall} {
+    set in [get_property [get_pins [$inst getName]/A] arrival_min_$edge]
+    set out [get_property [get_pins [$inst getName]/Y] arrival_min_$edge]
+    if {$in ne "" && $out ne "" && $out - $in > $worst} {
+      set worst [expr {$out - $in}]
+    }
+  }
+  return $worst
+}
+
+set block [ord::get_db_block]
+set removable {}
+foreach inst [$block getInsts] {
+  if {![delay_cell $inst]} {
+    continue
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} {
+    continue
+  }
+  set chained [expr {[llength [$in_net getBTerms]] && [llength [$out_net getBTerms]]}]
+  foreach iterm [concat [$in_net getITerms] [$out_net getITerms]] {
+    if {[$iterm getInst] ne $inst && [delay_cell [$iterm getInst]]} {
+      set chained 1
+    }
+  }
+  set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+  if {!$chained && $slack ne "" && $slack - [cell_delay $inst] >= $hold_margin + $hold_removal_reserve} {
+    lappend removable $inst
+  }
+}
+
+if {[llength $removable]} {
+  global_route -start_incremental
+  foreach inst $removable {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+
+    # The net of a port keeps its name
+    if {[llength [$in_net getBTerms]]} {
+      set keep $in_net
+      set drop $out_net
+    } else {
+      set keep $out_net
+      set drop $in_net
+    }
+    foreach iterm [$drop getITerms] {
+      $iterm disconnect
+      $iterm connect $keep
+    }
+    foreach bterm [$drop getBTerms] {
+      $bterm disconnect
+      $bterm connect $keep
+    }
+    foreach net [list $keep $drop] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    odb::dbNet_destroy $drop
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc $build_dir/reports/12_route_repair.drc.rpt -verbose 1
+  global_connect
+  extract 12_route_repair
+}
+puts [format "route repair: %d hold cells taken out, setup %.1f ps, hold %.1f ps" [llength $removable] \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+report_hold_cells 12_route_repair "unneeded delay cells taken out"
+if {![clean]} {
+  error [format "12_route_repair: setup %.1f ps, hold %.1f ps against the %s ps margin, or electrical misses, after the delay cells came out" \
+    [sta::worst_slack -max] [sta::worst_slack -min] $hold_margin]
+}
+
 # Power recovery
 # Cells of the low threshold voltages draw more internal and leakage power
 # than their regular twins (scan flops about three times as much in sign-off's
@@ -118,9 +212,37 @@ if {[info exists vt_swap_keep_ports] && [llength $vt_swap_keep_ports]} {
   puts "power recovery: [dict size $kept] cells on the paths of [llength $kept_inputs] inputs and [llength $kept_outputs] outputs keep their threshold voltage"
 }
 
+# Swaps on nets that miss slew or capacitance go back. Gives their count.
+proc revert_electrical {} {
+  global plain_names swapped
+  set reverted 0
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+    set found 0
+    foreach line [split $violators \n] {
+      if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      incr found
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set plain [get_full_name [get_property $pin instance]]
+        if {[dict exists $plain_names $plain] && [dict exists $swapped [dict get $plain_names $plain]]} {
+          revert [dict get $plain_names $plain]
+          incr reverted
+        }
+      }
+    }
+    if {!$found} {
+      error "power recovery: slew or capacitance misses, and no pin read from: [string range $violators 0 400]"
+    }
+  }
+  return $reverted
+}
+
 # One round of swaps for the cells that match: sequential (1) or not (0)
 proc recover {sequential} {
-  global block db swapped plain_names vt_swap_slack vt_swap_margin kept
+  global block db swapped plain_names vt_swap_slack vt_swap_margin kept hold_margin
   set swapped [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -136,12 +258,26 @@ proc recover {sequential} {
   }
   set candidates [dict size $swapped]
   set electrical 0
+  set held 0
   dict for {name master} $swapped {
     regexp {^(.*)_ASAP7_75t_} $master -> base
     [$block findInst $name] swapMaster [$db findMaster ${base}_ASAP7_75t_R]
   }
   for {set pass 1} {$pass <= 20} {incr pass} {
     set reverted 0
+
+    # A regular-threshold flop needs more hold time than its faster twin, so
+    # a swapped register that captures a path below the hold margin goes back.
+    if {[sta::worst_slack -min] < $hold_margin} {
+      foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_margin] {
+        set plain [get_full_name [get_property [get_property $path endpoint] instance]]
+        if {[dict exists $plain_names $plain] && [dict exists $swapped [dict get $plain_names $plain]]} {
+          revert [dict get $plain_names $plain]
+          incr reverted
+          incr held
+        }
+      }
+    }
     if {[sta::worst_slack -max] < $vt_swap_margin} {
       foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $vt_swap_margin] {
         foreach point [get_property $path points] {
@@ -153,40 +289,54 @@ proc recover {sequential} {
         }
       }
     }
-    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-      with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
-      set found 0
-      foreach line [split $violators \n] {
-        if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-          continue
-        }
-        incr found
-        set net [get_nets -quiet -of_objects [get_pins $name]]
-        foreach pin [get_pins -quiet -of_objects $net] {
-          set plain [get_full_name [get_property $pin instance]]
-          if {[dict exists $plain_names $plain] && [dict exists $swapped [dict get $plain_names $plain]]} {
-            revert [dict get $plain_names $plain]
-            incr reverted
-            incr electrical
-          }
-        }
-      }
-      if {!$found} {
-        error "power recovery: slew or capacitance misses, and no pin read from: [string range $violators 0 400]"
-      }
-    }
+    set taken_back [revert_electrical]
+    incr reverted $taken_back
+    incr electrical $taken_back
     if {!$reverted} {
       break
     }
   }
-  puts [format "power recovery: %d of %d %s with %.0f ps of slack went to the regular threshold voltage (%d taken back for slew or capacitance), setup %.1f ps, hold %.1f ps" \
-    [dict size $swapped] $candidates [expr {$sequential ? "registers" : "other cells"}] $vt_swap_slack $electrical \
+  puts [format "power recovery: %d of %d %s with %.0f ps of slack went to the regular threshold voltage (%d taken back for slew or capacitance, %d for hold), setup %.1f ps, hold %.1f ps" \
+    [dict size $swapped] $candidates [expr {$sequential ? "registers" : "other cells"}] $vt_swap_slack $electrical $held \
     [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# A round's revert takes back every swapped cell of a path below the margin,
+# and most of them still have the slack on their own. Those go one at a time:
+# each stays on the regular threshold voltage only if its own worst path
+# keeps the setup margin, and swaps on nets that then miss slew or
+# capacitance go back. Registers are left out, since a regular-threshold flop
+# takes some 30 ps more setup at SS and none kept the margin.
+proc recover_singly {} {
+  global block db swapped vt_swap_margin kept
+  set swapped [dict create]
+  set tried 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential]
+        || ![regexp {^(\w+)_ASAP7_75t_(L|SL)$} $master -> base vt] || [$db findMaster ${base}_ASAP7_75t_R] eq "NULL"
+        || [string match ICG* $base] || [in_clock_network $inst]
+        || [dict exists $kept [string map {\\ ""} [$inst getName]]]
+        || [slack_through $inst] < $vt_swap_margin} {
+      continue
+    }
+    incr tried
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+    if {[slack_through $inst] < $vt_swap_margin} {
+      $inst swapMaster [$db findMaster $master]
+    } else {
+      dict set swapped [$inst getName] $master
+    }
+  }
+  set electrical [revert_electrical]
+  puts [format "power recovery: %d of %d other cells with %.0f ps of slack went to the regular threshold voltage one at a time (%d taken back for slew or capacitance), setup %.1f ps, hold %.1f ps" \
+    [dict size $swapped] $tried $vt_swap_margin $electrical [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
 # Registers first, since a register's swap saves the most
 recover 1
 recover 0
+recover_singly
 if {![clean]} {
   error [format "12_route_repair: setup %.1f ps, hold %.1f ps or electrical misses after power recovery" \
     [sta::worst_slack -max] [sta::worst_slack -min]]

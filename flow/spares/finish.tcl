@@ -1,5 +1,5 @@
-# Release 1.4 from the spliced DEF: database, extraction, and the losses of
-# release 1.2's endpoints against the slacks taken before the change
+# Spare stage from the spliced DEF: database, extraction, and the losses of
+# the filled design's endpoints against the slacks taken before the spares
 
 source [file join [file dirname [info script]] .. load.tcl]
 source [file join [file dirname [info script]] .. report.tcl]
@@ -46,7 +46,7 @@ proc note {text} {
   flush $log
 }
 
-# Losses of release 1.2's endpoints, by scene
+# Losses of the filled design's endpoints, by scene
 write_endpoint_slacks $spares_dir/spares_slacks.txt
 proc read_slacks {file} {
   set slacks [dict create]
@@ -83,7 +83,7 @@ dict for {key slack} $before {
     continue
   }
   if {![dict exists $after $key]} {
-    error "release 1.2 endpoint $pin has no $delay path in scene $scene any more"
+    error "endpoint $pin of the filled design has no $delay path in scene $scene any more"
   }
   set loss [expr {$slack - [dict get $after $key]}]
   if {![dict exists $worst "$scene $delay"] || $loss > [lindex [dict get $worst "$scene $delay"] 0]} {
@@ -98,7 +98,7 @@ dict for {key value} $worst {
   lassign $value loss pin was now
   note [format "largest loss, %s %s: %.2f ps at %s (%.1f -> %.1f ps)" {*}$key $loss $pin $was $now]
 }
-note "$over endpoint checks of release 1.2 lost more than $spare_loss_limit ps, not moved: see the release notes"
+note "$over endpoint checks of the filled design lost more than $spare_loss_limit ps, not moved: see the release notes"
 foreach line [lrange [lsort $lost] 0 49] {
   note "  $line"
 }

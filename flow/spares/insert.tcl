@@ -1,5 +1,5 @@
-# Spare clusters on release 1.2's filled design. Release 1.2's cells keep
-# their places and masters, fill gives way where a cluster goes, and each
+# Spare clusters on the filled design. Its cells keep their places and
+# masters, fill gives way where a cluster goes, and each
 # spare flop joins a clock leaf and a scan chain. The nets to route are
 # listed for the routing session, which holds every other wire.
 
@@ -38,7 +38,7 @@ proc note {text} {
 write_endpoint_slacks $spares_dir/release_slacks.txt
 note "scenes: [scene_names]"
 
-# Clock leaves of release 1.2: each net that clocks registers, with its root
+# Clock leaves of the filled design: each net that clocks registers, with its root
 # through buffers alone, its sinks and their mean late arrival
 set leaves [dict create]
 foreach inst [$block getInsts] {
@@ -253,7 +253,7 @@ foreach row $rows {
   dict set free $row $stretches
 }
 
-# Wires of release 1.2 over the rows. Every other wire stays where it is, so
+# Wires of the filled design over the rows. Every other wire stays where it is, so
 # a spare pin needs M2 tracks free of them to be reached, and no M1 or V1 of
 # another net over it.
 set tech [ord::get_db_tech]
@@ -1010,7 +1010,7 @@ foreach {name next} $choices {
 }
 note "$hold_added hold cells on the spares' scan hops"
 
-# Chain table of release 1.4
+# Chain table with the spare flops
 set table [open $spares_dir/scan_chains_final.txt w]
 puts $table "chain\tclock\tposition\tflop"
 set position 0
@@ -1075,7 +1075,7 @@ puts $out [join $route_nets \n]
 close $out
 
 # Clock leaves and scan enables keep their wires and gain a branch from the
-# pin of a release 1.2 register to the spare's pin
+# pin of a register of the filled design to the spare's pin
 set out [open $spares_dir/branch_nets.txt w]
 dict for {net_name ends} $branches {
   foreach end $ends {

@@ -1,4 +1,4 @@
-# Spare cells of release 1.4, for metal-only changes
+# Spare cells for metal-only changes
 
 # One cluster every 25 um, and twice as many over the units that release
 # 1.1's change touched. No logic cell may lie farther than 30 um from a
@@ -30,7 +30,7 @@ set spare_flop SDFHx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 set spare_tie_low TIELOx1_ASAP7_75t_L
 
-# A release 1.2 endpoint may lose at most 2 ps. A leaf takes a spare flop
+# An endpoint of the filled design may lose at most 2 ps. A leaf takes a spare flop
 # only if its sinks keep the hold margin with that much to spare.
 set spare_loss_limit 2.0
 set spare_leaf_hold_floor [expr {$hold_margin + $spare_loss_limit}]

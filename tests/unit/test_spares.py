@@ -292,7 +292,7 @@ class SpareCheck(unittest.TestCase):
     def test_leaf_without_release_registers(self):
         for rows in (self.slow, self.fast):
             rows[f"{CLUSTER}_flop"].update(release_sinks=0, release_mean=None)
-        self.assert_fails_with("to itself, with no release 1.2 sink", clocks=True)
+        self.assert_fails_with("to itself, with no sink of the filled design", clocks=True)
 
     def test_flop_missing_from_the_report(self):
         del self.slow[f"{CLUSTER}_flop"]
