@@ -27,6 +27,10 @@ clock          period       notes
 both (shift)   10 ns        ``scan_en`` = 1, ``test_mode`` = 1, resets released
 =============  ===========  ===========================================================
 
+Any ratio of the two clocks is allowed, each at or below its rated frequency.
+Outside reset either clock may stop and restart without a glitch; a register
+access completes once both run.
+
 Port budgets count from the mean clock arrival at the block's registers, so
 the block's insertion delay cancels and only the skew of its port registers
 (within 44 ps of the mean) is the block's own. The top must balance its tree
@@ -153,23 +157,26 @@ sets ``START_CLR`` once after a core reset. ``ID`` reads version 3
 Reset sequencing
 ----------------
 
-Both clocks must run whenever a reset is asserted, for at least four cycles of
-each clock, because the resets act synchronously. At power-on both resets are
-asserted together, which also clears the port state. Whenever both are asserted
-together they must stay so for at least 15 ns, so that both clock domains see
-the power-on reset; a shorter overlap can be seen as power-on in one domain
-and not in the other. Either reset may later be
-asserted alone:
+Both clocks must run whenever a reset is asserted, because the resets act
+synchronously. A reset of one domain alone must last at least three cycles of
+that domain's clock. At power-on both resets are asserted together, which also
+clears the port state. Whenever both are asserted together they must stay so
+for at least 15 ns, so that both clock domains see the power-on reset; a
+shorter overlap can be seen as power-on in one domain and not in the other.
+At a power-on the memory side is reset too, and returns no response owed from
+before it. Either reset may later be asserted alone:
 
 * ``rst_core_n`` alone aborts the tile and clears the registers. Requests
   already offered on ``gth_req_*`` and ``sct_*`` stay offered until taken, and
-  the memory side must return the responses it owes. The voxel source may
-  finish the aborted tile, whose remaining beats are discarded. Software must
+  the memory side must return the responses it owes. The voxel source must
+  send the rest of the aborted tile, up to its ``vox_last``, whose beats are
+  discarded. Software must
   then program the registers again before the next ``CTRL.START``, ``IRQ_EN``
   included unless its reset value is wanted.
 * ``rst_cfg_n`` alone holds ``cfg_ack`` low while asserted. An access that was
-  open is completed once afterwards, and the tile runs on. ``IRQ_EN`` keeps
-  its value.
+  open is executed once, and acknowledged afterwards if its ``cfg_req`` is
+  still high. The next request is served and acknowledged on its own, and the
+  tile runs on. ``IRQ_EN`` keeps its value.
 
 The reset pins enter through two-stage synchronizers and are bounded only to 888.8 ps from the pin
 to the first stage, with no hold check.

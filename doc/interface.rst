@@ -25,7 +25,9 @@ west   ``sct_addr``           out  32     clk_core  byte address of a 256-bit ro
 west   ``sct_data``           out  256    clk_core
 east   ``vox_valid``          in   1      clk_core  voxel stream
 east   ``vox_ready``          out  1      clk_core
-east   ``vox_data``           in   64     clk_core  x [15:0], y [31:16], no voxel [63]
+east   ``vox_data``           in   64     clk_core  x [15:0], y [31:16], no voxel [63];
+                                                    without ``vox_last`` such a beat is
+                                                    ignored
 east   ``vox_last``           in   1      clk_core  last beat of a tile
 east   ``irq_done``           out  1      clk_core  level, enabled STATUS bits (since 1.1)
 east   ``cfg_req``            in   1      clk_cfg   register request, four-phase
@@ -68,14 +70,16 @@ are independent channels, so the block never orders a scatter write to an
 address against a gather read of the same address. Software must keep the
 output region of a tile apart from its query, key and value regions. Two
 scatter writes of one tile never share an address as long as ``OUT_STRIDE`` is
-at least ``HEADS x 32``.
+at least ``HEADS x 32`` and 2,048 x ``OUT_STRIDE`` is at most 2^32.
 
 Voxel stream
 ------------
 
 ``vox_ready`` is low before ``CTRL.START``, during a ``clk_core`` reset, and for
 exactly three cycles after each accepted beat while the voxel is inserted, so
-the stream runs at one beat every four cycles at most. Beats after
+the stream runs at one beat every four cycles at most. Intake opens two
+``clk_core`` cycles after the core serves the ``START``, before that access's
+``cfg_ack`` rises. Beats after
 ``vox_last`` wait for the next start. After a ``clk_core`` reset that aborted
 an open tile, ``vox_ready`` is high and beats are discarded up to and
 including ``vox_last``, even when ``CTRL.START`` has been written in the
@@ -90,11 +94,14 @@ raises ``cfg_req`` with ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` stable,
 the block raises ``cfg_ack`` with ``cfg_rdata`` valid (zero for a write), the
 requester drops ``cfg_req``, and the block drops ``cfg_ack``. The request must
 stay stable until ``cfg_ack`` rises, and the next request may start once
-``cfg_ack`` has fallen. An access takes about eleven ``clk_cfg`` cycles from the
-rise of ``cfg_req`` to the fall of ``cfg_ack``.
+``cfg_ack`` has fallen. The block raises ``cfg_ack`` four ``clk_cfg`` cycles
+after ``cfg_req`` rises and drops it four cycles after ``cfg_req`` falls, five
+where a synchronizer resolves late, so an access takes ten cycles with a
+requester that answers in the next cycle.
 
-``cfg_ack`` rises only while ``cfg_req`` is high. ``cfg_rdata`` changes only
-as ``cfg_ack`` rises, and a ``clk_cfg`` reset sets it to zero.
+``cfg_ack`` rises only while ``cfg_req`` is high, and only for the request that
+the block captured and still owes an answer. ``cfg_rdata`` changes only as
+``cfg_ack`` rises, and a ``clk_cfg`` reset sets it to zero.
 
 Registers
 ---------
@@ -109,7 +116,7 @@ clamped when they are written, so a read returns the value in use.
 address  name            type  reset        fields
 =======  ==============  ====  ===========  ==================================================
 0x000    ``ID``          RO    0x5753_03LL  [31:16] 0x5753, [15:8] version 3, [7:0] LANES
-0x004    ``CTRL``        WO    0            [0] START: write 1 to open a tile
+0x004    ``CTRL``        WO    0            [0] START: write 1 to open a tile; reads 0
 0x008    ``STATUS``      RW1C  0            [0] BUSY (RO), [1] DONE, [2] DROP, [3] WERR
 0x00C    ``WINDOW``      RW    0x0101_0008  [4:0] EDGE (8 to 16), [8] SHIFT, [9] ORDER,
                                             [20:16] GRID_X (1 to 16), [28:24] GRID_Y (1 to 16)
@@ -122,8 +129,10 @@ address  name            type  reset        fields
 0x028    ``OUT_STRIDE``  RW    0            [31:5] bytes between voxels' output rows
 0x02C    ``SOFTMAX``     RW    0            [3:0] SM_SHIFT
 0x030    ``REQUANT``     RW    0x0000_4000  [15:0] RQ_MULT (unsigned), [20:16] RQ_SHIFT
-0x034    ``VOXELS``      RO    0            [11:0] voxels kept in the last tile
-0x038    ``DROPPED``     RO    0            [11:0] beats dropped in the last tile (saturates)
+0x034    ``VOXELS``      RO    0            [11:0] voxels kept in the last tile, counted
+                                            from ``START``, final when ``DONE`` is set
+0x038    ``DROPPED``     RO    0            [11:0] beats dropped in the last tile (saturates),
+                                            counted from ``START``, final when ``DONE`` is set
 0x03C    ``IRQ_EN``      RW    0x0000_0001  [0] DONE_EN, [1] DROP_EN, [2] WERR_EN,
                                             [3] START_CLR
 =======  ==============  ====  ===========  ==================================================
@@ -136,7 +145,9 @@ HEADS of 0 become 1, GRID above 16 becomes 16, and HEADS above 4 becomes 4.
 ``DROPPED``, sets ``BUSY``, and opens voxel intake. While ``IRQ_EN.START_CLR``
 is 1, a ``START`` that opens a tile also clears ``DROP`` and ``WERR``, in the
 same ``clk_core`` cycle as ``DONE``. ``BUSY`` falls and ``DONE`` rises together
-when the tile has ended. ``DROP`` is set by any dropped beat. ``DONE``,
+when the tile has ended, and for a tile with no kept voxel (every beat
+dropped, or the empty tile) 14 ``clk_core`` cycles after the beat with
+``vox_last`` is taken. ``DROP`` is set by any dropped beat. ``DONE``,
 ``DROP`` and ``WERR`` are sticky and cleared by writing 1.
 
 With ``START_CLR`` at 0, ``DROP`` and ``WERR`` outlive the tile that raised
@@ -225,8 +236,10 @@ gather response while its memory half is busy   held in the landing buffer; the 
 core reset while a gather request is offered    the request stays offered until taken, and counts
                                                 as owed; its response is discarded
 core reset while a scatter write is offered     the write stays offered until taken
-cfg reset during an access                      cfg_ack low during reset; afterwards the access is
-                                                acknowledged once, and executed once
+cfg reset during an access                      cfg_ack low during reset; the access is executed
+                                                once, and acknowledged once afterwards if its
+                                                cfg_req is still high; the next request is
+                                                captured, executed and acknowledged on its own
 ==============================================  ======================================================
 
 Resets
@@ -241,17 +254,21 @@ both resets asserted        everything cleared, port state included (power-on)
                             ports take nothing while asserted; afterwards owed
                             responses and the rest of an open tile's voxels are
                             discarded, and register requests are served at once
-``rst_cfg_n`` alone         ``cfg_ack`` held low while asserted; an open access is
-                            executed once and acknowledged afterwards if ``cfg_req``
-                            is still high; a new request waits for the end of the
-                            reset; the tile runs on and ``IRQ_EN`` keeps its value
+``rst_cfg_n`` alone         ``cfg_ack`` held low and ``cfg_rdata`` zero while
+                            asserted; an open access is executed once, and
+                            acknowledged afterwards only if its ``cfg_req`` is still
+                            high; a new request waits for the end of the reset and
+                            for the open access's answer, and is then executed and
+                            acknowledged with its own data; the tile runs on and
+                            ``IRQ_EN`` keeps its value
 feature bus                 passes through unchanged in every reset state
 ==========================  ============================================================
 
 Each domain decodes a power-on from its own synchronized copies of both pins.
-Whenever both pins are asserted together, they must stay so for at least three
-``clk_cfg`` cycles (15 ns), so that both domains see the power-on. A reset of
-one domain alone must last at least three cycles of that domain's clock. A
+Both clocks must run while a reset is asserted. Whenever both pins are
+asserted together, they must stay so for at least three ``clk_cfg`` cycles
+(15 ns), so that both domains see the power-on. A reset of one domain alone
+must last at least three cycles of that domain's clock. A
 reset takes effect two to three cycles after its pin is asserted and ends two
 to three cycles after it is released. In test mode (``test_mode`` = 1) the
 pins act at once.

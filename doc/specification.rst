@@ -29,7 +29,8 @@ bits      meaning
 15:0      x, unsigned voxel coordinate
 31:16     y, unsigned voxel coordinate
 62:32     ignored
-63        no voxel: the beat carries only ``vox_last`` (empty tile)
+63        no voxel: the beat carries only ``vox_last`` (empty tile);
+          without ``vox_last`` such a beat is ignored
 ========  ==========================================================
 
 Every beat without bit 63 takes the next voxel index, counting from 0 at the
@@ -631,12 +632,17 @@ take no voxel index and are not counted. A ``CTRL.START`` written meanwhile
 opens the new tile, and its first beat is the one after the discarded
 ``vox_last``.
 
-A reset of ``clk_cfg`` alone holds ``cfg_ack`` low while it is asserted and
-changes nothing else, so ``IRQ_EN`` keeps its value. An access already
-captured is served once by the core. A request that is still high afterwards
-is acknowledged without being executed again, and one that was dropped during
-the reset completes without an acknowledge. A new request is not captured
-until the reset has ended. The tile runs on.
+A reset of ``clk_cfg`` alone holds ``cfg_ack`` low and ``cfg_rdata`` at zero
+while it is asserted and changes nothing else, so ``IRQ_EN`` keeps its value.
+An access already captured is served once by the core. A request that is
+still high afterwards is acknowledged without being executed again. One whose
+``cfg_req`` fell before its acknowledge is marked as dropped and completes
+without an acknowledge, and its request level falls once the core's answer is
+seen. ``cfg_ack`` rises, and ``cfg_rdata`` is loaded, only for the captured
+request while it is owed and its ``cfg_req`` is high, so the core's answer to
+one access is never given to the next. A new request is not captured until
+the reset has ended and the answer to the one before has fallen. The tile
+runs on.
 
 The feature-bus stage has no reset and an ungated clock, so the bus passes
 through in every reset state.
