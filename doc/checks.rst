@@ -5,9 +5,10 @@ Sign-off does not trace scan chains, does not run the design in four states
 and does not count threshold flavours, and of the clock tree it gives one
 figure of each kind. Four short checks of our own cover that ground. Each
 runs on the flow's results in ``build/flow`` and writes to ``build/checks``.
-``make own-checks`` runs all four, each whatever the others gave, and then
-the floorplan and scan target check (``make check``, ``scripts/check_floorplan.tcl``),
-which CI also runs on the placed design. The tool
+``make own-checks`` runs all four, each whatever the others gave, then the
+floorplan and scan target check (``make check``, ``scripts/check_floorplan.tcl``),
+which CI also runs on the placed design, and the spare check (section
+Release 1.4, spare check). The tool
 that runs each check, and its time limit, are in ``tools/checks.mk``. The
 run times below were taken with four threads, and the longer scan-shift time
 while layout runs went on beside it.
@@ -303,6 +304,17 @@ The run stopped in the power-on reset::
 
 The unknown-output check fails on the same copy too
 (``XCHECK_RTL=build/f2/bad/m108``), on this assertion.
+
+Release 1.6
+-----------
+
+Release 1.6 is the one layout that this tree builds, in ``build/flow``, and
+``make own-checks`` runs the six checks on its final DEF, SPEF and chain
+table (``scan_chains_final.txt``), with the floorplan and scan targets on
+``3_pins.odb`` and ``14_spares.odb``, and ``xcheck`` on the patched RTL in
+``build/flow/src``. No spare is claimed. The sections below describe the
+checks of releases 1.1 to 1.5 as they ran at commit 5094ac3, where
+``CHECK_RELEASE`` chose the layout.
 
 Release 1.1
 -----------

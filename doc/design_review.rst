@@ -148,8 +148,13 @@ Second review
        or left the requester waiting for ``cfg_ack``.
      - medium
      - The handshake state is kept through a ``clk_cfg`` reset with
-       ``cfg_ack`` held low, and the access is acknowledged once afterwards.
-     - testbench ``cfg_reset``
+       ``cfg_ack`` held low, and the access is executed once. ``cfg_ack``
+       rises, and ``cfg_rdata`` is loaded, only for the captured request
+       while its ``cfg_req`` is high, and a request dropped before its
+       acknowledge is never acknowledged, so the next request gets its own
+       answer.
+     - testbench ``cfg_reset``, with the sweep of resets against an
+       access (``run_cfg_access_reset``)
 
 Change request irq_enable (release 1.1)
 ---------------------------------------

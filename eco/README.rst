@@ -3,20 +3,31 @@ Change requests
 
 This folder holds change requests on the frozen design, one folder each,
 named after the request. A request is an RTL patch and a testbench patch with
-a short description. For a request on release 1.0 the layout change is
-computed from them; a metal-only request's netlist change is written by hand
-on spare cells and checked against them (see the last section).
+a short description, and a list of the bench runs it adds where it adds any.
 
-===============  ===========================================  =========
-request          change                                       release
-===============  ===========================================  =========
-``irq_enable``   ``IRQ_EN`` register and error interrupt       1.1
-``start_clear``  ``START_CLR``: DROP and WERR cleared at       1.5
-                 ``START``, made in metal only
-===============  ===========================================  =========
+===============  ==============================================  =======================
+request          change                                          release
+===============  ==============================================  =======================
+``irq_enable``   ``IRQ_EN`` register and error interrupt         1.1 (ECO), 1.2 to 1.6
+``start_clear``  ``START_CLR``: DROP and WERR cleared at         1.5 (metal only), 1.6
+                 ``START``
+``cfg_ack``      register port: ``cfg_ack`` and ``cfg_rdata``    1.6
+                 only for the captured request around a
+                 ``clk_cfg`` reset
+===============  ==============================================  =======================
 
-How a request is made
----------------------
+The flow applies the three requests' patches in that order to a copy of
+``rtl/``, ``tb/`` and ``tests/`` in ``build/flow/src`` (``make src``), and
+writes a design description that names the copy, with the added bench runs,
+beside it (``build/flow/design.json``). Release 1.6 is synthesized and laid
+out from that copy, so its layout needs no ECO. The two ways in which
+releases 1.1 and 1.5 were made on a released database are described below.
+Their scripts (``flow/eco.mk``, ``flow/eco.tcl``, ``flow/eco_diff.py``,
+``flow/eco_netlist.py`` and ``flow/start_clear/``) stay in the tree, are no
+longer included by the Makefile or run by CI, and run at commit 5094ac3.
+
+An ECO on release 1.0 (release 1.1)
+-----------------------------------
 
 ``make eco`` builds the request named by ``ECO_NAME`` (``irq_enable`` by
 default) in its own folder, ``build/ECO_NAME``, and only reads release 1.0's
@@ -54,8 +65,8 @@ Each request has its own sign-off configuration,
 ``[frozen]`` table against release 1.0's filled layout, and its own goals for
 cells added and nets routed again.
 
-How a metal-only request is made
---------------------------------
+A metal-only request (release 1.5)
+----------------------------------
 
 A request made after the base layers are fixed, such as ``start_clear``,
 changes only wiring: every cell of the release it starts from keeps its
