@@ -1,9 +1,10 @@
-include = "signoff/grus_swa_cfg_ack.limits.toml"
+include = "signoff/grus_swa_start_clear.limits.toml"
 design = "$flow_dir/design.json"
 patience = 4
 
 # Release 1.6: the change requests irq_enable, start_clear and cfg_ack in a
-# new layout with spare cells, in release 1.4's floorplan
+# new layout with spare cells, in release 1.4's floorplan, at the locked
+# limits of releases 1.4 and 1.5, goals included
 [vars]
 flow_dir = "build/flow"
 
