@@ -72,7 +72,10 @@ define logged
 endef
 
 # Patched copy of the sources, and the design description that names it
+# Stated here, since a stamp reached through the synthesis would take its
+# values and make the copy again under a run that reads it
 $(FLOW_DIR)/stamps/src.hash: HASH_INPUTS = $(SOURCES) $(PATCHES) design.json flow/eco_design.py
+$(FLOW_DIR)/stamps/src.hash: HASH_VALUES = sources
 $(SRC_DIR)/.applied: $(FLOW_DIR)/stamps/src.hash
 	rm -rf $(SRC_DIR) && mkdir -p $(SRC_DIR)
 	cp -r rtl tb tests $(SRC_DIR)/
