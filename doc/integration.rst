@@ -314,6 +314,11 @@ each), so they are estimates.
 Hand-off views
 --------------
 
+This tree writes release 1.6's views only (``make handoff``, to
+``build/handoff/1.6``, compared with release 1.4's views made at commit
+5094ac3); they were not written in run r20. The rest of this section
+describes the hand-off as it runs at commit 5094ac3 for releases 1.0 to 1.5.
+
 ``make handoff`` writes everything the top level takes of ``grus_swa`` into
 ``build/handoff/RELEASE``, for release 1.2 by default and for 1.3, 1.1 or
 1.0 with ``HANDOFF_RELEASE``, and release 1.2's and 1.3's figures into

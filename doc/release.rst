@@ -2,7 +2,10 @@ Grus-SWA releases and hand-off
 ==============================
 
 The release of ``grus_swa`` to chip integration is the folder that
-``make handoff`` writes from a final database and its SPEF. Release 1.5,
+``make handoff`` writes from a final database and its SPEF. This tree builds
+release 1.6 alone (section Release 1.6), and ``make handoff`` writes it to
+``build/handoff/1.6``; the releases below are built at commit 5094ac3, where
+``HANDOFF_RELEASE`` chose among them as the rest of this paragraph says. Release 1.5,
 release 1.4 with the change request ``start_clear`` made in metal only, is
 written with ``HANDOFF_RELEASE=1.5`` to ``build/handoff/1.5``; its whole
 sign-off passed in the working build, but it is not signed off by a clean
@@ -119,6 +122,38 @@ What the views leave out
 * Antenna areas, implant layers and threshold layers in the LEF. The kit has
   no antenna rule.
 * A power intent file. The block has the one supply.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of the frozen RTL with the change requests
+``irq_enable``, ``start_clear`` and ``cfg_ack`` (``eco/``), in release 1.4's
+floorplan with release 1.4's spare stage (``make gds``, ``build/flow``, run
+r20). ``cfg_ack`` mends the register port, which in every earlier release
+could give a request raised after a ``clk_cfg`` reset the acknowledge and
+data of the access that the reset cut into. Ports, pins, pin order and
+outline are release 1.4's (``frozen`` against ``flow/floorplan.def``), and
+``ID`` reads version 3 as in release 1.5.
+
+**Release 1.6 is not signed off.** Sign-off's ``--only`` runs on its layouts
+passed placement, frozen, slack, power and clocks, and its workload power,
+93.549 mW, misses the 93.5 mW goal by 0.049 mW after three attempts
+(``signoff/pending``). Its whole sign-off, a clean ``make signoff``, the
+release run and the hand-off were not run. The figures and what was tried
+are in ``runs/r20_cfg_ack.rst``.
+
+Release 1.6's figures beside release 1.4's (sign-off, ``--only`` runs):
+
+==========================================  ==============  ==============
+figure                                      release 1.4     release 1.6
+==========================================  ==============  ==============
+setup at SS                                 +2.2 ps         +2.6 ps (B)
+hold at FF, both modes                      +8.0 ps         +6.0 ps (B)
+workload power at TT, limit 93.5 mW         93.435 mW       93.549 mW (C)
+clock network power                         6.801 mW        6.931 mW (A)
+standard cell area, limit 12,500 um2        12,494 um2      12,498 um2 (B)
+spare clusters, all complete                78              78
+==========================================  ==============  ==============
 
 Release 1.5
 -----------

@@ -36,6 +36,9 @@ r16B   1667447     16     rel. 1.3 cand.  +5.8      0         +6.9   0         0
 r17    9d66c45     16     rel. 1.0-1.3    +5.8      0         +6.9   0         0     72,038  12,472
 r18    10acfcc     16     rel. 1.4 cand.  +4.3      0         +7.8   \-        0     72,449  12,486
 r19    50d425a     16     rel. 1.5 cand.  +4.3      0         +7.8   \-        0     72,449  12,486
+r20A   baa951a*    16     rel. 1.6 cand.  +5.3      0         +5.8   0         0     72,397  12,490
+r20C   7a762e9     16     rel. 1.6 cand.  +4.4      0         +5.8   0         0     72,397  12,490
+r20D   7a762e9+    16     dropped         +4.9      0         +3.3   0         0     72,310  12,485
 =====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -90,6 +93,13 @@ Its cell figures are release 1.4's, since no cell is added or removed; only
 the claimed spares' nets, the new pins on release 1.4 nets and the trimmed
 held wires are routed.
 
+r20 is release 1.6, a new layout of the three change requests in release
+1.4's floorplan with the spare stage (``make gds``, ``runs/r20_cfg_ack.rst``).
+A is its first complete layout, with the route repair's hold revert of
+registers added by hand before baa951a; C adds the one-at-a-time recovery
+and is the committed flow; D took delay cells out after routing and was
+dropped. Their figures are after the spare stage.
+
 Placement and clock-tree figures of the same runs:
 
 ====  ==============  ===============  ===================  =====================
@@ -143,3 +153,8 @@ Records of the runs that decided something:
 * :doc:`r18_spares`: release 1.4's spare cells, the causes of the first
   whole run's failures, the losses of release 1.2's endpoints, and releases
   1.2 and 1.4 side by side.
+* :doc:`r19_start_clear`: release 1.5, the change request ``start_clear``
+  in metal only on release 1.4's spares.
+* :doc:`r20_cfg_ack`: release 1.6, the register-port mend with both earlier
+  changes in a new layout, its power recovery and the delay cells that were
+  not taken out.
