@@ -71,7 +71,7 @@ layout  change                   power mW   setup ps    hold ps    area um2
 ======  =======================  =========  ==========  =========  ========
 A       first complete layout    93.585     +2.8        +6.0       12,498
 B       recovery one at a time   93.549     +2.6        +6.0       12,498
-C       from 10 ps, committed    93.549     @@CS@@     @@CH@@    @@CA@@
+C       from 10 ps, committed    93.549     +2.6        +6.0       12,498
 D       delay cells out          93.545     +2.6        +1.1       not run
 ======  =======================  =========  ==========  =========  ========
 
@@ -83,7 +83,9 @@ Layout C was built again from 7a762e9 on a clean clone with an empty build
 folder and an empty HOME (``make gds``, 20 minutes; final DEF sha256
 ff7627ef...). The flow's figures after the spare stage: setup +4.4 ps,
 hold +5.8 ps, 72,397 cells, 12,490.0 um2 of standard cells, port registers
-47.3 ps from the mean at SS by the flow's own count.
+47.3 ps from the mean at SS by the flow's own count. Sign-off's placement
+and slack checks on that clean build passed (setup +2.6 ps at SS, hold
++6.0 ps at FF, 12,498 um2).
 
 What was not run
 ----------------
