@@ -93,7 +93,7 @@ final DEF byte for byte in this session. Releases 1.2 and 1.3 are signed off
 (r15, r17). Release 1.5 is not (r19). All of them carry the register-port
 fault.
 
-CI (`.ci/run` on a clean clone of commit 17dc9d2 with an empty HOME) passed its 7 steps in 44 minutes, with a peak of 17.9 GB in use; the bench, coverage and mutant step took 2,633 s in the background while a clean `make gds` and a sign-off slack run shared the machine.
+CI (`.ci/run` on a clean clone of commit ef532a6 with an empty HOME) passed its 7 steps in 44 minutes, with a peak of 17.9 GB in use; the bench, coverage and mutant step took 2,633 s in the background while a clean `make gds` and a sign-off slack run shared the machine.
 
 ## Open items
 
