@@ -29,8 +29,8 @@ comma := ,
 # Inputs of the own checks: the final layout, with its spares, and the placed
 # design for the floorplan and scan targets
 CHECK_LAYOUT = $(FLOW_DIR)
-CHECK_SPEF ?= $(FLOW_DIR)/14_spares.spef
-CHECK_PLACED_DB ?= $(FLOW_DIR)/14_spares.odb
+CHECK_SPEF ?= $(FLOW_DIR)/$(FINAL_STAGE).spef
+CHECK_PLACED_DB ?= $(FLOW_DIR)/$(FINAL_STAGE).odb
 CHECK_FLOORPLAN_DB ?= $(FLOW_DIR)/3_pins.odb
 CHECK_SDC ?= $(SDC_FUNC)
 XCHECK_RTL ?= $(SRC_DIR)/rtl
@@ -216,7 +216,32 @@ $(SPARES_DIR)/14_spares.odb: $(SPARES_DIR)/stamps/14_spares.hash
 
 $(SPARES_DIR)/14_spares.spef: $(SPARES_DIR)/14_spares.odb
 
-FINAL_STAGE := 14_spares
+# Clock leaves: free-running leaf buffers that the tree builder sized
+# BUFx12f go to BUFx6f where their input wire lands on the new pin, and
+# their output nets are routed again with every other wire held
+# (flow/clock_leaves.tcl)
+LEAVES_ROUTE = env SPARES_DIR=$(FLOW_DIR) ROUTE_DEF=$(FLOW_DIR)/16_leaves.def ROUTE_NETS=$(FLOW_DIR)/16_leaves_nets.txt \
+  ROUTE_BRANCHES=$(FLOW_DIR)/16_no_branches.txt ROUTE_OUT=$(FLOW_DIR)/16_route.def \
+  ROUTE_DRC=$(FLOW_DIR)/reports/16_route.drc.rpt ROUTE_AVOID=$(FLOW_DIR)/16_route_avoid.txt \
+  $(PNR_RUN) flow/spares/route.tcl
+LEAVES_SPLICE = python3 flow/spares/splice.py --patched $(FLOW_DIR)/16_leaves.def --routed $(FLOW_DIR)/16_route.def \
+  --nets $(FLOW_DIR)/16_leaves_nets.txt --branches $(FLOW_DIR)/16_no_branches.txt --out $(FLOW_DIR)/16_spliced.def
+
+$(FLOW_DIR)/stamps/16_clock_leaves.hash: $(FLOW_DIR)/14_spares.odb $(FLOW_DIR)/14_spares.spef
+$(FLOW_DIR)/stamps/16_clock_leaves.hash: HASH_INPUTS = flow/clock_leaves.tcl flow/clock_leaves_finish.tcl \
+  flow/spares/route.tcl flow/spares/splice.py $(SPARES_COMMON) $(FLOW_DIR)/14_spares.odb $(FLOW_DIR)/14_spares.spef
+$(FLOW_DIR)/stamps/16_clock_leaves.hash: HASH_VALUES = THREADS=$(THREADS) $(TOOL_VERSIONS)
+$(FLOW_DIR)/16_clock_leaves.odb: $(FLOW_DIR)/stamps/16_clock_leaves.hash
+	@mkdir -p $(FLOW_DIR)/reports
+	: > $(FLOW_DIR)/16_no_branches.txt
+	$(call logged,16_leaves,$(PNR_RUN) flow/clock_leaves.tcl)
+	$(call logged,16_route,$(LEAVES_ROUTE))
+	$(call logged,16_splice,$(LEAVES_SPLICE))
+	$(call logged,16_clock_leaves,env SPLICED_DEF=$(FLOW_DIR)/16_spliced.def $(PNR_RUN) flow/clock_leaves_finish.tcl)
+
+$(FLOW_DIR)/16_clock_leaves.spef: $(FLOW_DIR)/16_clock_leaves.odb
+
+FINAL_STAGE := 16_clock_leaves
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	cp $(FLOW_DIR)/$(FINAL_STAGE).def $@
 	cp $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/final.v

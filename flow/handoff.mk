@@ -11,8 +11,8 @@ endif
 # flops join them in the spare stage, so the table written at stitching no
 # longer holds.
 HANDOFF_LAYOUT_1.6 = $(FLOW_DIR)
-HANDOFF_DB_1.6 = $(FLOW_DIR)/14_spares.odb
-HANDOFF_SPEF_1.6 = $(FLOW_DIR)/14_spares.spef
+HANDOFF_DB_1.6 = $(FLOW_DIR)/$(FINAL_STAGE).odb
+HANDOFF_SPEF_1.6 = $(FLOW_DIR)/$(FINAL_STAGE).spef
 HANDOFF_CHAINS_1.6 = $(FLOW_DIR)/scan_chains_final.txt
 HANDOFF_SIGNOFF_1.6 = build/signoff/grus_swa_cfg_ack/report.json
 HANDOFF_SDC_FUNC_1.6 = $(SDC_FUNC)
