@@ -311,7 +311,7 @@ Release 1.6
 Release 1.6 is the one layout that this tree builds, in ``build/flow``, and
 ``make own-checks`` runs the six checks on its final DEF, SPEF and chain
 table (``scan_chains_final.txt``), with the floorplan and scan targets on
-``3_pins.odb`` and ``14_spares.odb``, and ``xcheck`` on the patched RTL in
+``3_pins.odb`` and ``16_clock_leaves.odb`` (the final stage), and ``xcheck`` on the patched RTL in
 ``build/flow/src``. No spare is claimed. The sections below describe the
 checks of releases 1.1 to 1.5 as they ran at commit 5094ac3, where
 ``CHECK_RELEASE`` chose the layout.
