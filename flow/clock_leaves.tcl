@@ -240,8 +240,11 @@ foreach inst $candidates {
 odb::delete_dbWireShapeItr $shape
 note "[llength $changed] of [llength $candidates] leaves changed to $leaf_to"
 
+# The spare stage's database was read from DEF and keeps no supply rules
 filler_placement $fill_cells
 check_placement
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
 
 # The output nets lose their wires and are routed again

@@ -27,6 +27,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Every cell's supply pins on their nets, the new fill cells included
+set loose 0
+foreach inst [$block getInsts] {
+  foreach pin {VDD VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose} {
+  error "$stage: $loose supply pins are on no net"
+}
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$stage.spef
 read_spef $build_dir/$stage.spef
