@@ -19,6 +19,9 @@ HANDOFF_SDC_FUNC_1.6 = $(SDC_FUNC)
 HANDOFF_SDC_SHIFT_1.6 = $(SDC_SHIFT)
 HANDOFF_PREVIOUS_1.6 = 1.4
 HANDOFF_SPARE_TABLE_1.6 = yes
+# Flops of the change requests and spare flops of the new spare placement,
+# which the chain comparison with release 1.4 lists instead of failing on
+HANDOFF_CHANGED_FLOPS_1.6 = flow/handoff_changed_1.6.txt
 HANDOFF_FIGURES_1.6 = doc/integration_figures_1.6.rst
 
 # $(1) release
@@ -32,6 +35,7 @@ HANDOFF_CHAINS = $(HANDOFF_CHAINS_$(HANDOFF_RELEASE))
 HANDOFF_SIGNOFF_REPORTS ?= $(HANDOFF_SIGNOFF_$(HANDOFF_RELEASE))
 HANDOFF_PREVIOUS := $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
 HANDOFF_ADDED_FLOPS = $(HANDOFF_ADDED_FLOPS_$(HANDOFF_RELEASE))
+HANDOFF_CHANGED_FLOPS = $(HANDOFF_CHANGED_FLOPS_$(HANDOFF_RELEASE))
 HANDOFF_DIR := build/handoff/$(HANDOFF_RELEASE)
 HANDOFF_WORK := build/handoff_work/$(HANDOFF_RELEASE)
 HANDOFF_FIGURES ?= $(or $(HANDOFF_FIGURES_$(HANDOFF_RELEASE)),$(HANDOFF_WORK)/integration_figures.rst)
@@ -192,8 +196,10 @@ $(HANDOFF_WORK)/release_$(1).txt $(HANDOFF_WORK)/release_$(1).json &: $(or $(5),
 endef
 
 $(eval $(call handoff_release,lef,lef,$(HANDOFF_PREVIOUS_DIR)/grus_swa.lef,$(HANDOFF_DIR)/grus_swa.lef))
-$(eval $(call handoff_release,chains,$(if $(HANDOFF_ADDED_FLOPS),--added '$(HANDOFF_ADDED_FLOPS)' )chains, \
-  $(HANDOFF_PREVIOUS_DIR)/grus_swa_chains.txt,$(HANDOFF_DIR)/grus_swa_chains.txt))
+$(eval $(call handoff_release,chains,$(if $(HANDOFF_ADDED_FLOPS),--added '$(HANDOFF_ADDED_FLOPS)' )$(if \
+  $(HANDOFF_CHANGED_FLOPS),--changed $(HANDOFF_CHANGED_FLOPS) )chains, \
+  $(HANDOFF_PREVIOUS_DIR)/grus_swa_chains.txt,$(HANDOFF_DIR)/grus_swa_chains.txt, \
+  $(HANDOFF_PREVIOUS_DIR)/grus_swa_chains.txt $(HANDOFF_DIR)/grus_swa_chains.txt $(HANDOFF_CHANGED_FLOPS)))
 $(eval $(call handoff_release,arrival,arrival,$(HANDOFF_PREVIOUS_WORK),$(HANDOFF_WORK), \
   $(HANDOFF_CORNERS:%=$(HANDOFF_PREVIOUS_WORK)/flat_func_%.txt) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_func_%.txt)))
 $(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_release,arcs_$(case),arcs, \

@@ -415,6 +415,23 @@ def read_chains(path):
     return chains
 
 
+def read_changed(path):
+    """Flops that a release adds or drops: a name as the chain table writes it, or a
+    pattern with '*', a tab and the reason, one a line."""
+    entries = []
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 2 or not words[0] or not words[1].strip():
+                raise ViewError(f"{path}:{number}: not 'flop or pattern<TAB>reason'")
+            entries.append((words[0], words[1].strip()))
+    if not entries:
+        raise ViewError(f"{path}: no entries")
+    return entries
+
+
 def compare_chains(args):
     """Chains whose clock or flop set differ fail, and changes of length or polarity are listed."""
     old, new = args.releases
@@ -425,9 +442,23 @@ def compare_chains(args):
 
     flops_before = {flop for chain in before.values() for flop in chain["flops"]}
     flops_after = {flop for chain in after.values() for flop in chain["flops"]}
+    declared = read_changed(args.changed) if args.changed else []
+    used = set()
     for flops, where in ((flops_before - flops_after, old), (flops_after - flops_before, new)):
-        if flops:
-            failures.append(f"{len(flops)} flops only in {where}, such as {sorted(flops)[0]}")
+        loose = []
+        for flop in sorted(flops):
+            entry = next((entry for entry in declared
+                          if flop == entry[0] or ("*" in entry[0] and fnmatch.fnmatchcase(flop, entry[0]))), None)
+            if entry is None:
+                loose.append(flop)
+            else:
+                used.add(entry[0])
+                changes.append(f"flop {flop} only in {where}: {entry[1]}")
+        if loose:
+            failures.append(f"{len(loose)} flops only in {where}, such as {loose[0]}")
+    for pattern, reason in declared:
+        if pattern not in used:
+            failures.append(f"declared change {pattern} matches no flop that is only in one release")
 
     for chain in sorted(set(before) | set(after)):
         if chain not in before or chain not in after:
@@ -616,6 +647,8 @@ def main():
     parser.add_argument("--keep", type=int, default=10, help="pins of the largest arc moves kept in the JSON")
     parser.add_argument("--added", metavar="PATTERN",
                         help="chains: name pattern of the only flops that the later release may add")
+    parser.add_argument("--changed", metavar="FILE",
+                        help="chains: flops that the later release adds or drops, with the reason of each")
     parser.add_argument("check", choices=("lef", "arcs", "chains", "arrival"))
     parser.add_argument("views", nargs=2, metavar="VIEW",
                         help="the earlier release's view, then the later one's (work folders for arrival)")
