@@ -31,6 +31,22 @@ grus_swa_1200,sustained_throughput_pct,99.2946
 grus_swa_1200,synth_cells,62254
 grus_swa_1200,timed_endpoints,83514
 grus_swa_1200,wire_length_um,696910
+grus_swa_cfg_ack,bench_lanes,16
+grus_swa_cfg_ack,bench_workload_cycles,82502
+grus_swa_cfg_ack,cell_area_um2,12496.5
+grus_swa_cfg_ack,core_area_um2,39968.3
+grus_swa_cfg_ack,die_area_um2,40840.3
+grus_swa_cfg_ack,excepted_endpoints,1148
+grus_swa_cfg_ack,exceptions,15
+grus_swa_cfg_ack,hold_slack_ns,0.006033
+grus_swa_cfg_ack,max_delays_ns,0.8888
+grus_swa_cfg_ack,period_ns,0.8888
+grus_swa_cfg_ack,power_mw,93.4882
+grus_swa_cfg_ack,setup_slack_ns,0.000302
+grus_swa_cfg_ack,sustained_throughput_pct,99.2946
+grus_swa_cfg_ack,synth_cells,61417
+grus_swa_cfg_ack,timed_endpoints,83676
+grus_swa_cfg_ack,wire_length_um,692205
 grus_swa_irq_enable,bench_lanes,16
 grus_swa_irq_enable,bench_workload_cycles,82502
 grus_swa_irq_enable,cell_area_um2,12812.9
