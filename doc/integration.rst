@@ -316,7 +316,8 @@ Hand-off views
 
 This tree writes release 1.6's views only (``make handoff``, to
 ``build/handoff/1.6``, compared with release 1.4's views made at commit
-5094ac3); they were not written in run r20. The rest of this section
+5094ac3), from ``build/flow/16_clock_leaves.odb`` and its SPEF; they were
+written in run r21, with their figures in ``doc/integration_figures_1.6.rst``. The rest of this section
 describes the hand-off as it runs at commit 5094ac3 for releases 1.0 to 1.5.
 
 ``make handoff`` writes everything the top level takes of ``grus_swa`` into
@@ -440,6 +441,41 @@ that moves from release 1.1 to it must take the following changes, which
   release 1.2, at SS). Every port still meets its budget in sign-off, but a
   top that used release 1.1's margin beyond the budgets must time again
   with the new models.
+
+Release 1.6, register-port mend in a new layout
+-----------------------------------------------
+
+Release 1.6 is a new layout of the frozen RTL with ``irq_enable``,
+``start_clear`` and ``cfg_ack`` in release 1.4's floorplan, with spare
+cells, and is the release of the 1.125 GHz product (signed off in run r21,
+``runs/r21_clock_leaves.rst``). Its views come from ``make handoff``,
+compared with release 1.4's (``doc/integration_figures_1.6.rst``). A top
+built for release 1.4 sees the following:
+
+* nothing at the pins or in the outline: the 1,827 pins of the abstract and
+  their order are release 1.4's (0 differences);
+* new scan chains: 17 chains of 1,217 to 1,230 flops on ``clk_core`` and 81
+  on ``clk_cfg``, with 11,059 flops in another chain than in release 1.4,
+  15 chains of another length and 13 of another pattern-out polarity, so
+  the patterns must be made again from release 1.6's chain table. Seven
+  flops are in one release only, each listed with its reason in
+  ``flow/handoff_changed_1.6.txt``: ``u_cfg_port.dropped`` and
+  ``IRQ_EN.START_CLR`` are new, and five spare flops carry other names;
+* new timing models, to be timed again at the top. At SS the median
+  clock-to-output arc is 4.9 ps later and the median setup arc 6.3 ps
+  smaller; the largest moves are the south feature-bus outputs
+  (``fbus_s_data``, up to 166 ps later, about 616 ps against 450 ps) and
+  ``scan_out[4]`` (177 ps later), and setup arcs up to 134 ps smaller. The
+  mean ``clk_core`` arrival at the flip-flops is 231.4 ps at SS and 139.8
+  ps at FF (release 1.4: 225.2 and 137.4);
+* the supply: 93.488 mW at TT on the workload (release 1.4: 93.435 mW),
+  with the block's share of drop at its M9 pins 0.91% on VDD and 1.72% on
+  VSS (release 1.4: 1.00% and 1.56%), so the top has 0.78% left on VSS;
+* in function, the register port's mend (section Resets), ``START_CLR``
+  and version 3 in ``ID`` as in release 1.5.
+
+The spare table lists 77 complete clusters, none claimed, the largest
+distance from a logic cell 28.8 um.
 
 Release 1.5, START_CLR in metal only
 ------------------------------------

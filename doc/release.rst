@@ -128,32 +128,65 @@ Release 1.6
 
 Release 1.6 is a new layout of the frozen RTL with the change requests
 ``irq_enable``, ``start_clear`` and ``cfg_ack`` (``eco/``), in release 1.4's
-floorplan with release 1.4's spare stage (``make gds``, ``build/flow``, run
-r20). ``cfg_ack`` mends the register port, which in every earlier release
-could give a request raised after a ``clk_cfg`` reset the acknowledge and
-data of the access that the reset cut into. Ports, pins, pin order and
-outline are release 1.4's (``frozen`` against ``flow/floorplan.def``), and
-``ID`` reads version 3 as in release 1.5.
+floorplan with release 1.4's spare stage and a clock-leaf stage after it
+(``make gds``, ``build/flow``, runs r20 and r21). ``cfg_ack`` mends the
+register port, which in every earlier release could give a request raised
+after a ``clk_cfg`` reset the acknowledge and data of the access that the
+reset cut into. Ports, pins, pin order and outline are release 1.4's
+(``frozen`` against ``flow/floorplan.def``), and ``ID`` reads version 3 as
+in release 1.5.
 
-**Release 1.6 is not signed off.** Sign-off's ``--only`` runs on its layouts
-passed placement, frozen, slack, power and clocks, and its workload power,
-93.549 mW, misses the 93.5 mW goal by 0.049 mW after three attempts
-(``signoff/pending``). Its whole sign-off, a clean ``make signoff``, the
-release run and the hand-off were not run. The figures and what was tried
-are in ``runs/r20_cfg_ack.rst``.
+**Release 1.6 is signed off.** ``make signoff`` on a clean clone of commit
+9df5af8 gave ``SIGNOFF PASS grus_swa_cfg_ack: 28 passed`` (run r21,
+``runs/r21_clock_leaves.rst``), with ``lock``, ``antenna``, ``rebuilt``,
+``levels``, ``faults`` and ``record`` not applicable (the clone had no
+locked copy to compare; ``lock`` passed in the working tree), and the own
+checks passed 6 of 6. Its power, 93.549 mW after r20, is 93.488 mW after
+the clock-leaf stage, which changes 16 free-running BUFx12f clock leaves to
+BUFx6f on the routed design. It replaces release 1.4 as the release of the
+1.125 GHz product. The release run (``--release``) was not run.
 
-Release 1.6's figures beside release 1.4's (sign-off, ``--only`` runs):
+Release 1.6's figures beside release 1.4's (sign-off, whole runs):
 
 ==========================================  ==============  ==============
 figure                                      release 1.4     release 1.6
 ==========================================  ==============  ==============
-setup at SS                                 +2.2 ps         +2.6 ps (B)
-hold at FF, both modes                      +8.0 ps         +6.0 ps (B)
-workload power at TT, limit 93.5 mW         93.435 mW       93.549 mW (C)
-clock network power                         6.801 mW        6.931 mW (A)
-standard cell area, limit 12,500 um2        12,494 um2      12,498 um2 (B)
-spare clusters, all complete                78              78
+setup at SS                                 +2.2 ps         +0.3 ps
+hold at FF, both modes                      +8.0 ps         +6.0 ps
+workload power at TT, limit 93.5 mW         93.435 mW       93.488 mW
+clock network power                         6.801 mW        6.871 mW
+standard cell area, limit 12,500 um2        12,494 um2      12,497 um2
+IR drop VDD, VSS                            1.00%, 1.56%    0.91%, 1.72%
+port registers from the mean arrival        23.9 ps (own)   34.0 ps
+spare clusters, all complete                78, 28.1 um     77, 28.8 um
 ==========================================  ==============  ==============
+
+The views are written by ``make handoff`` to ``build/handoff/1.6`` and
+compared with release 1.4's, made at commit 5094ac3; the figures are in
+``doc/integration_figures_1.6.rst``. The chain comparison lists seven flops
+that are in one release only, each with its reason in
+``flow/handoff_changed_1.6.txt``: ``u_cfg_port.dropped`` (``cfg_ack``),
+``IRQ_EN.START_CLR`` (``start_clear``) and five spare flops, since the
+spare stage placed its clusters again and a cluster on another grid point
+has another name.
+
+Left open for release 1.6:
+
+* Setup at SS is +0.3 ps: the clock-leaf stage made the capture branch of a
+  lane's multiplier path 2.3 ps earlier (``runs/r21_clock_leaves.rst``),
+  where the flow's own timing saw 0.8 ps.
+* The power goal is met by 0.012 mW, on the memories' typical-only power
+  views (*estimate*).
+* The release run (``--release``) was not run.
+* The two figures of the port registers are not alike: release 1.4's is
+  the own clock report's, release 1.6's sign-off's ``port_skew``.
+* The testbench sweep's gaps (``eco/cfg_ack/request.rst``): the ``!dropped``
+  term of the acknowledge's rise is not caught, "executed once" is checked
+  only as not lost and not late, and only ``rst_cfg_n`` alone is swept.
+* The spare stage's 2 ps loss rule, which release 1.6's spare stage misses
+  as release 1.4's did.
+* No grade of release 1.6 was made; release 1.3, the 1.2 GHz grade, is not
+  mended.
 
 Release 1.5
 -----------

@@ -39,6 +39,7 @@ r19    50d425a     16     rel. 1.5 cand.  +4.3      0         +7.8   \-        0
 r20A   baa951a*    16     rel. 1.6 cand.  +5.3      0         +5.8   0         0     72,397  12,490
 r20C   7a762e9     16     rel. 1.6 cand.  +4.4      0         +5.8   0         0     72,397  12,490
 r20D   7a762e9+    16     dropped         +4.9      0         +3.3   0         0     72,310  12,485
+r21E   9df5af8     16     release 1.6     +4.4      0         +5.7   0         0     72,397  12,488
 =====  ==========  =====  ==============  ========  ========  =====  ========  ====  ======  ========
 
 A commit with ``+`` means the working tree on top of it: r1 ran with the
@@ -100,6 +101,11 @@ registers added by hand before baa951a; C adds the one-at-a-time recovery
 and is the committed flow; D took delay cells out after routing and was
 dropped. Their figures are after the spare stage.
 
+r21E is release 1.6: r20C with the clock-leaf stage after the spare stage
+(``runs/r21_clock_leaves.rst``), whose figures are those of that stage; its
+routing row counts the 16 leaf nets that it routes again, with no
+violation. Its whole sign-off on a clean clone passed.
+
 Placement and clock-tree figures of the same runs:
 
 ====  ==============  ===============  ===================  =====================
@@ -158,3 +164,6 @@ Records of the runs that decided something:
 * :doc:`r20_cfg_ack`: release 1.6, the register-port mend with both earlier
   changes in a new layout, its power recovery and the delay cells that were
   not taken out.
+* :doc:`r21_clock_leaves`: release 1.6's clock leaves after the spare stage,
+  which meet the power goal, its whole sign-off on a clean clone (SIGNOFF
+  PASS) and its hand-off.

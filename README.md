@@ -15,11 +15,12 @@ interrupt), `start_clear` (`DROP` and `WERR` cleared at `START`) and
 `cfg_ack` (the register port acknowledges only the request it captured, so a
 `clk_cfg` reset can no longer hand one access's acknowledge and data to the
 next). It is laid out at 1.125 GHz (`clk_core` at 888.8 ps) in release
-1.4's floorplan, with the same ports, pins and pin order, and with release
-1.4's 78 clusters of spare cells. It is **not signed off**: its power on the workload,
-93.549 mW, misses the 93.5 mW goal by 0.049 mW after three attempts, and its
-whole sign-off and clean `make signoff` have not been run (run r20). Release
-1.4 stays the signed-off release of the 1.125 GHz product, and it carries the
+1.4's floorplan, with the same ports, pins and pin order, and with 77
+clusters of spare cells placed by release 1.4's spare stage. It is **signed off**: `make signoff` on a clean clone
+of commit 9df5af8 gave `SIGNOFF PASS` (run r21). Its power on the workload, 93.488 mW,
+meets the 93.5 mW goal after the clock-leaf stage of r21, and its setup at SS
+is +0.3 ps. Release 1.6 replaces release 1.4 as the release of the
+1.125 GHz product; release 1.4 and every earlier release carry the
 register-port fault that release 1.6 mends.
 
 Releases 1.0 to 1.5 are built with `make signoff` at commit 5094ac3 (about
@@ -33,9 +34,9 @@ release 1.5's metal-only change (`flow/start_clear/`). Their sign-off
 configurations are in `signoff/`, and `doc/release.rst` has the story of
 each release, its figures and its open items.
 
-![grus_swa layout, release 1.6, run r20](doc/images/grus_swa_layout_1.6.png)
+![grus_swa layout, release 1.6, run r21](doc/images/grus_swa_layout_1.6.png)
 
-Layout of release 1.6 (run r20), made by `make gds` (`flow/picture.tcl`)
+Layout of release 1.6 (run r21, layout E), made by `make gds` (`flow/picture.tcl`)
 and scaled down. Key, query and value memories are on the west, score and
 probability memories in the middle column, window memories on the east, and
 the feature-bus register band runs along the south edge, as in releases 1.2
@@ -43,73 +44,79 @@ to 1.5; the spare clusters are too small to see at this scale.
 
 ## Targets and results
 
-Release 1.6's results are from sign-off runs with `--only` on its layouts
-A to C in r20, layout C being the flow of commit 7a762e9 (`runs/r20_cfg_ack.rst`), each with its own `--out`, in the working
-build; layout C, the committed flow, was built again on a clean clone and timed there.
-Its limits are the locked limits of releases 1.4 and 1.5, goals included
-(`signoff/grus_swa_start_clear.limits.toml`). Figures marked *estimate* rest
-on the memories' typical-only timing and power views. Release 1.4's column
-is from its whole sign-off run in r18; the earlier releases' tables are in
-`doc/release.rst`.
+Release 1.6's results are from its whole sign-off run in r21: `make signoff
+SIGNOFF_FLAGS="--record -j 8"` at commit 9df5af8 on a clean clone with an
+empty HOME, whose build folder held only that clone's own `make gds` of
+commit 2b333d4 (the stages up to 16 are the same files), so it rebuilt
+layout E from committed files (final DEF sha256 eb5eeaf6..., equal to the
+working build's) and recorded the figures
+in `runs/signoff.csv` (`runs/r21_clock_leaves.rst`). Its limits are the
+locked limits of releases 1.4 and 1.5, goals included
+(`signoff/grus_swa_start_clear.limits.toml`). Figures marked *estimate*
+rest on the memories' typical-only timing and power views. Release 1.4's
+column is from its whole sign-off run in r18; the earlier releases' tables
+are in `doc/release.rst`.
 
-| target | limit | result, release 1.6 (r20) | result, release 1.4 (r18) |
+| target | limit | result, release 1.6 (r21) | result, release 1.4 (r18) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | `clk_core` at 888.8 ps, port budgets of 400 ps west, 355 ps east and 445 ps on the feature bus | met, +2.6 ps (layout C) | met, +2.2 ps |
-| hold at FF, 8 ps uncertainty, both modes | met, and at least release 1.2's floor of +4.7 ps | met, +6.0 ps (layout C) | met, +8.0 ps |
-| power, workload at TT | at most 93.5 mW at 888.8 ps | **missed**, 93.549 mW (layout C, *estimate*; listed in `signoff/pending`) | 93.435 mW (*estimate*) |
-| standard cell area | at most 12,500 um2 | 12,498 um2 (layout C) | 12,494 um2 |
-| die area and outline | 40,835 to 40,845 um2, release 1.4's outline, ports, pins and pin order | 40,840 um2, 184.464 x 221.400 um, `frozen` 0 changes (layout A) | 40,840 um2 |
-| clock at the port registers | within 44 ps of the mean arrival | `clocks` passed (layout A) | 23.9 ps at SS (own check) |
-| spare cells | a complete cluster within 30 um of every logic cell | 78 clusters, all complete (spare stage, layout A) | 78 clusters, 28.1 um |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | `clk_core` at 888.8 ps, port budgets of 400 ps west, 355 ps east and 445 ps on the feature bus | met, +0.3 ps | met, +2.2 ps |
+| hold at FF, 8 ps uncertainty, both modes | met, and at least release 1.2's floor of +4.7 ps | met, +6.0 ps | met, +8.0 ps |
+| power, workload at TT | at most 93.5 mW at 888.8 ps | met, 93.488 mW (*estimate*) | 93.435 mW (*estimate*) |
+| standard cell area | at most 12,500 um2 | 12,497 um2 | 12,494 um2 |
+| die area and outline | 40,835 to 40,845 um2, release 1.4's outline, ports, pins and pin order | 40,840 um2, 184.464 x 221.400 um, `frozen` 0 changes | 40,840 um2 |
+| clock at the port registers | within 44 ps of the mean arrival | 34.0 ps (sign-off's `port_skew`) | 23.9 ps at SS (own check) |
+| IR drop | 2.5% from bump to cell, the block's share at its M9 pins | VDD 0.91%, VSS 1.72% (*estimate*) | VDD 1.00%, VSS 1.56% |
+| spare cells | a complete cluster within 30 um of every logic cell | 77 clusters, all complete, 28.8 um | 78 clusters, 28.1 um |
+| sustained throughput | the bench's workload | 99.29% at 16 lanes, 82,502 cycles | 99.29% |
 | routing layers | signals M1 to M7, power M8 and M9 | as stated | as stated |
 
-Not measured on release 1.6 in r20: the IR drop, the `acc_loop` group and
-SLVT share by the own checks, the sustained throughput at sign-off (the
-bench's runs pass, 82,502 cycles at 16 lanes, as before), DRC, LVS and the
-logic checks of sign-off.
+DRC passed with no violation on the 88 of the die's 437 windows that the
+deck ran on, LVS traced
+the GDS's metal to the cells' pins (the kit has no LVS deck), and mutants
+were caught at 93.3% (control logic 95.0%).
 
 ## Status
 
-Release 1.6 is **not signed off**. Run r20 laid it out four times (layouts A
-to D) and ran sign-off's placement, frozen, slack, power, clocks and goals
-checks with `--only`:
+Release 1.6 is **signed off** (r21):
 
 ```
-PASS  placement, frozen, slack, power, clocks     (layout A)
-FAIL  goals        fail power_mw: 93.585 (at most 93.5)
-figures: power_mw=93.549 setup_slack_ns=0.002581 hold_slack_ns=0.006033 (layout C)
+SIGNOFF PASS grus_swa_cfg_ack: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+figures: cell_area_um2=12497 power_mw=93.488 setup_slack_ns=0.000302 hold_slack_ns=0.006033 sustained_throughput_pct=99.295
 ```
 
-The power goal is missed after three attempts (r20) and is the one row of
-`signoff/pending`; what is left is the clock tree, 0.13 mW above release
-1.4's on this placement. The whole sign-off, the clean `make signoff`, the
-release run and the hand-off of release 1.6 were not run in the session.
-The patched bench passes every run, the new sweep fails on the unmended RTL,
-and 28 of 30 mutants are caught (`eco/cfg_ack/request.rst`).
+The clone had no locked copy beside it, so `lock` had nothing to compare
+there; in the working tree, with the same `signoff/` files, `lock` passed
+(2 of 2, `--only lock`, commit 78a4c96). The record was written by this
+run and so not compared. The own checks passed 6 of 6 in the same `make
+signoff`. `make handoff` wrote release 1.6's 12 views, read each back and
+compared them with release 1.4's (`doc/integration_figures_1.6.rst`).
+The release run (`--release`) was not run.
 
-Release 1.4 is **signed off** (r18, clean `make signoff` of five releases at
-commit f1c3828 and its release run), and a clone of 5094ac3 rebuilt its
-final DEF byte for byte in this session. Releases 1.2 and 1.3 are signed off
-(r15, r17). Release 1.5 is not (r19). All of them carry the register-port
-fault.
+The patched bench passes every run, the new sweep fails on the unmended
+RTL, and 28 of 30 mutants of the change are caught
+(`eco/cfg_ack/request.rst`). Issue 31 (register port after a `clk_cfg`
+reset) is mended in release 1.6; issue 32 (documents) was closed before.
 
-CI (`.ci/run` on a clean clone of commit ef532a6 with an empty HOME) passed its 7 steps in 44 minutes, with a peak of 17.9 GB in use; the bench, coverage and mutant step took 2,633 s in the background while a clean `make gds` and a sign-off slack run shared the machine.
+Release 1.4 (r18), 1.2 (r15) and 1.3 (r17) are signed off and carry the
+register-port fault; release 1.5 is not signed off (r19).
+
+CI (`.ci/run` on a clean clone of commit ef532a6 with an empty HOME) passed its 7 steps in 44 minutes, with a peak of 17.9 GB in use; the bench, coverage and mutant step took 2,633 s in the background while a clean `make gds` and a sign-off slack run shared the machine. CI was not run again on the later commits, whose changes lie after placement, where CI stops, and in the hand-off and documents.
 
 ## Open items
 
-For release 1.6 (`runs/r20_cfg_ack.rst`): the power goal (93.549 mW against
-93.5 mW); the whole sign-off, the clean `make signoff` (about 100 minutes),
-the release run and `make handoff` with release 1.4's views; the IR drop,
-DRC and LVS of the new layout; the testbench sweep's gaps (the `!dropped`
-term of the acknowledge's rise is not caught at the bench's clock periods,
-"executed once" is checked only as not lost and not late, and only
-`rst_cfg_n` alone is swept). Release 1.3, the 1.2 GHz grade, is not mended
-and is not handed off from this tree; a grade of release 1.6 was not made.
-The earlier items of `doc/release.rst` hold for release 1.6 too: the
-memories' typical-only views, DRC on 88 of 437 windows, mutants 12, 29 and
-108, and the spare stage's 2 ps loss rule, which release 1.6's spare stage
-misses as release 1.4's did (5,333 endpoint checks of the filled design lose
-more than 2 ps).
+For release 1.6 (`runs/r21_clock_leaves.rst`, `doc/release.rst`): setup at
+SS is +0.3 ps, since the clock-leaf stage made the capture branch of a
+lane's multiplier path 2.3 ps earlier where the flow's timing saw 0.8 ps;
+the power goal is met by 0.012 mW on estimated memory power; the release
+run was not run; the testbench sweep's gaps (the `!dropped` term of the
+acknowledge's rise is not caught at the bench's clock periods, "executed
+once" is checked only as not lost and not late, and only `rst_cfg_n` alone
+is swept). Release 1.3, the 1.2 GHz grade, is not mended and is not handed
+off from this tree; a grade of release 1.6 was not made. The earlier items
+of `doc/release.rst` hold for release 1.6 too: the memories' typical-only
+views, DRC on 88 of 437 windows, mutants 12, 29 and 108, and the spare
+stage's 2 ps loss rule, which release 1.6's spare stage misses as release
+1.4's did (5,333 endpoint checks of the filled design lose more than 2 ps).
 
 ## Layout of the repository
 
@@ -141,10 +148,10 @@ sign-off. The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 |---|---|
 | `.ci/run` | the test command: tools, model self-test, the spare check's unit tests, sign-off's lock, design, bench, coverage and mutant checks on the patched sources (in the background), the flow through placement with its checks in both modes, floorplan and scan targets and equivalence against the patched RTL, the spare check refusing the placed design, and sign-off's early check |
 | `make src` | the frozen RTL, bench and cases with the three change requests' patches in `build/flow/src`, and the design description that names them |
-| `make gds` | release 1.6: synthesis, release 1.4's floorplan, placement, clock tree, chain order, routing, route repair with power recovery, fill, the spare stage and GDS in `build/flow` |
+| `make gds` | release 1.6: synthesis, release 1.4's floorplan, placement, clock tree, chain order, routing, route repair with power recovery, fill, the spare stage, the clock-leaf stage and GDS in `build/flow` |
 | `make signoff` | `make gds`, then the whole sign-off run (`SIGNOFF_FLAGS` adds `--release` or `--record`) and the own checks |
 | `make own-checks` | scan shift, four-state reset check, SLVT share, clock report, floorplan and scan targets and the spare check on the final layout |
-| `make handoff` | release 1.6's GDS, LEF, Liberty of both modes at SS and FF, netlists with and without supplies, SPEF, stand-alone SDC, chain and spare tables in `build/handoff/1.6`, each read back and compared with release 1.4's views, made at commit 5094ac3 and named by `HANDOFF_PREVIOUS_DIR` and `HANDOFF_PREVIOUS_WORK` |
+| `make handoff` | release 1.6's GDS, LEF, Liberty of both modes at SS and FF, netlists with and without supplies, SPEF, stand-alone SDC, chain and spare tables in `build/handoff/1.6`, each read back and compared with release 1.4's views, made at commit 5094ac3 and named by `HANDOFF_PREVIOUS_DIR` and `HANDOFF_PREVIOUS_WORK`; figures in `doc/integration_figures_1.6.rst`, the chains' expected differences in `flow/handoff_changed_1.6.txt` |
 | `make floorplan-def` | writes `flow/floorplan.def` again from release 1.4's final DEF (`FLOORPLAN_FROM`) |
 
 Releases 1.0 to 1.5 build and sign off with `make signoff` at commit
