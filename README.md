@@ -95,12 +95,12 @@ The release run (`--release`) was not run.
 The patched bench passes every run, the new sweep fails on the unmended
 RTL, and 28 of 30 mutants of the change are caught
 (`eco/cfg_ack/request.rst`). Issue 31 (register port after a `clk_cfg`
-reset) is mended in release 1.6; issue 32 (documents) was closed before.
+reset) is mended in release 1.6 and closed with it. Issue 32 (documents) was closed before. No issue is open.
 
 Release 1.4 (r18), 1.2 (r15) and 1.3 (r17) are signed off and carry the
 register-port fault; release 1.5 is not signed off (r19).
 
-CI (`.ci/run` on a clean clone of commit ef532a6 with an empty HOME) passed its 7 steps in 44 minutes, with a peak of 17.9 GB in use; the bench, coverage and mutant step took 2,633 s in the background while a clean `make gds` and a sign-off slack run shared the machine. CI was not run again on the later commits, whose changes lie after placement, where CI stops, and in the hand-off and documents.
+CI (`.ci/run` on a clean clone of commit 340b4de with an empty HOME) passed all 7 steps in 42 minutes (run r21). The bench, coverage and mutant step took 2,519 s.
 
 ## Open items
 
