@@ -94,10 +94,11 @@ raises ``cfg_req`` with ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` stable,
 the block raises ``cfg_ack`` with ``cfg_rdata`` valid (zero for a write), the
 requester drops ``cfg_req``, and the block drops ``cfg_ack``. The request must
 stay stable until ``cfg_ack`` rises, and the next request may start once
-``cfg_ack`` has fallen. The block raises ``cfg_ack`` four ``clk_cfg`` cycles
-after ``cfg_req`` rises and drops it four cycles after ``cfg_req`` falls, five
-where a synchronizer resolves late, so an access takes ten cycles with a
-requester that answers in the next cycle.
+``cfg_ack`` has fallen. At the rated clocks, the block raises ``cfg_ack``
+four ``clk_cfg`` cycles after ``cfg_req`` rises and drops it four cycles after
+``cfg_req`` falls, five where a synchronizer resolves late, so an access takes
+ten cycles with a requester that answers in the next cycle; a slower
+``clk_core`` makes both take longer.
 
 ``cfg_ack`` rises only while ``cfg_req`` is high, and only for the request that
 the block captured and still owes an answer. ``cfg_rdata`` changes only as

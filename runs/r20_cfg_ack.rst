@@ -4,7 +4,7 @@ r20: release 1.6, the cfg_ack mend in a new layout
 r20 is release 1.6: the frozen RTL with the ``irq_enable``, ``start_clear``
 and ``cfg_ack`` patches, synthesized and laid out anew in release 1.4's
 floorplan with the spare stage (``make gds``, commits baa951a to 7a762e9).
-The register-port fault of issue 31 needs a new flop and its gates, and
+The register-port fault needs a new flop and its gates, and
 release 1.5's metal-only change was not signed off, so a new run was the
 sound way to carry all three changes; one layout now replaces the chain of
 six.

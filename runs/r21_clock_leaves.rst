@@ -104,11 +104,12 @@ clock-leaf stage with its supply fix, below), which redid stage 16 and the
 GDS (4 minutes; final DEF sha256 eb5eeaf6..., equal to the working
 build's), then the whole sign-off in 80 minutes and the own checks (6 of 6
 passed). The figures went
-to ``runs/signoff.csv`` (commit 78a4c96).
+to ``runs/signoff.csv`` (commit 78a4c96). The clone had no locked copy
+beside it, so ``lock`` had nothing to compare there and was not applicable;
+its line is left out of the excerpt below.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 98 s

@@ -94,8 +94,7 @@ The release run (`--release`) was not run.
 
 The patched bench passes every run, the new sweep fails on the unmended
 RTL, and 28 of 30 mutants of the change are caught
-(`eco/cfg_ack/request.rst`). Issue 31 (register port after a `clk_cfg`
-reset) is mended in release 1.6 and closed with it. Issue 32 (documents) was closed before. No issue is open.
+(`eco/cfg_ack/request.rst`).
 
 Release 1.4 (r18), 1.2 (r15) and 1.3 (r17) are signed off and carry the
 register-port fault; release 1.5 is not signed off (r19).
