@@ -144,7 +144,11 @@ locked copy to compare; ``lock`` passed in the working tree), and the own
 checks passed 6 of 6. Its power, 93.549 mW after r20, is 93.488 mW after
 the clock-leaf stage, which changes 16 free-running BUFx12f clock leaves to
 BUFx6f on the routed design. It replaces release 1.4 as the release of the
-1.125 GHz product. The release run (``--release``) was not run.
+1.125 GHz product. Its release run, ``make signoff SIGNOFF_FLAGS="--release
+-j 8"`` on a clean clone of commit 33c1f1d with the locked limits beside it,
+rebuilt the same final DEF and gave ``SIGNOFF PASS grus_swa_cfg_ack: 30
+passed``, with ``lock`` passing and ``record`` matching r21's figures 18 of
+18 (run r22, ``runs/r22_release_run.rst``).
 
 Release 1.6's figures beside release 1.4's (sign-off, whole runs):
 
@@ -177,7 +181,6 @@ Left open for release 1.6:
   where the flow's own timing saw 0.8 ps.
 * The power goal is met by 0.012 mW, on the memories' typical-only power
   views (*estimate*).
-* The release run (``--release``) was not run.
 * The two figures of the port registers are not alike: release 1.4's is
   the own clock report's, release 1.6's sign-off's ``port_skew``.
 * The testbench sweep's gaps (``eco/cfg_ack/request.rst``): the ``!dropped``

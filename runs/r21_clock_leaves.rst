@@ -181,4 +181,6 @@ What was not run
 ----------------
 
 The release run (``--release``), which needs another whole run of about 80
-minutes, and CI on the commits after ef532a6.
+minutes, and CI on the commits after ef532a6. The release run followed on
+a later commit with documents changed only (r22,
+``runs/r22_release_run.rst``).

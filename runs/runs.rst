@@ -167,3 +167,5 @@ Records of the runs that decided something:
 * :doc:`r21_clock_leaves`: release 1.6's clock leaves after the spare stage,
   which meet the power goal, its whole sign-off on a clean clone (SIGNOFF
   PASS) and its hand-off.
+* :doc:`r22_release_run`: release 1.6's release run on a clean clone
+  (SIGNOFF PASS), with the locked limits compared and the record matched.

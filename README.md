@@ -17,7 +17,8 @@ interrupt), `start_clear` (`DROP` and `WERR` cleared at `START`) and
 next). It is laid out at 1.125 GHz (`clk_core` at 888.8 ps) in release
 1.4's floorplan, with the same ports, pins and pin order, and with 77
 clusters of spare cells placed by release 1.4's spare stage. It is **signed off**: `make signoff` on a clean clone
-of commit 9df5af8 gave `SIGNOFF PASS` (run r21). Its power on the workload, 93.488 mW,
+of commit 9df5af8 gave `SIGNOFF PASS` (run r21), and so did the release run
+on a clean clone of commit 33c1f1d (run r22). Its power on the workload, 93.488 mW,
 meets the 93.5 mW goal after the clock-leaf stage of r21, and its setup at SS
 is +0.3 ps. Release 1.6 replaces release 1.4 as the release of the
 1.125 GHz product; release 1.4 and every earlier release carry the
@@ -77,20 +78,23 @@ were caught at 93.3% (control logic 95.0%).
 
 ## Status
 
-Release 1.6 is **signed off** (r21):
+Release 1.6 is **signed off** and passed its release run (r22): `make
+signoff SIGNOFF_FLAGS="--release -j 8"` on a clean clone of commit 33c1f1d,
+with an empty HOME and the locked limits beside it, rebuilt r21's final DEF
+byte for byte and gave
 
 ```
-SIGNOFF PASS grus_swa_cfg_ack: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS grus_swa_cfg_ack: 30 passed; not applicable: antenna, rebuilt, levels, faults
 figures: cell_area_um2=12497 power_mw=93.488 setup_slack_ns=0.000302 hold_slack_ns=0.006033 sustained_throughput_pct=99.295
 ```
 
-The clone had no locked copy beside it, so `lock` had nothing to compare
-there; in the working tree, with the same `signoff/` files, `lock` passed
-(2 of 2, `--only lock`, commit 78a4c96). The record was written by this
-run and so not compared. The own checks passed 6 of 6 in the same `make
-signoff`. `make handoff` wrote release 1.6's 12 views, read each back and
-compared them with release 1.4's (`doc/integration_figures_1.6.rst`).
-The release run (`--release`) was not run.
+`lock` compared the 41 locked files, `record` compared the figures with the
+row that r21's whole run wrote (18 of 18), and the own checks passed 6 of 6
+(`runs/r22_release_run.rst`). r21's whole run on a clean clone of commit
+9df5af8 had passed 28 checks, with `lock` not applicable there and `record`
+written by that run. `make handoff` wrote release 1.6's 12 views, read each
+back and compared them with release 1.4's
+(`doc/integration_figures_1.6.rst`).
 
 The patched bench passes every run, the new sweep fails on the unmended
 RTL, and 28 of 30 mutants of the change are caught
@@ -106,8 +110,7 @@ CI (`.ci/run` on a clean clone of commit 340b4de with an empty HOME) passed all 
 For release 1.6 (`runs/r21_clock_leaves.rst`, `doc/release.rst`): setup at
 SS is +0.3 ps, since the clock-leaf stage made the capture branch of a
 lane's multiplier path 2.3 ps earlier where the flow's timing saw 0.8 ps;
-the power goal is met by 0.012 mW on estimated memory power; the release
-run was not run; the testbench sweep's gaps (the `!dropped` term of the
+the power goal is met by 0.012 mW on estimated memory power; the testbench sweep's gaps (the `!dropped` term of the
 acknowledge's rise is not caught at the bench's clock periods, "executed
 once" is checked only as not lost and not late, and only `rst_cfg_n` alone
 is swept). Release 1.3, the 1.2 GHz grade, is not mended and is not handed
@@ -132,7 +135,7 @@ stage's 2 ps loss rule, which release 1.6's spare stage misses as release
 | `flow/start_clear/` | release 1.5's metal-only stage, which runs at commit 5094ac3 |
 | `eco/` | change requests: RTL and testbench patches with their description (`irq_enable`, `start_clear`, `cfg_ack`), applied in that order by `make src` |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset check, SLVT share, clock report, spare check and spare table |
-| `signoff/` | the sign-off configuration of release 1.6 (`grus_swa_cfg_ack.toml`), those of releases 1.0 to 1.5, the locked limits and the list of open items |
+| `signoff/` | the sign-off configuration of release 1.6 (`grus_swa_cfg_ack.toml`), those of releases 1.0 to 1.5 and the locked limits |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes, design review, own checks, releases and hand-off |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions |
