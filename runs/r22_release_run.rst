@@ -67,4 +67,23 @@ the GDS 52 s) and sign-off 44 minutes. The final DEF is byte for byte r21's
   IR drop 1.72% (VSS), port registers 34.0 ps from the mean arrival,
   mutants 93.3% (control logic 95.0%), DRC 0 violations.
 
-Not run here: ``make handoff`` in this clone (see below), and CI on 33c1f1d.
+Hand-off
+--------
+
+Release 1.4's views, which the hand-off compares against, were made again
+on this machine at commit 5094ac3 in a clone of their own (``make
+HANDOFF_RELEASE=1.4`` of the LEF, chains, four timing models and flat
+figures; 14 minutes). Then, in the release run's clone pulled to commit
+645b2e9 (documents only since 33c1f1d), ``make handoff`` with
+``HANDOFF_PREVIOUS_DIR`` and ``HANDOFF_PREVIOUS_WORK`` naming them:
+
+.. code-block:: text
+
+   handoff-release: PASS, LEF pins of 1.6 against 1.4, 1827 pins, 0 differences
+   handoff-release: PASS, func model at ss, 3564 arcs of 1825 pins against 1.4, 0 only in one model, 10404 of 10700 tables moved, largest +176.89 ps (scan_out[4] rising_edge from clk_core, cell_fall)
+   spares: PASS, 77 clusters, all complete, largest distance 28.83 um (input6539 to spare_x04_y16), 77 spare flops on clock leaves, 77 in the chains
+   handoff: 12 views in build/handoff/1.6, figures in doc/integration_figures_1.6.rst
+
+The four models read back and the chain, arrival and model comparisons with
+release 1.4 passed as in r21, and the figures file it wrote is byte for
+byte the committed ``doc/integration_figures_1.6.rst``.
