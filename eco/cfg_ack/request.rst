@@ -59,19 +59,54 @@ with 0 after it was served, and that a read-back returns the value written.
 A check that runs in every test allows ``cfg_rdata`` to change without a
 rise of ``cfg_ack`` only to 0 near a reset.
 
+The sweep then runs again with ``clk_core`` at 21.5 ns, 4.3 ``clk_cfg``
+cycles, so that the phase of the two clocks moves from one core cycle to the
+next and the core's answer to a cut access often comes after the reset has
+ended. Only ``dropped`` then keeps that answer from going to the next write.
+Its 360 points are an ``IRQ_EN`` write or a read with the pin falling in
+cycles 1 to 18 and released 4 to 6 cycles later, with the same ten drop
+points and one random gap of 0 to 3 cycles each. Accesses on an idle port
+must be acknowledged 12 to 16 edges after ``cfg_req`` rose (the two
+synchronizers at that period, derived in the bench), with one more edge
+allowed for Verilator, which sees a request raised at a rising edge in that
+same edge. An access still held at edge 16 and five edges past the release
+must be acknowledged after it. The clock generator takes a new period at an
+edge, never with a half period shorter than the rated one's, and
+``clk_core`` is back at the run's period before the tile is finished, so
+every other run keeps its timing and its log.
+
+==========================================  ==========  ===========
+``cfg_reset`` run, seed 6                   rated part  slow part
+==========================================  ==========  ===========
+points                                      643         360
+acknowledged before the reset acted         282         56
+acknowledged after it                       256         100
+never acknowledged                          105         204
+edges to an acknowledge, measured           4           12 to 16
+edges to an acknowledge, allowed            3 to 6      12 to 17
+==========================================  ==========  ===========
+
+Edges are ``clk_cfg`` rising edges from the rise of ``cfg_req`` on an idle
+port. The rated part's points are the three cases and the 640 of the
+sweep. The figures are the simulator's, and Verilator gave 98 after the
+reset and 206 never in the slow part, and 4 to 5 edges in the rated one.
+
 On the RTL without this patch the ``cfg_reset`` run fails: the three cases
 and 150 of the 640 points fail, on the read-back, ``irq_done`` at the write's
 acknowledge, ``cfg_rdata`` changing with ``cfg_ack`` low, and the
-acknowledge's latency. With the patch every bench run passes, and sign-off's
+acknowledge's latency, and so do 265 of the slow part's 360 points. With the patch every bench run passes, and sign-off's
 mutants were caught 28 of 30 as in every release (mutants 12, 29 and 108
 survive; none lands on the mended logic).
 
 What the sweep does not show:
 
-* Taking ``!dropped`` out of the acknowledge's rise is not caught. At the
-  bench's clock periods the core's answer always arrives while the reset is
-  still in effect, so that case needs ``clk_core`` held off, for example by
-  a core reset at the same time, which the sweep does not do.
+* Taking ``!dropped`` out of the acknowledge's rise passes the rated part,
+  where the core's answer always arrives while the reset is still in
+  effect. The slow part catches it: 108 to 118 of its 360 points fail over
+  seeds 1 to 6 in the simulator, and the ``cfg_reset`` run stops at its
+  first error in Verilator. Sign-off's own draw of mutants was not run on
+  this change by hand; it runs in the whole sign-off.
+* No ``clk_core`` period between the rated one and 21.5 ns is swept.
 * "Executed once" is checked as not lost and not late. A write executed
   twice to a plain register cannot be seen, and whether a dropped access
   was executed is not checked.
