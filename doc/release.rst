@@ -145,10 +145,11 @@ checks passed 6 of 6. Its power, 93.549 mW after r20, is 93.488 mW after
 the clock-leaf stage, which changes 16 free-running BUFx12f clock leaves to
 BUFx6f on the routed design. It replaces release 1.4 as the release of the
 1.125 GHz product. Its release run, ``make signoff SIGNOFF_FLAGS="--release
--j 8"`` on a clean clone of commit 33c1f1d with the locked limits beside it,
+-j 8"`` on a clean clone of commit 00d7b05 with the locked limits beside it,
 rebuilt the same final DEF and gave ``SIGNOFF PASS grus_swa_cfg_ack: 30
 passed``, with ``lock`` passing and ``record`` matching r21's figures 18 of
-18 (run r22, ``runs/r22_release_run.rst``).
+18 (run r23, ``runs/r23_release_slow_sweep.rst``; run r22 at commit 33c1f1d,
+before the testbench's slow sweep, had passed alike).
 
 Release 1.6's figures beside release 1.4's (sign-off, whole runs):
 
@@ -183,9 +184,11 @@ Left open for release 1.6:
   views (*estimate*).
 * The two figures of the port registers are not alike: release 1.4's is
   the own clock report's, release 1.6's sign-off's ``port_skew``.
-* The testbench sweep's gaps (``eco/cfg_ack/request.rst``): the ``!dropped``
-  term of the acknowledge's rise is not caught, "executed once" is checked
-  only as not lost and not late, and only ``rst_cfg_n`` alone is swept.
+* The testbench sweep's gaps (``eco/cfg_ack/request.rst``): "executed
+  once" is checked only as not lost and not late, only ``rst_cfg_n`` alone
+  is swept, and ``clk_core`` only at the rated period and at 21.5 ns. The
+  sweep's slow part (commit 00d7b05) catches a lost ``!dropped`` term,
+  which the rated part alone did not.
 * The spare stage's 2 ps loss rule, which release 1.6's spare stage misses
   as release 1.4's did.
 * No grade of release 1.6 was made; release 1.3, the 1.2 GHz grade, is not

@@ -169,3 +169,5 @@ Records of the runs that decided something:
   PASS) and its hand-off.
 * :doc:`r22_release_run`: release 1.6's release run on a clean clone
   (SIGNOFF PASS), with the locked limits compared and the record matched.
+* :doc:`r23_release_slow_sweep`: release 1.6's release run again, with the
+  register-port sweep's slow part in the testbench (SIGNOFF PASS).

@@ -18,7 +18,7 @@ next). It is laid out at 1.125 GHz (`clk_core` at 888.8 ps) in release
 1.4's floorplan, with the same ports, pins and pin order, and with 77
 clusters of spare cells placed by release 1.4's spare stage. It is **signed off**: `make signoff` on a clean clone
 of commit 9df5af8 gave `SIGNOFF PASS` (run r21), and so did the release run
-on a clean clone of commit 33c1f1d (run r22). Its power on the workload, 93.488 mW,
+on a clean clone of commit 00d7b05 (run r23). Its power on the workload, 93.488 mW,
 meets the 93.5 mW goal after the clock-leaf stage of r21, and its setup at SS
 is +0.3 ps. Release 1.6 replaces release 1.4 as the release of the
 1.125 GHz product; release 1.4 and every earlier release carry the
@@ -78,8 +78,8 @@ were caught at 93.3% (control logic 95.0%).
 
 ## Status
 
-Release 1.6 is **signed off** and passed its release run (r22): `make
-signoff SIGNOFF_FLAGS="--release -j 8"` on a clean clone of commit 33c1f1d,
+Release 1.6 is **signed off** and passed its release run (r23): `make
+signoff SIGNOFF_FLAGS="--release -j 8"` on a clean clone of commit 00d7b05,
 with an empty HOME and the locked limits beside it, rebuilt r21's final DEF
 byte for byte and gave
 
@@ -90,7 +90,8 @@ figures: cell_area_um2=12497 power_mw=93.488 setup_slack_ns=0.000302 hold_slack_
 
 `lock` compared the 41 locked files, `record` compared the figures with the
 row that r21's whole run wrote (18 of 18), and the own checks passed 6 of 6
-(`runs/r22_release_run.rst`). r21's whole run on a clean clone of commit
+(`runs/r23_release_slow_sweep.rst`). r22, the same release run on commit
+33c1f1d before the testbench's slow sweep, had passed alike. r21's whole run on a clean clone of commit
 9df5af8 had passed 28 checks, with `lock` not applicable there and `record`
 written by that run. `make handoff` wrote release 1.6's 12 views, read each
 back and compared them with release 1.4's
@@ -98,7 +99,9 @@ back and compared them with release 1.4's
 
 The patched bench passes every run, the new sweep fails on the unmended
 RTL, and 28 of 30 mutants of the change are caught
-(`eco/cfg_ack/request.rst`).
+(`eco/cfg_ack/request.rst`). The sweep's part at a slow `clk_core`
+(21.5 ns) also fails when `!dropped` is taken out of the acknowledge's
+rise, which the part at the rated clock passes.
 
 Release 1.4 (r18), 1.2 (r15) and 1.3 (r17) are signed off and carry the
 register-port fault; release 1.5 is not signed off (r19).
@@ -110,10 +113,10 @@ CI (`.ci/run` on a clean clone of commit 340b4de with an empty HOME) passed all 
 For release 1.6 (`runs/r21_clock_leaves.rst`, `doc/release.rst`): setup at
 SS is +0.3 ps, since the clock-leaf stage made the capture branch of a
 lane's multiplier path 2.3 ps earlier where the flow's timing saw 0.8 ps;
-the power goal is met by 0.012 mW on estimated memory power; the testbench sweep's gaps (the `!dropped` term of the
-acknowledge's rise is not caught at the bench's clock periods, "executed
-once" is checked only as not lost and not late, and only `rst_cfg_n` alone
-is swept). Release 1.3, the 1.2 GHz grade, is not mended and is not handed
+the power goal is met by 0.012 mW on estimated memory power; the testbench
+sweep's gaps ("executed once" is checked only as not lost and not late,
+only `rst_cfg_n` alone is swept, and `clk_core` only at the rated period
+and at 21.5 ns). Release 1.3, the 1.2 GHz grade, is not mended and is not handed
 off from this tree; a grade of release 1.6 was not made. The earlier items
 of `doc/release.rst` hold for release 1.6 too: the memories' typical-only
 views, DRC on 88 of 437 windows, mutants 12, 29 and 108, and the spare
