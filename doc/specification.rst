@@ -1124,7 +1124,12 @@ run                         what it adds
                             while the tile runs on. After each tile
                             ``IRQ_EN`` is set to 6, 4 and 2 in turn, and a
                             read in the first cycle after a ``clk_cfg``
-                            reset alone must return that value
+                            reset alone must return that value. From
+                            release 1.6 on, a sweep follows of 643
+                            ``clk_cfg`` resets against an open access and
+                            the next write, then 360 more with ``clk_core``
+                            at 21.5 ns, so that the core's answer comes
+                            after the reset (change request ``cfg_ack``)
 ``reset_phase``             core and ``clk_cfg`` resets at random phases of
                             both clocks while ``ID`` is read continuously;
                             every read returns ``ID``. Then two power-ons in
