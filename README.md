@@ -106,7 +106,9 @@ rise, which the part at the rated clock passes.
 Release 1.4 (r18), 1.2 (r15) and 1.3 (r17) are signed off and carry the
 register-port fault; release 1.5 is not signed off (r19).
 
-CI (`.ci/run` on a clean clone of commit 340b4de with an empty HOME) passed all 7 steps in 42 minutes (run r21). The bench, coverage and mutant step took 2,519 s.
+CI (`.ci/run` on a clean clone of commit 267f4da with an empty HOME, after
+run r23) passed all 7 steps in 25 minutes. The bench, coverage and mutant
+step took 1,482 s.
 
 ## Open items
 
